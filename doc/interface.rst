@@ -1,0 +1,544 @@
+Lewes-RA interface specification
+================================
+
+Lewes-RA takes the fail records of 1,024 memory devices on one wafer, keeps a
+must-repair context for each device, and raises a kill event as soon as a
+device can no longer be repaired with its spare rows and columns. At the end of
+a test it sends a repair solution for every enabled device to the host. This
+document gives what is seen at the ports of ``lewes_ra`` and of the hardened
+lane ``ra_lane``, fully enough to verify the block from it. Figures that
+verification needs are given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Relation
+   * - ``clk``
+     - 7.518 ns (133 MHz)
+     - ``rst_n``
+     - core clock
+   * - ``host_clk``
+     - 10 ns (100 MHz)
+     - ``host_rst_n``
+     - asynchronous to ``clk``
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - ``trst_n``
+     - asynchronous to both
+
+In scan shift (``scan_en`` = 1) ``clk`` and ``host_clk`` run at 40 ns.
+
+Every reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. While ``test_mode`` is high the
+synchronizers are bypassed and the reset pins act directly, so that scan test
+controls them.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - ``fail_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``fail_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat at this edge
+   * - ``fail_data``
+     - in
+     - 96
+     - ``clk``
+     - two fail records or one configuration packet
+   * - ``kill_valid``
+     - out
+     - 1
+     - ``clk``
+     - kill event, one cycle, no backpressure
+   * - ``kill_device``
+     - out
+     - 10
+     - ``clk``
+     - device to power down
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - host clock
+   * - ``host_rst_n``
+     - in
+     - 1
+     - async
+     - host reset
+   * - ``res_valid``
+     - out
+     - 1
+     - ``host_clk``
+     - a result word is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``host_clk``
+     - the host takes the word at this edge
+   * - ``res_data``
+     - out
+     - 64
+     - ``host_clk``
+     - result word
+   * - ``tck``
+     - in
+     - 1
+     -
+     - TAP clock
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1
+     - ``tck``
+     - TAP mode select and data in, sampled on the rising edge
+   * - ``tap_tdo``
+     - out
+     - 1
+     - ``tck``
+     - TAP data out, changes on the falling edge
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk`` / ``host_clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk`` / ``host_clk``
+     - scan chain outputs
+
+Scan chains 0 to 7 are on ``clk``: chain ``k`` runs through a segment of the
+top level and then through chain ``k % 2`` of lane ``k / 2``. Chain 8 holds the
+``host_clk`` registers. The TAP's own registers are not scanned. In the RTL the
+scan outputs are driven low and the chains are stitched after placement.
+
+Both valid/ready links follow the usual rule: a transfer happens at a rising
+edge where valid and ready are both high, valid never waits for ready, and the
+data holds while valid is high and ready is low. ``fail_ready`` and
+``res_valid`` are low while the logic behind them is in reset.
+
+Fail link
+---------
+
+A beat carries two 48-bit slots, slot 0 in ``fail_data[47:0]`` and slot 1 in
+``fail_data[95:48]``. A slot holds one fail record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot bits
+     - Field
+   * - 47:38
+     - ``device``, 0 to 1,023
+   * - 37:22
+     - ``row``
+   * - 21:8
+     - ``column``
+   * - 7:0
+     - ``io_mask``, the failing I/Os of the cell
+
+A slot whose ``io_mask`` is zero is empty. A beat with one nonzero mask carries
+one fail, a beat with two carries two, slot 0 first. A spare replaces a whole
+row or column address, so the analysis uses only ``device``, ``row`` and
+``column``; the mask only marks the slot as used.
+
+A beat whose two masks are both zero is a configuration packet. Bits 7:0 and
+55:48 are zero, and the other bits are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:92
+     - opcode: 0 no operation, 1 ``CFG_DEVICE``, 2 ``END_TEST``, others
+       reserved and ignored
+   * - 47:38
+     - ``device`` (``CFG_DEVICE``)
+   * - 37
+     - ``enable`` (``CFG_DEVICE``)
+   * - 36:35
+     - spare rows, 0 to 3 (``CFG_DEVICE``)
+   * - 34:33
+     - spare columns, 0 to 3 (``CFG_DEVICE``)
+   * - others
+     - zero; ignored
+
+``CFG_DEVICE`` writes a fresh context for one device: enabled as given, the
+given spare rows and columns, no records, not killed. It also clears the
+device's kill map bit, and raises no kill event. ``END_TEST`` makes every lane
+report and then clear every context (see Results). An all-zero beat is a
+no-operation packet and has no effect.
+
+Packets travel in order with the fails of their lane. A fail that follows a
+packet on the link sees the packet's effect, and a fail that precedes it does
+not, whatever the distance between them.
+
+After ``rst_n`` every context is cleared (disabled) and every kill map bit is
+zero. Fails for a device that is not enabled, or that is killed, are ignored.
+
+Device context and merge rules
+------------------------------
+
+Lane ``k`` serves the devices with ``device[1:0] == k``, and keeps the context
+of device ``d`` at address ``d[9:2]`` of its four context macros. ``RECORDS``
+(``R``, 3 as built, 2 allowed) is a package constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``row_valid[i]``, ``row_mr[i]``, ``row_addr[i]``
+     - 1, 1, 16, for i < R
+     - row record: in use, must-repair, row address
+   * - ``col_valid[j]``, ``col_mr[j]``, ``col_addr[j]``
+     - 1, 1, 14, for j < R
+     - column record
+   * - ``bitmap[i][j]``
+     - R x R
+     - a sparse fail at row record i and column record j
+   * - ``spare_rows``, ``spare_cols``
+     - 2, 2
+     - spares left
+   * - ``enabled``, ``killed``
+     - 1, 1
+     - state
+
+A row record's count is the number of its bitmap bits, and likewise for a
+column. ``S`` is the number of bits in the bitmap. A record is free when
+``valid`` is low. Allocation takes the free record with the lowest index. A
+record is released (``valid``, ``mr`` and its bitmap line cleared) when it is
+valid, not must-repair and its count is zero.
+
+The context changes in steps. A step either merges one fail or retests the
+context. A fail ``(r, c)`` on a context that is not enabled, or is killed, is
+no step and changes nothing. Otherwise, with ``ri`` the valid row record whose
+address is ``r`` and ``ci`` the valid column record whose address is ``c``
+(either may be absent):
+
+1. The fail is covered if ``row_mr[ri]``, ``col_mr[ci]`` or
+   ``bitmap[ri][ci]`` is set. A covered fail changes nothing.
+2. Otherwise the row count is the count of ``ri`` plus one (one if ``ri`` is
+   absent), and the column count likewise. The row is promoted when its count
+   exceeds ``spare_cols``, and the column when its count exceeds
+   ``spare_rows``, both against the spares held before this step.
+3. A promoted line uses its record, or allocates one. It takes one spare of
+   its kind, sets its ``mr`` bit and clears its bitmap line. The fail
+   allocates nothing on a side that is not promoted.
+4. A fail with no promotion is sparse: it allocates the row and column records
+   that it lacks and sets ``bitmap[ri][ci]``.
+5. Every record that is then valid, not must-repair and of count zero is
+   released.
+
+A retest step follows every step that promoted a line and did not kill. It
+promotes every valid, not must-repair row record whose count exceeds
+``spare_cols`` and every such column record whose count exceeds
+``spare_rows``, all against the spares held before the step, takes one spare
+for each, clears their bitmap lines and then releases records as in rule 5.
+Retest steps repeat until one promotes nothing. No fail for the same lane is
+merged while they run.
+
+The device is killed, and its context is then frozen with ``killed`` set, when
+a step does one of the following:
+
+- takes a spare of a kind whose count would go below zero (K1);
+- needs a record that is not there and finds none free (K3), either for a
+  promoted line or for a sparse fail;
+- ends with no promotion and ``S > spare_rows + spare_cols`` (K2).
+
+K3 is the analyzer's own limit: with ``R`` records of each kind, a pattern of
+more than ``R`` distinct sparse rows or columns is killed, even where the
+spares would cover it. With ``R`` = 3 and three spares of each kind, four
+isolated cells on four rows and four columns are killed by K3 before K2 would
+act. A device that ends a test without ``killed`` can always be repaired with
+the solution reported: every must-repair line takes a spare of its kind, and
+``S`` is at most the spares left, so each sparse cell can take a spare row or
+column of its own.
+
+A single failing row (any number of cells on one row) never kills a device
+that has a spare row, and a single failing column never kills one that has a
+spare column. A cell reported many times (on several stress loops) counts once.
+
+Kill events
+-----------
+
+The kill map holds one bit per device. A kill from a lane whose map bit is
+clear sets the bit and raises ``kill_valid`` for one cycle with
+``kill_device``. A kill whose bit is already set raises nothing. The clear of
+``CFG_DEVICE`` travels through the lane in order with its kills and clears the
+bit when it reaches the map, so a kill that was accepted before the packet can
+never set the bit after it. A clear raises no event. At most one event is
+raised a cycle; kills of four lanes in one cycle come out in round-robin order
+over the lanes, one a cycle.
+
+Kill latency is counted from the rising edge at which the beat is accepted
+(``fail_valid`` and ``fail_ready`` high) to the rising edge after which
+``kill_valid`` is high. Without contention it is 11 cycles and at most 13.
+
+Results
+-------
+
+``END_TEST`` enters every lane in order with its fails. Each lane then reads
+its 256 contexts in ascending address order, sends the words of every enabled
+device, and clears the context (disabled, not killed). Fails and packets that
+follow ``END_TEST`` wait until the lane has issued its last sweep read, and
+then see cleared contexts. The kill map is not changed by ``END_TEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - kind: 1 ``DEVICE``, 2 ``ROW``, 3 ``COLUMN``, 4 ``CELL``, 15 ``END``
+   * - 59
+     - zero
+   * - 58
+     - last word of its device, or of the sweep for ``END``
+   * - 57:48
+     - device (zero in ``END``)
+   * - 47:0
+     - by kind, as below; unused bits are zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Payload
+   * - ``DEVICE``
+     - 47 killed, 46:45 spare rows left, 44:43 spare columns left, 3:0 number
+       of words that follow for this device
+   * - ``ROW``
+     - 15:0 a must-repair row
+   * - ``COLUMN``
+     - 13:0 a must-repair column
+   * - ``CELL``
+     - 45:30 row, 13:0 column, a sparse fail
+   * - ``END``
+     - 10:0 number of ``DEVICE`` words in the sweep
+
+Each enabled device gives one ``DEVICE`` word. A killed device gives only that
+word. Any other device's word is followed by a ``ROW`` word for each
+must-repair row record, a ``COLUMN`` word for each must-repair column record,
+each in record order, and then a ``CELL`` word for each bitmap bit, in order of
+row record and then column record. The last word of a device has bit 58 set.
+
+A device's words are contiguous on ``res_data``. Within a lane, devices come in
+ascending order. Devices of different lanes may come in any interleaving. After
+the last word of all four lanes one ``END`` word closes the sweep. A lane that
+finishes its sweep is held until all four have finished and the ``END`` word is
+sent, so a second ``END_TEST`` never mixes its words with the first sweep's.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - every ``clk`` register: ingress, fail buffer, distributor, lanes (which
+       then clear all contexts, in 256 cycles), kill map, result arbiter,
+       ``clk`` side of the MBIST control; both sides of the result FIFO
+     - 8 ``clk`` and 8 ``host_clk`` cycles
+   * - ``host_rst_n``
+     - every ``host_clk`` register; both sides of the result FIFO
+     - 8 ``clk`` and 8 ``host_clk`` cycles
+   * - ``trst_n``
+     - TAP controller and its registers (IDCODE selected, MBIST start low)
+     - 2 ``tck`` cycles
+
+During ``rst_n`` and until its synchronizer releases, ``fail_ready`` is low.
+After release the block may take beats at once; the lanes hold them in their
+queues while they clear their contexts. The result FIFO is cleared by either
+reset. The other domain sees that reset only through a synchronizer that
+samples it as data, so its own registers change on its own clock edges. It
+stops pushing or popping, clears its pointer, and resumes only when both sides
+are out of reset. Words held in the FIFO are lost, ``res_valid`` stays low
+until both sides are out of reset, and words that the lanes have not yet sent
+wait in the lanes. A host reset alone does not stop the analysis or the kill
+events. A core reset alone clears the analysis, and ``res_valid`` drops on a
+``host_clk`` edge.
+
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` or
+five cycles of ``tap_tms`` high put it in Test-Logic-Reset with ``IDCODE``
+selected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, ``32'h10A01001`` (version 1, part ``16'h0A01``, manufacturer
+       field zero until chip integration assigns it)
+   * - ``MBIST_CTRL``
+     - 1000
+     - 1 bit: bit 0 ``start``
+   * - ``MBIST_STATUS``
+     - 1001
+     - 8 bits, read only: 0 done, 1 fail in the fail buffer, 5:2 fail in lane
+       3 to 0, 7:6 zero
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+``start`` is a level. A run begins when the ``clk`` side sees ``start`` rise
+after it has seen it low since its own reset, so a core reset with ``start``
+still high never starts a run again. Clearing ``start`` aborts a run and clears
+the status. A run tests all 19 macros at speed on ``clk`` with a March C-
+sequence through the macros' BIST ports (write on port B, read on port A) and
+sets ``done`` when every engine has finished; a fail bit is set when its group
+read a wrong word. A run destroys the contexts and the buffer contents, so the
+fail link must be idle while it runs, and ``rst_n`` must be pulsed afterwards
+(with ``start`` cleared first or not).
+
+Lane ports (``ra_lane``)
+------------------------
+
+Every lane input and output is registered at the lane boundary. The input
+registers, the credit counters and the MBIST inputs run on the free-running
+clock branch; everything else is behind the lane clock gate, whose enable is
+computed inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, raw core reset (synchronized in the lane)
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 40
+     - an operation from the distributor
+   * - ``in_credit``
+     - out
+     - 1
+     - one pulse for each entry freed in the lane input queue (8 entries)
+   * - ``kill_valid``, ``kill_set``, ``kill_index``
+     - out
+     - 1, 1, 8
+     - a kill (``kill_set`` high) or a kill map clear (low) for device
+       ``{kill_index, lane}``
+   * - ``kill_credit``
+     - in
+     - 1
+     - one pulse for each entry freed in the top's kill queue for this lane (4)
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 64
+     - a result word, device bits 1:0 zero; kind 14 marks the end of the
+       lane's sweep and is not forwarded
+   * - ``res_credit``
+     - in
+     - 1
+     - one pulse for each entry freed in the top's result queue for this lane
+       (4)
+   * - ``mbist_start``
+     - in
+     - 1
+     - MBIST start level, already synchronized to ``clk``
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - MBIST status of the lane's four macros
+   * - ``idle``
+     - out
+     - 1
+     - no operation, sweep, initialization or BIST in progress
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - the lane's scan chains
+
+``in_data`` holds one operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Fail
+     - ``CFG_DEVICE``
+     - ``END_TEST``
+   * - 39:38
+     - 0
+     - 1
+     - 2
+   * - 37:30
+     - device index ``device[9:2]``
+     - device index
+     - zero
+   * - 29:14
+     - row
+     - 29 enable, 28:27 spare rows, 26:25 spare columns, rest zero
+     - zero
+   * - 13:0
+     - column
+     - zero
+     - zero
+
+The distributor starts with 8 credits for each lane input queue, and each lane
+with 4 credits for each of its kill and result links. A link sends only with a
+credit in hand.
