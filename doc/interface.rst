@@ -184,7 +184,7 @@ A beat carries two 48-bit slots, slot 0 in ``fail_data[47:0]`` and slot 1 in
 A slot whose ``io_mask`` is zero is empty. A beat with one nonzero mask carries
 one fail, a beat with two carries two, slot 0 first. A spare replaces a whole
 row or column address, so the analysis uses only ``device``, ``row`` and
-``column``; the mask only marks the slot as used.
+``column``. The mask only marks the slot as used.
 
 A beat whose two masks are both zero is a configuration packet. Bits 7:0 and
 55:48 are zero, and the other bits are as follows.
@@ -206,7 +206,7 @@ A beat whose two masks are both zero is a configuration packet. Bits 7:0 and
    * - 34:33
      - spare columns, 0 to 3 (``CFG_DEVICE``)
    * - others
-     - zero; ignored
+     - zero, and ignored
 
 ``CFG_DEVICE`` writes a fresh context for one device: enabled as given, the
 given spare rows and columns, no records, not killed. It also clears the
@@ -287,23 +287,28 @@ merged while they run.
 The device is killed, and its context is then frozen with ``killed`` set, when
 a step does one of the following:
 
-- takes a spare of a kind whose count would go below zero (K1);
+- takes a spare of a kind whose count would go below zero (K1)
 - needs a record that is not there and finds none free (K3), either for a
-  promoted line or for a sparse fail;
-- ends with no promotion and ``S > spare_rows + spare_cols`` (K2).
+  promoted line or for a sparse fail
+- ends with no promotion and ``S > spare_rows + spare_cols`` (K2)
 
-K3 is the analyzer's own limit: with ``R`` records of each kind, a pattern of
-more than ``R`` distinct sparse rows or columns is killed, even where the
-spares would cover it. With ``R`` = 3 and three spares of each kind, four
-isolated cells on four rows and four columns are killed by K3 before K2 would
-act. A device that ends a test without ``killed`` can always be repaired with
-the solution reported: every must-repair line takes a spare of its kind, and
-``S`` is at most the spares left, so each sparse cell can take a spare row or
-column of its own.
+K3 is the analyzer's own limit. A fail that needs a new row record while
+``R`` rows are held, each must-repair or carrying sparse fails, kills the
+device even where the spares would cover the pattern, and likewise for
+columns. With ``R`` = 3 and three spares of each kind, four isolated cells on
+four rows and four columns are killed by K3 before K2 would act. K2 is a limit
+of the analyzer as well, since sparse cells that share a line could share one
+spare. A device that ends a test without ``killed`` can always be repaired
+with the solution reported. Every must-repair line takes a spare of its kind,
+and ``S`` is at most the spares left, so each sparse cell can take a spare row
+or column of its own.
 
-A single failing row (any number of cells on one row) never kills a device
-that has a spare row, and a single failing column never kills one that has a
-spare column. A cell reported many times (on several stress loops) counts once.
+With ``R`` = 3, a single failing row (any number of cells on one row) never
+kills a device that has a spare row, and a single failing column never kills
+one that has a spare column. With ``R`` = 2 this holds only for devices with
+at most two spares of the other kind, because a row of three cells on a
+device with three spare columns needs a third column record. A cell reported
+many times (on several stress loops) counts once.
 
 Kill events
 -----------
@@ -314,7 +319,7 @@ clear sets the bit and raises ``kill_valid`` for one cycle with
 ``CFG_DEVICE`` travels through the lane in order with its kills and clears the
 bit when it reaches the map, so a kill that was accepted before the packet can
 never set the bit after it. A clear raises no event. At most one event is
-raised a cycle; kills of four lanes in one cycle come out in round-robin order
+raised a cycle. Kills of four lanes in one cycle come out in round-robin order
 over the lanes, one a cycle.
 
 Kill latency is counted from the rising edge at which the beat is accepted
@@ -344,7 +349,7 @@ then see cleared contexts. The kill map is not changed by ``END_TEST``.
    * - 57:48
      - device (zero in ``END``)
    * - 47:0
-     - by kind, as below; unused bits are zero
+     - by kind, as below, with unused bits zero
 
 .. list-table::
    :header-rows: 1
@@ -387,17 +392,17 @@ Resets
    * - ``rst_n``
      - every ``clk`` register: ingress, fail buffer, distributor, lanes (which
        then clear all contexts, in 256 cycles), kill map, result arbiter,
-       ``clk`` side of the MBIST control; both sides of the result FIFO
+       ``clk`` side of the MBIST control, and both sides of the result FIFO
      - 8 ``clk`` and 8 ``host_clk`` cycles
    * - ``host_rst_n``
-     - every ``host_clk`` register; both sides of the result FIFO
+     - every ``host_clk`` register, and both sides of the result FIFO
      - 8 ``clk`` and 8 ``host_clk`` cycles
    * - ``trst_n``
      - TAP controller and its registers (IDCODE selected, MBIST start low)
      - 2 ``tck`` cycles
 
 During ``rst_n`` and until its synchronizer releases, ``fail_ready`` is low.
-After release the block may take beats at once; the lanes hold them in their
+After release the block may take beats at once. The lanes hold them in their
 queues while they clear their contexts. The result FIFO is cleared by either
 reset. The other domain sees that reset only through a synchronizer that
 samples it as data, so its own registers change on its own clock edges. It
@@ -430,8 +435,8 @@ selected.
      - 1 bit: bit 0 ``start``
    * - ``MBIST_STATUS``
      - 1001
-     - 8 bits, read only: 0 done, 1 fail in the fail buffer, 5:2 fail in lane
-       3 to 0, 7:6 zero
+     - 8 bits, read only: 0 done, 1 fail in the fail buffer, 2 + k fail in
+       lane k (bits 5:2), 7:6 zero
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit
@@ -441,7 +446,7 @@ after it has seen it low since its own reset, so a core reset with ``start``
 still high never starts a run again. Clearing ``start`` aborts a run and clears
 the status. A run tests all 19 macros at speed on ``clk`` with a March C-
 sequence through the macros' BIST ports (write on port B, read on port A) and
-sets ``done`` when every engine has finished; a fail bit is set when its group
+sets ``done`` when every engine has finished. A fail bit is set when its group
 read a wrong word. A run destroys the contexts and the buffer contents, so the
 fail link must be idle while it runs, and ``rst_n`` must be pulsed afterwards
 (with ``start`` cleared first or not).
@@ -451,7 +456,7 @@ Lane ports (``ra_lane``)
 
 Every lane input and output is registered at the lane boundary. The input
 registers, the credit counters and the MBIST inputs run on the free-running
-clock branch; everything else is behind the lane clock gate, whose enable is
+clock branch. Everything else is behind the lane clock gate, whose enable is
 computed inside the lane.
 
 .. list-table::
@@ -485,8 +490,9 @@ computed inside the lane.
    * - ``res_valid``, ``res_data``
      - out
      - 1, 64
-     - a result word, device bits 1:0 zero; kind 14 marks the end of the
-       lane's sweep and is not forwarded
+     - a result word, with device bits 1:0 zero. Kind 14 marks the end of
+       the lane's sweep (bit 58 set, device zero, bits 10:0 the number of
+       ``DEVICE`` words that the lane sent) and is not forwarded.
    * - ``res_credit``
      - in
      - 1
@@ -503,7 +509,8 @@ computed inside the lane.
    * - ``idle``
      - out
      - 1
-     - no operation, sweep, initialization or BIST in progress
+     - nothing queued or in flight, and no sweep, initialization or BIST in
+       progress
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -538,6 +545,9 @@ computed inside the lane.
      - column
      - zero
      - zero
+
+An operation of kind 3 is taken from the input queue, frees its entry and is
+otherwise ignored.
 
 The distributor starts with 8 credits for each lane input queue, and each lane
 with 4 credits for each of its kill and result links. A link sends only with a
