@@ -1,0 +1,61 @@
+include = "signoff/ra_lane.limits.toml"
+design = "designs/ra_lane.json"
+patience = 2
+
+[files]
+synth = "build/ra_lane/1_synth.v"
+def = "build/ra_lane/final.def"
+gds = "build/ra_lane/final.gds"
+
+# the flow builds with the kit's own technology and cell LEFs, whose generated via rules its DEF names
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ra_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ra_lane/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ra_lane/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Every lane port is registered in the lane and again at the top level, across a spine wire. The top's register
+# and wire take 3.0 ns of the core period, which leaves the lane about 4.5 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# raw core reset, released through the lane's own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the raw core reset is asserted asynchronously and released through u_reset_sync"
+
+# in shift mode test_mode bypasses the synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan, and the tester holds the reset inactive while it shifts"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement, and the RTL drives scan_out low"
+
+# the lane is fed over its own TopMetal1 supply pins
+[power]
+workload = "test=workload"
