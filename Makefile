@@ -1,0 +1,209 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 4
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+include tools/flow.mk
+
+RTL := rtl/ra_pkg.sv $(filter-out rtl/ra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANE_SOURCES ?= $(RTL)
+TOP_SOURCES ?= $(RTL)
+LANE_SDC ?= constraints/ra_lane/func.sdc
+TOP_SDC ?= constraints/lewes_ra/func.sdc
+LANE := $(BUILD)/ra_lane
+TOP := $(BUILD)/lewes_ra
+FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl
+
+.PHONY: all lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place lane-clock \
+    lane-global-route lane-route lane-final lane-gds lane-abstract top-synth top-floorplan top-scan top-pdn \
+    top-global-place top-place top-clock top-global-route top-route top-final top-gds ci-flow lane-equivalence clean-lane \
+    clean-top FORCE
+FORCE:
+
+all: lane-gds lane-abstract top-gds
+
+# A stage's digest covers its inputs and settings; it is rewritten only when that content changes, so make
+# reruns the stage only then.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(call stages,BLOCK,RESULTS,CONSTRAINTS,VIEWS,SETTINGS,PICTURE RESOLUTION,BLOCK LEFS,BLOCK GDS)
+define stages
+$(2)/2_floorplan.sha256: $(2)/1_synth.v $(3) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/floorplan.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/2_floorplan.odb: $(2)/2_floorplan.sha256
+	$$(call layout,$(1),flow/lib/floorplan.tcl,$(2)/2_floorplan.log)
+
+$(2)/3_scan.sha256: $(2)/2_floorplan.odb $(3) $(FLOW_LIB) flow/lib/scan.tcl flow/$(1)/setup.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/3_scan.odb: $(2)/3_scan.sha256
+	$$(call layout,$(1),flow/lib/scan.tcl,$(2)/3_scan.log)
+
+$(2)/4_pdn.sha256: $(2)/3_scan.odb $(3) $(FLOW_LIB) flow/lib/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/pdn.tcl \
+    $(4) FORCE
+	$$(call digest,$(5))
+$(2)/4_pdn.odb: $(2)/4_pdn.sha256
+	$$(call layout,$(1),flow/lib/pdn.tcl,$(2)/4_pdn.log)
+
+$(2)/5_global_place.sha256: $(2)/4_pdn.odb $(3) $(FLOW_LIB) flow/lib/global_place.tcl flow/lib/stitch.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/place.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/5_global_place.odb: $(2)/5_global_place.sha256
+	$$(call layout,$(1),flow/lib/global_place.tcl,$(2)/5_global_place.log)
+
+$(2)/6_detail_place.sha256: $(2)/5_global_place.odb $(3) $(FLOW_LIB) flow/lib/detail_place.tcl \
+    flow/$(1)/setup.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/6_detail_place.odb: $(2)/6_detail_place.sha256
+	$$(call layout,$(1),flow/lib/detail_place.tcl,$(2)/6_detail_place.log)
+
+$(2)/7_clock.sha256: $(2)/6_detail_place.odb $(3) $(FLOW_LIB) flow/lib/clock.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/clock.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/7_clock.odb: $(2)/7_clock.sha256
+	$$(call layout,$(1),flow/lib/clock.tcl,$(2)/7_clock.log)
+
+$(2)/8_global_route.sha256: $(2)/7_clock.odb $(3) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/route.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/8_global_route.odb: $(2)/8_global_route.sha256
+	$$(call layout,$(1),flow/lib/global_route.tcl,$(2)/8_global_route.log)
+
+$(2)/9_detail_route.sha256: $(2)/8_global_route.odb $(3) $(FLOW_LIB) flow/lib/detail_route.tcl \
+    flow/$(1)/setup.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/9_detail_route.odb: $(2)/9_detail_route.sha256
+	$$(call layout,$(1),flow/lib/detail_route.tcl,$(2)/9_detail_route.log)
+
+# Changes to the routed layout are made here as an ECO script on the routed database.
+$(2)/10_final.sha256: $(2)/9_detail_route.odb $(3) $(FLOW_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/eco.tcl $(4) FORCE
+	$$(call digest,$(5))
+$(2)/10_final.odb: $(2)/10_final.sha256
+	$$(call layout,$(1),flow/lib/final.tcl,$(2)/10_final.log)
+$(2)/final.def $(2)/final.v: $(2)/10_final.odb
+$(2)/6_detail_place.def: $(2)/6_detail_place.odb
+
+# GDS streamed from the DEF, with the cells', macros' and hardened blocks' own GDS merged in
+$(2)/final.gds: $(2)/final.def flow/lib/stream.py $(8)
+	klayout -b -r flow/lib/stream.py -rd design=$(1) -rd def_file=$(2)/final.def -rd output=$$@ \
+	    -rd lefs="$(STREAM_LEFS) $(7)" -rd gds="$(STREAM_GDS) $(8)" -rd layer_map=$(STREAM_MAP) \
+	    > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; exit 1; }
+	tail -3 $(2)/stream.log
+
+$(2)/6_detail_place.png $(2)/final.png: $(2)/%.png: $(2)/%.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_RESOLUTION=$(6) \
+	PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) flow/lib/picture.tcl > $(2)/picture.log 2>&1 \
+	    || { tail -20 $(2)/picture.log; exit 1; }
+endef
+
+# streaming
+STREAM_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# analysis lane
+LANE_SETTINGS := FLOW_NETLIST=$(LANE)/1_synth.v FLOW_SDC=$(LANE_SDC)
+export FLOW_NETLIST FLOW_SDC FLOW_LANE_LEF FLOW_LANE_LIB FLOW_LANE_CHAINS
+
+$(LANE)/1_synth.sha256: $(LANE_SOURCES) $(wildcard constraints/ra_lane/*.sdc) tools/synth.tcl FORCE
+	$(call digest,$(SYNTH_DONT_USE) $(ra_lane_SYNTH_CLEAR_INPUTS))
+$(LANE)/1_synth.v: $(LANE)/1_synth.sha256
+	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS),$(CELL_LEF) $(SRAM_LEF))
+
+$(LANE)/%: FLOW_NETLIST = $(LANE)/1_synth.v
+$(LANE)/%: FLOW_SDC = $(LANE_SDC)
+$(eval $(call stages,ra_lane,$(LANE),$(wildcard constraints/ra_lane/*.sdc),,$(LANE_SETTINGS),0.5,))
+
+# The lane's abstract for the top level: its outline, pins and blockages from the routed database, and one
+# timing view for each corner, each written in a session of its own so that no view takes another's delays.
+$(LANE)/abstract.sha256: $(LANE)/10_final.odb $(wildcard constraints/ra_lane/*.sdc) $(FLOW_LIB) \
+    flow/lib/abstract.tcl flow/lib/abstract_lef.tcl flow/ra_lane/setup.tcl FORCE
+	$(call digest)
+$(LANE)/ra_lane.lef: $(LANE)/abstract.sha256
+	FLOW_CORNER=slow $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_slow.log)
+	FLOW_CORNER=typ $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_typ.log)
+	FLOW_CORNER=fast $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_fast.log)
+$(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_typ.lib $(LANE)/ra_lane_fast.lib: $(LANE)/ra_lane.lef
+$(LANE)/scan_chains.txt: $(LANE)/5_global_place.odb
+$(LANE)/final.clock.rpt: $(LANE)/10_final.odb
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-scan: $(LANE)/3_scan.odb
+lane-pdn: $(LANE)/4_pdn.odb
+lane-global-place: $(LANE)/5_global_place.odb
+lane-place: $(LANE)/6_detail_place.odb $(LANE)/6_detail_place.png
+lane-clock: $(LANE)/7_clock.odb
+lane-global-route: $(LANE)/8_global_route.odb
+lane-route: $(LANE)/9_detail_route.odb
+lane-final: $(LANE)/10_final.odb $(LANE)/final.png
+lane-gds: $(LANE)/final.gds
+lane-abstract: $(LANE)/ra_lane.lef
+
+# top level
+TOP_LANE_VIEWS := $(LANE)/ra_lane.lef $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_fast.lib $(LANE)/scan_chains.txt \
+    $(LANE)/final.clock.rpt
+TOP_SETTINGS := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC)
+
+$(TOP)/1_synth.sha256: $(TOP_SOURCES) $(wildcard constraints/lewes_ra/*.sdc) tools/synth.tcl \
+    $(LANE)/ra_lane_slow.lib FORCE
+	$(call digest,$(SYNTH_DONT_USE) $(lewes_ra_SYNTH_CLEAR_INPUTS))
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha256
+	$(call synthesize,lewes_ra,$(TOP_SOURCES),$(TOP_SDC),$(SLOW_LIBS) $(LANE)/ra_lane_slow.lib,$(CELL_LEF) \
+	    $(SRAM_LEF) $(LANE)/ra_lane.lef)
+
+$(TOP)/%: FLOW_NETLIST = $(TOP)/1_synth.v
+$(TOP)/%: FLOW_SDC = $(TOP_SDC)
+$(TOP)/%: FLOW_LANE_LEF = $(LANE)/ra_lane.lef
+$(TOP)/%: FLOW_LANE_LIB = $(LANE)/ra_lane_slow.lib
+$(TOP)/%: FLOW_LANE_CHAINS = $(LANE)/scan_chains.txt
+$(eval $(call stages,lewes_ra,$(TOP),$(wildcard constraints/lewes_ra/*.sdc),$(TOP_LANE_VIEWS),$(TOP_SETTINGS),1.0,$(LANE)/ra_lane.lef,$(LANE)/final.gds))
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_scan.odb
+top-pdn: $(TOP)/4_pdn.odb
+top-global-place: $(TOP)/5_global_place.odb
+top-place: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png
+top-clock: $(TOP)/7_clock.odb
+top-global-route: $(TOP)/8_global_route.odb
+top-route: $(TOP)/9_detail_route.odb
+top-final: $(TOP)/10_final.odb $(TOP)/final.png
+top-gds: $(TOP)/final.gds
+
+# continuous integration: the lane through global placement, held to its constraints, macros and supplies
+$(LANE)/ci.sha256: $(LANE)/5_global_place.odb $(wildcard constraints/ra_lane/*.sdc) $(FLOW_LIB) flow/lib/check.tcl \
+    flow/ra_lane/setup.tcl FORCE
+	$(call digest)
+$(LANE)/ci.pass: $(LANE)/ci.sha256
+	$(call layout,ra_lane,flow/lib/check.tcl,$(LANE)/ci.log)
+	tail -4 $(LANE)/ci.log
+	touch $@
+
+ci-flow: $(LANE)/ci.pass
+
+# equivalence of the last netlist of the integration flow with the RTL
+lane-equivalence: $(LANE)/5_global_place.odb
+	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS))
+
+clean-lane:
+	rm -rf $(LANE)/*
+
+clean-top:
+	rm -rf $(TOP)/*

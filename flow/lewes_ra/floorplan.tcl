@@ -1,0 +1,112 @@
+# outline
+# Four lanes stand in a row along the north edge. The channels between them, and the margins beside them, are
+# as wide as makes the lane pitch a whole number of supply strap pitches, at most 40 um, so that one pair of
+# straps runs down the middle of each. The height follows from the outline's 2.4:1, and what the lanes leave
+# below is the spine.
+set site_width 0.48
+set row_height 3.78
+set aspect 2.4
+set strap_pitch 50.0
+set north_margin 10.0
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+
+set lanes [instances_of ra_lane]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set lane_pitch [expr {ceil($lane_width / $strap_pitch) * $strap_pitch}]
+set channel [expr {$lane_pitch - $lane_width}]
+if {$channel > 40.0} {
+    error [format "channels of %.2f um are wider than 40 um" $channel]
+}
+set side_margin $channel
+
+set die_width [snap [expr {[llength $lanes] * $lane_pitch + $channel}] $site_width]
+set die_height [snap [expr {$die_width / $aspect}] $row_height]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_layers
+
+# lanes
+# Lane k serves the devices whose two lowest bits are k, and lane 0 stands west. Their pins face the spine.
+set lane_y [expr {$die_height - $north_margin - $lane_height}]
+set x $side_margin
+foreach lane $lanes {
+    place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0 -exact
+    $lane setPlacementStatus FIRM
+    set x [expr {$x + $lane_width + $channel}]
+}
+
+# fail buffer
+# The three buffer macros lie side by side on the south edge, turned MX so that their pins face north to the
+# distributor, which sits at the middle of the die.
+set buffers [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set buffer_width [microns [[[lindex $buffers 0] getMaster] getWidth]]
+set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
+set buffer_gap 10.0
+set row_width [expr {[llength $buffers] * $buffer_width + ([llength $buffers] - 1) * $buffer_gap}]
+set x [snap [expr {$die_width / 2 - $row_width / 2}] $site_width]
+foreach buffer $buffers {
+    place_macro -macro_name [$buffer getName] -location [list $x $margin_y] -orientation MX -exact
+    $buffer setPlacementStatus FIRM
+    set x [expr {$x + $buffer_width + $buffer_gap}]
+}
+
+# macro keep-outs
+set halo 5.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The rows north of the lanes hold no cells, since the supply rails run along the north margin there.
+set block [ord::get_db_block]
+set lane_top [database_units [expr {$lane_y + $lane_height}]]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] >= $lane_top} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# buffer registers
+# The registers that read the buffer macros and write them are held to a strip along their pins.
+foreach buffer $buffers {
+    hold_at_pins $buffer $halo 0.5
+}
+
+set spine_height [expr {$lane_y - $margin_y}]
+puts [format "channels and margins %.2f um" $channel]
+set spine_area [expr {($die_width - 2 * $margin_x) * $spine_height - [llength $buffers] * $buffer_width * $buffer_height}]
+puts [format "die %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um high, spine utilization %.1f%%" \
+    $die_width $die_height $lane_width $lane_height $spine_height [expr {100 * [scan_cell_area] / $spine_area}]]
+
+# pins
+# The core clock and reset enter at the southwest corner, where the chip's clock root lies, with the tap and
+# test pins above them on the west edge. The fail link, kill events and result stream leave on the east edge,
+# beside the spine.
+set pin_layer Metal3
+set pin_pitch 1.26
+set group_gap 5.04
+set y [expr {$margin_y + 2 * $row_height}]
+set west_groups [list \
+    {clk rst_n} \
+    {tck trst_n tap_tms tap_tdi tap_tdo} \
+    [concat scan_en test_mode [bus scan_in 9] [bus scan_out 9]]]
+foreach pins $west_groups {
+    set y [expr {[place_pin_column $pins $pin_layer 0 $y $pin_pitch] - $pin_pitch + $group_gap}]
+}
+
+set y [expr {$margin_y + 2 * $row_height}]
+set east_groups [list \
+    [concat fail_valid fail_ready [bus fail_data 96]] \
+    [concat kill_valid [bus kill_device 10]] \
+    [concat host_clk host_rst_n res_valid res_ready [bus res_data 64]]]
+foreach pins $east_groups {
+    set y [expr {[place_pin_column $pins $pin_layer $die_width $y $pin_pitch] - $pin_pitch + $group_gap}]
+}

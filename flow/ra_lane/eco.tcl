@@ -1,0 +1,15 @@
+# setup, hold and electrical limits on the extracted routes
+# The flow extracts with the nominal rules, and sign-off's slow corner takes 12% more wire capacitance, so the
+# setup repair keeps a margin for it. The fillers make way for the new cells, the nets that change are routed
+# again, and the fillers return.
+remove_fillers
+global_route -start_incremental
+restore_port_buffers $port_buffer_cell
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/10_final.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
