@@ -15,6 +15,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 include tools/flow.mk
+include tools/checks.mk
 
 RTL := rtl/ra_pkg.sv $(filter-out rtl/ra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANE_SOURCES ?= $(RTL)
@@ -207,3 +208,5 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)/*
+
+include checks.mk

@@ -1,0 +1,268 @@
+# own checks: floorplan and scan targets, flat timing, gated flops, IR maps
+
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing check-gated-flops \
+    check-gated-flops-fault ir-maps
+
+CHECKS := $(BUILD)/scripts
+SIGNOFF_OUT := $(BUILD)/signoff
+LANE_SETUP := FLOW_NETLIST=$(LANE)/1_synth.v FLOW_SDC=$(LANE_SDC)
+TOP_SETUP := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC) FLOW_LANE_LEF=$(LANE)/ra_lane.lef \
+    FLOW_LANE_LIB=$(LANE)/ra_lane_slow.lib FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt
+TOP_PLACED_DEF ?= $(wildcard $(TOP)/6_detail_place.def)
+
+# $(call floorplan_session,BLOCK,STAGE,LAYOUT,SETUP): one session of the floorplan check, which prints its items
+# or the end of its log, and leaves a mark when it fails
+define floorplan_session
+	$(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$(3) \
+	    $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/$(1)_$(2).log) \
+	    || touch $(CHECKS)/floorplan/failed
+	grep '^PASS\|^FAIL' $(CHECKS)/floorplan/$(1)_$(2).log || tail -5 $(CHECKS)/floorplan/$(1)_$(2).log
+endef
+
+# floorplan and scan targets of the lane after global placement, and of the top once it is placed
+check-floorplan: $(LANE)/5_global_place.odb
+	rm -rf $(CHECKS)/floorplan
+	mkdir -p $(CHECKS)/floorplan
+	$(call floorplan_session,ra_lane,scan,$(LANE)/3_scan.odb,$(LANE_SETUP))
+	$(call floorplan_session,ra_lane,global,$(LANE)/5_global_place.odb,$(LANE_SETUP))
+ifneq ($(TOP_PLACED_DEF),)
+	$(call floorplan_session,lewes_ra,legal,$(TOP_PLACED_DEF),$(TOP_SETUP))
+else
+	@echo "not run: the top's floorplan items, since no placed top DEF is given (TOP_PLACED_DEF)"
+endif
+	test ! -e $(CHECKS)/floorplan/failed
+
+# $(call floorplan_faults,BLOCK,STAGE,LAYOUT,SETUP,FAULT:ITEM ...): each bad copy of the layout must fail the
+# floorplan check at the item that it breaks, with underscores for spaces in the item
+define floorplan_faults
+	rm -rf $(CHECKS)/floorplan_fault/$(1)
+	mkdir -p $(CHECKS)/floorplan_fault/$(1)
+	for case in $(5); do \
+	    fault=$${case%%:*}; item=$${case#*:}; item=$${item//_/ }; copy=$(CHECKS)/floorplan_fault/$(1)/$$fault; \
+	    FAULT_KIND=$$fault FAULT_LAYOUT=$(3) FAULT_OUTPUT=$$copy.def \
+	        $(call layout_script,tests/cases/floorplan_fault.tcl,$$copy.write.log) \
+	        || { tail -5 $$copy.write.log; exit 1; }; \
+	    if $(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$$copy.def \
+	        $(call layout_script,scripts/check_floorplan.tcl,$$copy.log); then \
+	        echo "the floorplan check passed $$fault"; exit 1; \
+	    fi; \
+	    grep "^FAIL $(1) $$item:" $$copy.log || { echo "$$fault did not fail the $$item item"; exit 1; }; \
+	done
+endef
+
+check-floorplan-fault: $(LANE)/5_global_place.odb
+	$(call floorplan_faults,ra_lane,global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
+
+check-floorplan-fault-top: $(TOP)/6_detail_place.odb
+	$(call floorplan_faults,lewes_ra,legal,$<,$(TOP_SETUP),chain_clock:chain_clocks)
+
+# flat timing of the four lanes and the top at every mode and corner, one corner a session, on the netlists and
+# parasitics of the sign-off runs
+LANE_SIGNOFF ?= $(SIGNOFF_OUT)/ra_lane
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/lewes_ra
+
+check-flat-timing:
+	rm -rf $(CHECKS)/flat_timing
+	mkdir -p $(CHECKS)/flat_timing
+	for corner in slow typ fast; do \
+	    for mode in func shift mbist; do \
+	        run=$(CHECKS)/flat_timing/$${mode}_$$corner; \
+	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
+	        FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
+	            || touch $(CHECKS)/flat_timing/failed; \
+	        grep '^PASS\|^FAIL' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
+	            touch $(CHECKS)/flat_timing/failed; }; \
+	    done; \
+	done
+	test ! -e $(CHECKS)/flat_timing/failed
+
+# share of flops behind clock gates at each level and flat, on the sign-off runs' netlists
+GATED_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+check-gated-flops:
+	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
+	    --liberty $(GATED_LIBERTY)
+
+# the gated-flop check must fail on a lane whose flops all take the clock port past every gate
+check-gated-flops-fault:
+	mkdir -p $(CHECKS)/gated_fault
+	python3 tests/cases/ungated_lane.py $(LANE_SIGNOFF)/layout/final.v $(CHECKS)/gated_fault/ungated_lane.v
+	! python3 scripts/gated_flops.py --lane $(CHECKS)/gated_fault/ungated_lane.v \
+	    --top $(TOP_SIGNOFF)/layout/final.v --liberty $(GATED_LIBERTY) > $(CHECKS)/gated_fault/check.log
+	grep '^FAIL gated ra_lane:' $(CHECKS)/gated_fault/check.log
+
+# static IR-drop maps of both levels from the sign-off runs, at the typical corner of the power analysis
+ir-maps:
+	status=0; \
+	for run in $(LANE_SIGNOFF):ra_lane $(TOP_SIGNOFF):lewes_ra; do \
+	    python3 scripts/ir_maps.py --block $${run#*:} --run $${run%%:*} --out $(BUILD)/ir \
+	        --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib || status=1; \
+	done; \
+	exit $$status
+
+# own simulation checks: scan shift, unknowns after reset, power of the workloads
+# The checks take the final views. While a level has none, LEVEL_FINAL can name an earlier stage, whose wires
+# LEVEL_PARASITICS=estimated then takes from the placement, and the power report says so.
+SIM_CHECKS := $(BUILD)/sim-checks
+LANE_FINAL ?= $(LANE)/final
+TOP_FINAL ?= $(TOP)/final
+LANE_PARASITICS ?= extracted
+TOP_PARASITICS ?= extracted
+LANE_CHAINS := $(LANE)/scan_chains.txt
+TOP_CHAINS := $(TOP)/scan_chains.txt
+NETLISTS := $(LANE_FINAL).v $(TOP_FINAL).v
+SYNTH_NETLISTS := $(LANE)/1_synth.v $(TOP)/1_synth.v
+# the netlists hold no package, and the bench takes a constant of the design's
+BENCH := rtl/ra_pkg.sv tb/ra_model_pkg.sv tb/lewes_ra_tb_pkg.sv tb/lewes_ra_tb.sv
+SCAN_CHECK := tests/scan/scan_shift_check.sv
+POWER := $(SIM_CHECKS)/power
+POWER_WORKLOADS := idle partial workload
+POWER_DUMPS := $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).vcd)
+
+.PHONY: sim-checks scan-shift reset-unknowns power-workloads sim-checks-bad-inputs
+
+sim-checks: scan-shift reset-unknowns power-workloads
+
+# scan shift through every chain
+scan-shift: $(SIM_CHECKS)/scan/ra_lane.pass $(SIM_CHECKS)/scan/lewes_ra.pass
+
+$(SIM_CHECKS)/scan/ra_lane.pass: $(LANE_FINAL).v $(LANE_CHAINS) $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv
+	$(call simulate,ra_lane_scan_tb,$(LANE_FINAL).v $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv,+chain_file=$(LANE_CHAINS),$(@:.pass=.log))
+	grep "^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
+	grep -q "^SCAN PASS" $(@:.pass=.log)
+	touch $@
+
+$(SIM_CHECKS)/scan/lewes_ra.pass: $(NETLISTS) $(TOP_CHAINS) $(SCAN_CHECK) tests/scan/lewes_ra_scan_tb.sv
+	$(call simulate,lewes_ra_scan_tb,$(NETLISTS) $(SCAN_CHECK) tests/scan/lewes_ra_scan_tb.sv,+chain_file=$(TOP_CHAINS),$(@:.pass=.log))
+	grep "^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
+	grep -q "^SCAN PASS" $(@:.pass=.log)
+	touch $@
+
+# no control output unknown after the resets, on the RTL and the netlists
+# $(call reset_run,BLOCK,VIEW,FILES)
+define reset_run
+$(SIM_CHECKS)/reset/$(1)_$(2).pass: $(3) tests/reset/$(1)_reset_x_tb.sv
+	$$(call simulate,$(1)_reset_x_tb,$(3) tests/reset/$(1)_reset_x_tb.sv,,$$(@:.pass=.log))
+	grep "^xcheck\|^XCHECK" $$(@:.pass=.log)
+	grep -q "^XCHECK PASS" $$(@:.pass=.log)
+	touch $$@
+reset-unknowns: $(SIM_CHECKS)/reset/$(1)_$(2).pass
+endef
+$(eval $(call reset_run,ra_lane,rtl,$(RTL)))
+$(eval $(call reset_run,ra_lane,synth,$(LANE)/1_synth.v))
+$(eval $(call reset_run,ra_lane,final,$(LANE_FINAL).v))
+$(eval $(call reset_run,lewes_ra,rtl,$(RTL)))
+$(eval $(call reset_run,lewes_ra,synth,$(SYNTH_NETLISTS)))
+$(eval $(call reset_run,lewes_ra,final,$(NETLISTS)))
+
+# power of the idle, partial and full-load workloads
+# The bench runs once to give its window, and again with the window dumped; it writes no file itself.
+power-workloads: $(POWER)/power.pass
+
+$(POWER)/%.window.log: $(NETLISTS) $(BENCH)
+	$(call simulate,lewes_ra_tb,$(NETLISTS) $(BENCH),+test=$*,$@)
+
+$(POWER)/%.vcd: $(POWER)/%.window.log tests/power/power_window.sv
+	$(call simulate,lewes_ra_tb power_window,$(NETLISTS) $(BENCH) tests/power/power_window.sv,+test=$* +window_log=$< +power_vcd=$@,$(POWER)/$*.sim.log)
+
+# $(call power_report,BLOCK,VIEWS,PARASITICS,SDC,LEFS,LIBRARIES,RUNS)
+define power_report
+	POWER_PARASITICS=$(3) POWER_DEF=$(2).def POWER_SPEF=$(2).spef POWER_SDC=$(4) POWER_BLOCK_LEFS="$(5)" \
+	POWER_BLOCK_LIBS="$(6)" POWER_RUNS="$(7)" POWER_OUT=$(POWER)/reports POWER_THREADS=$(THREADS) \
+	openroad -exit -no_init -threads $(THREADS) scripts/power.tcl > $(POWER)/$(1).log 2>&1 \
+	    || { tail -20 $(POWER)/$(1).log; exit 1; }
+endef
+
+$(POWER)/lewes_ra.done: $(POWER_DUMPS) $(TOP_FINAL).def $(if $(filter extracted,$(TOP_PARASITICS)),$(TOP_FINAL).spef) $(TOP_SDC) $(LANE)/ra_lane.lef $(LANE)/ra_lane_typ.lib scripts/power.tcl
+	$(call power_report,lewes_ra,$(TOP_FINAL),$(TOP_PARASITICS),$(TOP_SDC),$(LANE)/ra_lane.lef,$(LANE)/ra_lane_typ.lib,$(foreach workload,$(POWER_WORKLOADS),top_$(workload) lewes_ra_tb/dut $(POWER)/$(workload).vcd))
+	touch $@
+
+$(POWER)/ra_lane.done: $(POWER_DUMPS) $(LANE_FINAL).def $(if $(filter extracted,$(LANE_PARASITICS)),$(LANE_FINAL).spef) $(LANE_SDC) scripts/power.tcl
+	$(call power_report,ra_lane,$(LANE_FINAL),$(LANE_PARASITICS),$(LANE_SDC),,,$(foreach workload,$(POWER_WORKLOADS),$(foreach lane,0 1 2 3,lane$(lane)_$(workload) lewes_ra_tb/dut/u_lane$(lane) $(POWER)/$(workload).vcd)))
+	touch $@
+
+$(POWER)/power.pass: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_check.py
+	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(POWER)/power.rpt > /dev/null \
+	    || { grep -v "^idle: lewes\|^partial: lewes" $(POWER)/power.rpt | tail -25; exit 1; }
+	tail -8 $(POWER)/power.rpt
+	touch $@
+
+# Each check is seen to fail on its bad input: scan chains left unstitched, a control register without its
+# reset, and the full-load reports given as the idle ones.
+BAD := $(SIM_CHECKS)/bad-inputs
+
+sim-checks-bad-inputs: $(BAD)/scan.failed $(BAD)/reset.failed $(BAD)/power.failed
+
+$(BAD)/scan.failed: $(NETLISTS) $(LANE_CHAINS) $(TOP_CHAINS) tests/cases/scan_unstitch.py $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv tests/scan/lewes_ra_scan_tb.sv
+	@mkdir -p $(BAD)
+	python3 tests/cases/scan_unstitch.py $(LANE_FINAL).v $(BAD)/ra_lane_unstitched.v
+	python3 tests/cases/scan_unstitch.py $(TOP_FINAL).v $(BAD)/lewes_ra_unstitched.v
+	! $(call simulation_command,ra_lane_scan_tb,$(BAD)/ra_lane_unstitched.v $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv,+chain_file=$(LANE_CHAINS),$(BAD)/scan_ra_lane.log)
+	! $(call simulation_command,lewes_ra_scan_tb,$(BAD)/ra_lane_unstitched.v $(BAD)/lewes_ra_unstitched.v $(SCAN_CHECK) tests/scan/lewes_ra_scan_tb.sv,+chain_file=$(TOP_CHAINS),$(BAD)/scan_lewes_ra.log)
+	grep "^SCAN FAIL" $(BAD)/scan_ra_lane.log
+	grep "^SCAN FAIL" $(BAD)/scan_lewes_ra.log
+	touch $@
+
+$(BAD)/reset.failed: $(RTL) tests/cases/reset_kill_count.patch tests/reset/lewes_ra_reset_x_tb.sv tests/reset/ra_lane_reset_x_tb.sv
+	rm -rf $(BAD)/rtl
+	mkdir -p $(BAD)
+	cp -r rtl $(BAD)/rtl
+	patch -s -p1 -d $(BAD) < tests/cases/reset_kill_count.patch
+	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/ra_lane_reset_x_tb.sv,,$(BAD)/reset_ra_lane.log)
+	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/lewes_ra_reset_x_tb.sv,,$(BAD)/reset_lewes_ra.log)
+	grep "^XCHECK FAIL" $(BAD)/reset_ra_lane.log
+	grep "^XCHECK FAIL" $(BAD)/reset_lewes_ra.log
+	touch $@
+
+$(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_check.py
+	rm -rf $(BAD)/reports
+	cp -r $(POWER)/reports $(BAD)/reports
+	for name in top lane0 lane1 lane2 lane3; do \
+	    for kind in power.json annotation.txt source.txt; do \
+	        cp $(POWER)/reports/$${name}_workload.$$kind $(BAD)/reports/$${name}_idle.$$kind; \
+	    done; \
+	done
+	! python3 scripts/power_check.py --runs $(POWER) --reports $(BAD)/reports --idle-vcd $(POWER)/workload.vcd \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(BAD)/power.rpt > /dev/null
+	grep "^idle .*FAIL" $(BAD)/power.rpt
+	touch $@
+
+# landing checks, about 20 minutes
+# The bench, the design descriptions and the lock at both levels, mutants at the top (its draw covers the lane's
+# modules), the lane's flow through global placement with its equivalence and floorplan checks, and the
+# constraints of each level before routing.
+SIGNOFF_CORES := 8
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci signoff signoff-levels signoff-scripts
+
+ci:
+	rm -rf $(CI_OUT)
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ra_lane
+	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/lewes_ra
+	$(MAKE) ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --early $(LANE)/5_global_place.def \
+	    --out $(CI_OUT)/ra_lane.early
+	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out $(CI_OUT)/lewes_ra.early
+
+# full sign-off from a clean checkout: both levels to GDS, the command on each, then the project's own scripts
+# Every step runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) all
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-levels:
+	status=0; \
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
+	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lewes_ra || status=1; \
+	exit $$status
+
+signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
+signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
+    check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs

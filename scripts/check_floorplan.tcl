@@ -1,0 +1,745 @@
+set block_name $::env(FLOORPLAN_BLOCK)
+set stage $::env(FLOORPLAN_STAGE)
+set layout $::env(FLOORPLAN_LAYOUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# targets of the specification
+set utilization_band {50.0 58.0}
+set lane_channel_min 80.0
+set lane_row_channel_max 40.0
+set clock_corner_reach 100.0
+set lane_chains 2
+set top_chains 9
+
+# A macro counts as along an edge of the core when it stands this near to it, in microns.
+set buffer_south_margin 10.0
+set lane_north_margin 20.0
+
+# The kit's scan flops take scan data on SCD and the scan enable on SCE.
+set scan_data_pin SCD
+set scan_enable_pin SCE
+
+set failures 0
+
+proc report {status item text} {
+    puts [format "%s %s %s: %s" $status $::block_name $item $text]
+    if {$status ne "PASS"} {
+        incr ::failures
+    }
+}
+
+# Runs one item, and fails it on any error, since an item that cannot run has not passed.
+proc item {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        report FAIL $name "cannot run: [lindex [split $message "\n"] 0]"
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc area {box} {
+    expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+proc overlaps {box x_min y_min x_max y_max} {
+    expr {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min}
+}
+
+proc block_instances {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set inst
+    }
+}
+
+# edge of the die that a pin shape touches
+proc die_edge {box} {
+    set die [[ord::get_db_block] getDieArea]
+    set gaps [list \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+    set touched {}
+    foreach {edge gap} $gaps {
+        if {$gap <= 0} {
+            lappend touched $edge
+        }
+    }
+    if {[llength $touched] != 1} {
+        return "none"
+    }
+    return [lindex $touched 0]
+}
+
+# side of an instance that all its signal pins lie along, within a tenth of its size
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set reach_x [expr {([$box xMax] - [$box xMin]) / 10}]
+    set reach_y [expr {([$box yMax] - [$box yMin]) / 10}]
+    set sides {south north west east}
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set shape [$iterm getBBox]
+        set near [dict create \
+            south [expr {[$shape yMax] <= [$box yMin] + $reach_y}] \
+            north [expr {[$shape yMin] >= [$box yMax] - $reach_y}] \
+            west [expr {[$shape xMax] <= [$box xMin] + $reach_x}] \
+            east [expr {[$shape xMin] >= [$box xMax] - $reach_x}]]
+        set sides [lmap side $sides {
+            if {![dict get $near $side]} continue
+            set side
+        }]
+        incr pins
+    }
+    if {$pins == 0} {
+        return "none"
+    }
+    if {[llength $sides] != 1} {
+        return "mixed"
+    }
+    return [lindex $sides 0]
+}
+
+proc kind {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return block
+    }
+    dict get $::kinds [[$inst getMaster] getName]
+}
+
+proc output_nets {inst} {
+    lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }
+}
+
+# The chain elements that a net feeds through buffers and inverters: scan data pins, lane scan inputs and
+# scan output ports, each as {kind object}.
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        switch [kind $inst] {
+            buffer - inverter {
+                foreach next [output_nets $inst] {
+                    lappend found {*}[chain_loads $next]
+                }
+            }
+            block {
+                if {[string match scan_in* $pin]} {
+                    lappend found [list lane $iterm]
+                }
+            }
+            default {
+                if {$pin eq $::scan_data_pin} {
+                    lappend found [list flop $inst]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm]
+        }
+    }
+    return $found
+}
+
+# The input port that drives a net through buffers and inverters, or empty.
+proc source_port {net} {
+    if {[dict exists $::sources $net]} {
+        return [dict get $::sources $net]
+    }
+    set found ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set found [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$found ne "" || ![$iterm isOutputSignal] || [kind $inst] ni {buffer inverter}} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set found [source_port [$input getNet]]
+            }
+        }
+    }
+    dict set ::sources $net $found
+    return $found
+}
+
+# settings, layout and views
+item settings {
+    source flow/$block_name/setup.tcl
+    if {$stage ni {scan global legal}} {
+        error "unknown stage $stage"
+    }
+    if {$stage eq "scan" && $block_name ne "ra_lane"} {
+        error "the starting utilization is a target of the lane alone"
+    }
+}
+if {$failures > 0} {
+    exit 1
+}
+item layout {
+    if {![file exists $layout]} {
+        error "$layout is missing"
+    }
+    if {[file extension $layout] eq ".odb"} {
+        read_db $layout
+    } else {
+        read_lef $tech_lef
+        foreach lef $cell_lefs {
+            read_lef $lef
+        }
+        read_def $layout
+    }
+    if {$stage ne "scan"} {
+        foreach lib [dict get $libraries slow] {
+            read_liberty $lib
+        }
+        read_sdc $sdc_file
+    }
+}
+if {$failures > 0} {
+    exit 1
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+if {$stage eq "scan"} {
+    # starting utilization
+    # Standard-cell area over the core less the macro footprints, on the scan-inserted netlist before placement
+    # and repair add buffers.
+    item utilization {
+        set cell_area 0.0
+        set macro_area 0.0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
+            } else {
+                set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
+            }
+        }
+        set core_area [area $core]
+        set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
+        lassign $utilization_band low high
+        report [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}] utilization \
+            [format "%.1f%% (%.0f um2 of cells in %.0f um2 of core less %.0f um2 of macros), band %.0f to %.0f%%" \
+                $utilization $cell_area $core_area $macro_area $low $high]
+    }
+} else {
+    # macro keep-outs
+    # The halo is the floorplan's own setting. Rows must stay clear of it at every stage, and cells once they
+    # stand on legal sites, which global placement does not give them.
+    item keep-outs {
+        set stream [open flow/$block_name/floorplan.tcl]
+        set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} [read $stream]]
+        close $stream
+        if {[llength $settings] != 2} {
+            error "flow/$block_name/floorplan.tcl sets the halo [expr {[llength $settings] / 2}] times"
+        }
+        set halo [expr {round([lindex $settings 1] * [$block getDbUnitsPerMicron])}]
+        set keep_outs [lmap inst [block_instances] {
+            set box [$inst getBBox]
+            list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                [expr {[$box yMax] + $halo}]
+        }]
+        set rows_inside 0
+        foreach row [$block getRows] {
+            foreach keep_out $keep_outs {
+                if {[overlaps [$row getBBox] {*}$keep_out]} {
+                    incr rows_inside
+                    break
+                }
+            }
+        }
+        set cells_inside 0
+        set first ""
+        if {$stage eq "legal"} {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach keep_out $keep_outs {
+                    if {[overlaps [$inst getBBox] {*}$keep_out]} {
+                        if {$cells_inside == 0} {
+                            set first " (first [$inst getName])"
+                        }
+                        incr cells_inside
+                        break
+                    }
+                }
+            }
+            set judged "$cells_inside cells$first and $rows_inside rows"
+        } else {
+            set judged "$rows_inside rows (cells are judged once legally placed)"
+        }
+        report [expr {$rows_inside + $cells_inside == 0 ? "PASS" : "FAIL"}] keep-outs \
+            [format "%s within the %.2f um halo of %d macros" $judged [microns $halo] [llength $keep_outs]]
+    }
+
+    # pin sides
+    item pins {
+        if {$block_name eq "ra_lane"} {
+            set rules {* south}
+        } else {
+            set rules {
+                fail_* east kill_* east res_* east host_clk east host_rst_n east
+                clk west rst_n west tap_* west tck west trst_n west scan_* west test_mode west
+            }
+        }
+        set wrong {}
+        set checked 0
+        set corner_reach {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            set wanted ""
+            foreach {pattern edge} $rules {
+                if {[string match $pattern $name]} {
+                    set wanted $edge
+                    break
+                }
+            }
+            set boxes [concat {*}[lmap pin [$bterm getBPins] { $pin getBoxes }]]
+            if {[llength $boxes] == 0} {
+                lappend wrong "$name unplaced"
+                continue
+            }
+            foreach box $boxes {
+                set edge [die_edge $box]
+                if {$wanted eq ""} {
+                    lappend wrong "$name on $edge, which the plan gives no edge"
+                } elseif {$edge ne $wanted} {
+                    lappend wrong "$name on $edge, not $wanted"
+                } elseif {$block_name ne "ra_lane" && $name in {clk rst_n}} {
+                    set reach [microns [expr {hypot([$box xMin] - [$die xMin], [$box yMin] - [$die yMin])}]]
+                    lappend corner_reach [format "%s %.1f um" $name $reach]
+                    if {$reach > $clock_corner_reach} {
+                        lappend wrong [format "%s %.1f um from the southwest corner" $name $reach]
+                    }
+                }
+            }
+            incr checked
+        }
+        if {$block_name eq "ra_lane"} {
+            set text "every signal pin on the south edge"
+        } else {
+            set text [format "link, kill, result and host pins east, test pins west, clk and rst_n within %.0f um\
+                of the southwest corner (%s)" $clock_corner_reach [join $corner_reach ", "]]
+        }
+        if {[llength $wrong] == 0} {
+            report PASS pins "$checked pins, $text"
+        } else {
+            report FAIL pins "[llength $wrong] of $checked pins off the plan ($text): [join [lrange $wrong 0 4] {; }]"
+        }
+    }
+
+    # macro placement and orientation
+    item macros {
+        set wrong {}
+        set macros [lsort -command {apply {{first second} {string compare [$first getName] [$second getName]}}} \
+            [block_instances]]
+        foreach inst $macros {
+            if {[$inst getOrient] ni $macro_orientations} {
+                lappend wrong "[$inst getName] turned [$inst getOrient]"
+            }
+        }
+        if {$block_name eq "ra_lane"} {
+            # Each pair has an R0 macro over an MX one, both pin edges on the channel between them.
+            set pairs {}
+            foreach upper $macros {
+                if {[$upper getOrient] ne "R0" || [pin_side $upper] ne "south"} {
+                    continue
+                }
+                set box [$upper getBBox]
+                set lower ""
+                foreach other $macros {
+                    set other_box [$other getBBox]
+                    if {$other eq $upper || [$other_box yMax] > [$box yMin] \
+                        || [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} {
+                        continue
+                    }
+                    if {$lower eq "" || [$other_box yMax] > [[$lower getBBox] yMax]} {
+                        set lower $other
+                    }
+                }
+                if {$lower eq "" || [$lower getOrient] ne "MX" || [pin_side $lower] ne "north"} {
+                    continue
+                }
+                lappend pairs [list $upper $lower [microns [expr {[$box yMin] - [[$lower getBBox] yMax]}]]]
+            }
+            set paired {}
+            foreach pair $pairs {
+                lassign $pair upper lower channel
+                lappend paired $upper $lower
+                if {$channel < $lane_channel_min} {
+                    lappend wrong [format "channel of %.2f um between %s and %s" $channel [$upper getName] \
+                        [$lower getName]]
+                }
+            }
+            foreach inst $macros {
+                if {$inst ni $paired} {
+                    lappend wrong "[$inst getName] ([$inst getOrient], pins [pin_side $inst]) in no pair"
+                }
+            }
+            if {[llength $macros] != 4 || [llength $pairs] != 2} {
+                lappend wrong "[llength $macros] macros in [llength $pairs] pairs, planned 4 in 2"
+            }
+            set channels [lmap pair $pairs { format %.2f [lindex $pair 2] }]
+            set text [format "%d pairs, R0 over MX with pins on one channel of %s um" [llength $pairs] \
+                [join $channels ", "]]
+            set plan [format "two pairs, R0 over MX with pins on one channel of at least %.0f um" $lane_channel_min]
+        } else {
+            # buffer macros on the south edge with pins north, lanes in a row along the north edge
+            set lanes {}
+            foreach inst $macros {
+                set box [$inst getBBox]
+                if {[[$inst getMaster] getName] eq "ra_lane"} {
+                    lappend lanes $inst
+                    if {[pin_side $inst] ne "south"} {
+                        lappend wrong "[$inst getName] pins [pin_side $inst]"
+                    }
+                    set margin [microns [expr {[$core yMax] - [$box yMax]}]]
+                    if {$margin > $lane_north_margin} {
+                        lappend wrong [format "%s %.2f um below the core's north edge" [$inst getName] $margin]
+                    }
+                } else {
+                    if {[pin_side $inst] ne "north"} {
+                        lappend wrong "[$inst getName] pins [pin_side $inst]"
+                    }
+                    set margin [microns [expr {[$box yMin] - [$core yMin]}]]
+                    if {$margin > $buffer_south_margin} {
+                        lappend wrong [format "%s %.2f um above the core's south edge" [$inst getName] $margin]
+                    }
+                }
+            }
+            set lanes [lsort -command {apply {{first second} {
+                expr {[[$first getBBox] xMin] - [[$second getBBox] xMin]}
+            }}} $lanes]
+            set channels {}
+            foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+                set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+                lappend channels [format %.2f $channel]
+                if {$channel < 0 || $channel > $lane_row_channel_max} {
+                    lappend wrong [format "channel of %.2f um between %s and %s" $channel [$west getName] \
+                        [$east getName]]
+                }
+                if {[[$east getBBox] yMin] != [[$west getBBox] yMin]} {
+                    lappend wrong "[$west getName] and [$east getName] not in one row"
+                }
+            }
+            if {[llength $lanes] != 4} {
+                lappend wrong "[llength $lanes] lanes, planned 4"
+            }
+            set text [format "%d buffer macros on the south edge with pins north, %d lanes in a row along the\
+                north edge with pins south, channels of %s um" [expr {[llength $macros] - [llength $lanes]}] \
+                [llength $lanes] [join $channels ", "]]
+            set plan [format "buffer macros on the south edge with pins north, four lanes in a row along the north\
+                edge with pins south, channels of at most %.0f um" $lane_row_channel_max]
+        }
+        if {[llength $wrong] == 0} {
+            report PASS macros $text
+        } else {
+            report FAIL macros "[join [lrange $wrong 0 4] {; }] (plan: $plan)"
+        }
+    }
+
+    # cell kinds for tracing through the scan nets
+    set kinds {}
+    set sources {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $kinds $master] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {$lib_cell eq ""} {
+            dict set kinds $master other
+        } elseif {[get_property $lib_cell is_buffer]} {
+            dict set kinds $master buffer
+        } elseif {[get_property $lib_cell is_inverter]} {
+            dict set kinds $master inverter
+        } else {
+            dict set kinds $master other
+        }
+    }
+
+    # registers and block instances by clock
+    set clock_of {}
+    foreach clock [all_clocks] {
+        foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+            dict lappend clock_of [sta::sta_to_db_inst $cell] [get_name $clock]
+        }
+    }
+    set scan_clocks_here [lmap clock [all_clocks] {
+        if {[get_name $clock] in $unscanned_clocks} continue
+        get_name $clock
+    }]
+
+    # scan flops
+    # Every flop on a scanned clock is a scan flop whose enable comes from the scan enable port.
+    item "scan flops" {
+        set flops 0
+        set plain {}
+        set enable_off {}
+        set unclocked {}
+        foreach cell [all_registers -edge_triggered -cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {![dict exists $clock_of $inst]} {
+                lappend unclocked [$inst getName]
+                continue
+            }
+            set clocks [dict get $clock_of $inst]
+            if {[llength [lmap clock $clocks { if {$clock ni $scan_clocks_here} continue; set clock }]] == 0} {
+                continue
+            }
+            incr flops
+            set enable [$inst findITerm $scan_enable_pin]
+            if {$enable eq "NULL" || [$inst findITerm $scan_data_pin] eq "NULL"} {
+                lappend plain [$inst getName]
+            } elseif {[$enable getNet] eq "NULL" || [source_port [$enable getNet]] ne $scan_enable} {
+                lappend enable_off [$inst getName]
+            }
+        }
+        set text [format "%d flops on %s" $flops [join $scan_clocks_here " and "]]
+        if {[llength $plain] + [llength $enable_off] + [llength $unclocked] == 0} {
+            report PASS "scan flops" "$text, every one a scan flop enabled by $scan_enable"
+        } else {
+            report FAIL "scan flops" [format "%s: %d not scan flops%s, %d not enabled by %s%s, %d on no clock%s" \
+                $text [llength $plain] [expr {[llength $plain] ? " (first [lindex $plain 0])" : ""}] \
+                [llength $enable_off] $scan_enable \
+                [expr {[llength $enable_off] ? " (first [lindex $enable_off 0])" : ""}] \
+                [llength $unclocked] [expr {[llength $unclocked] ? " (first [lindex $unclocked 0])" : ""}]]
+        }
+    }
+
+    # chains
+    # Each chain is traced from its scan input port through scan data pins, and through lane segments at the
+    # top, to an output port. A chain stops where an element feeds no other or several.
+    set chains {}
+    set chain_flops {}
+    set held 0
+    item "chain stitching" {
+        set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+            if {![string match scan_in* [$bterm getName]]} continue
+            $bterm getName
+        }]]
+        set broken {}
+        set stitched 0
+        foreach input $inputs {
+            set index [regsub {.*\[([0-9]+)\]$} $input {\1}]
+            set net [[$block findBTerm $input] getNet]
+            set elements {}
+            set end ""
+            set current ""
+            while {$end eq ""} {
+                set loads [expr {$net eq "NULL" ? {} : [chain_loads $net]}]
+                if {$current ne "" && [lsearch -exact $loads [list flop $current]] >= 0} {
+                    set end "[$current getName] takes its own output"
+                    break
+                }
+                if {[llength $loads] != 1} {
+                    set end [format "%s feeds %d chain elements" \
+                        [expr {$current eq "" ? $input : [$current getName]}] [llength $loads]]
+                    break
+                }
+                lassign [lindex $loads 0] type object
+                switch $type {
+                    port {
+                        set end [$object getName]
+                    }
+                    lane {
+                        set lane [$object getInst]
+                        set lane_input [[$object getMTerm] getName]
+                        set lane_output [string map {scan_in scan_out} $lane_input]
+                        set current ""
+                        lappend elements [list lane $lane $lane_input]
+                        set net [[$lane findITerm $lane_output] getNet]
+                    }
+                    flop {
+                        if {[dict exists $chain_flops $object]} {
+                            set end "[$object getName] already on chain [dict get $chain_flops $object]"
+                            break
+                        }
+                        dict set chain_flops $object $index
+                        lappend elements [list flop $object]
+                        set current $object
+                        set outputs [output_nets $object]
+                        set net [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : "NULL"}]
+                    }
+                }
+            }
+            if {$end eq "scan_out\[$index\]"} {
+                incr stitched
+            } else {
+                lappend broken "$input: $end"
+            }
+            dict set chains $index [list $end $elements]
+        }
+
+        # scan flops left off the chains, most of them holding their own output before stitching
+        set scan_flops 0
+        foreach inst [$block getInsts] {
+            set data [$inst findITerm $scan_data_pin]
+            if {$data eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            incr scan_flops
+            set own [$inst findITerm Q]
+            if {$own ne "NULL" && [$data getNet] ne "NULL" && [$data getNet] eq [$own getNet]} {
+                incr held
+            }
+        }
+        set missing [expr {$scan_flops - [dict size $chain_flops]}]
+
+        # chain count and lane segments
+        # At the top chains 0 to 7 pass chain k % 2 of lane k / 2, and chain 8 passes no lane.
+        set expected [expr {$block_name eq "ra_lane" ? $lane_chains : $top_chains}]
+        if {[llength $inputs] != $expected} {
+            lappend broken "[llength $inputs] chains, planned $expected"
+        }
+        if {$block_name ne "ra_lane"} {
+            dict for {index chain} $chains {
+                set lanes [lmap element [lindex $chain 1] {
+                    if {[lindex $element 0] ne "lane"} continue
+                    format "%s/%s" [[lindex $element 1] getName] [lindex $element 2]
+                }]
+                set planned [expr {$index < 8 ? [list "u_lane[expr {$index / 2}]/scan_in\[[expr {$index % 2}]\]"] : {}}]
+                if {$lanes ne $planned} {
+                    lappend broken "chain $index passes lane segments {$lanes}, planned {$planned}"
+                }
+            }
+        }
+        set lengths [lmap {index chain} $chains {
+            llength [lsearch -all -index 0 [lindex $chain 1] flop]
+        }]
+        set elements [concat {*}[lmap {index chain} $chains { lindex $chain 1 }]]
+        set segments [llength [lsearch -all -index 0 $elements lane]]
+        if {[llength $broken] == 0 && $missing == 0} {
+            report PASS "chain stitching" [format \
+                "%d chains, each from its scan_in to its scan_out, of %s flops%s, all %d scan flops on one" \
+                [dict size $chains] [join $lengths ", "] \
+                [expr {$segments ? " and $segments lane segments as planned" : ""}] $scan_flops]
+        } else {
+            report FAIL "chain stitching" [format \
+                "%d of %d chains stitched; %d of %d scan flops on no chain, %d holding their own output; %s" \
+                $stitched $expected $missing $scan_flops $held [join [lrange $broken 0 3] {; }]]
+        }
+    }
+
+    proc element_clocks {element} {
+        lassign $element type object
+        if {![dict exists $::clock_of $object]} {
+            return {}
+        }
+        dict get $::clock_of $object
+    }
+
+    # chain clocks and ends, judged on the chains that run from port to port
+    set whole [dict filter $chains script {index chain} { expr {[lindex $chain 0] eq "scan_out\[$index\]"} }]
+    item "chain clocks" {
+        if {[dict size $whole] == 0} {
+            error "no chain runs from its scan_in to its scan_out yet"
+        }
+        set mixed {}
+        set text {}
+        dict for {index chain} $whole {
+            set clocks [lsort -unique [concat {*}[lmap element [lindex $chain 1] { element_clocks $element }]]]
+            lappend text "$index [join $clocks +]"
+            if {[llength $clocks] != 1} {
+                lappend mixed "chain $index on {$clocks}"
+            }
+        }
+        set judged [format "%d of %d chains" [dict size $whole] [dict size $chains]]
+        if {[llength $mixed] == 0 && [dict size $whole] == [dict size $chains]} {
+            report PASS "chain clocks" "$judged, each on one clock ([join $text {, }])"
+        } else {
+            report FAIL "chain clocks" "$judged judged, [llength $mixed] mixing clocks: [join $mixed {; }]"
+        }
+    }
+
+    item "chain ends" {
+        if {[dict size $whole] == 0} {
+            error "no chain runs from its scan_in to its scan_out yet"
+        }
+        set wrong {}
+        dict for {index chain} $whole {
+            lassign [lindex [lindex $chain 1] end] type object
+            if {$type eq "flop" && [regexp {(^|\.)stage1(\$|_reg|\[|$)} [$object getName]]} {
+                lappend wrong "chain $index ends on [$object getName]"
+            }
+        }
+        set judged [format "%d of %d chains" [dict size $whole] [dict size $chains]]
+        if {[llength $wrong] == 0 && [dict size $whole] == [dict size $chains]} {
+            report PASS "chain ends" "$judged, none ending on a synchronizer's first stage"
+        } else {
+            report FAIL "chain ends" "$judged judged: [join [concat $wrong {}] {; }]"
+        }
+    }
+
+    # routing layers
+    # The top signal layer of the flow's settings is the one that the sign-off limits give, and no signal pin
+    # lies above it.
+    item "routing layers" {
+        set stream [open signoff/$block_name.limits.toml]
+        set limits [read $stream]
+        close $stream
+        if {![regexp {\[routing\][^\[]*?top_layer\s*=\s*"([^"]+)"} $limits -> target]} {
+            error "signoff/$block_name.limits.toml gives no routing top_layer"
+        }
+        set top [lindex [split $signal_layers -] end]
+        set top_level [[$tech findLayer $top] getRoutingLevel]
+        set wrong {}
+        if {$top ne $target} {
+            lappend wrong "the flow's top signal layer is $top"
+        }
+        set stored [$block getMaxRoutingLayer]
+        if {$stored > 0 && $stored != $top_level} {
+            lappend wrong "the database routes signals up to routing layer $stored"
+        }
+        set pins 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    incr pins
+                    if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                        lappend wrong "[$bterm getName] on [[$box getTechLayer] getName]"
+                    }
+                }
+            }
+        }
+        if {[llength $wrong] == 0} {
+            report PASS "routing layers" "signals up to $top as planned, $pins signal pin shapes at or below it"
+        } else {
+            report FAIL "routing layers" "planned $target: [join [lrange $wrong 0 4] {; }]"
+        }
+    }
+}
+
+if {$failures > 0} {
+    exit 1
+}

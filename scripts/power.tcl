@@ -1,0 +1,59 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set parasitics $::env(POWER_PARASITICS)
+set out $::env(POWER_OUT)
+
+proc need_file {path} {
+    if {![file readable $path]} {
+        error "power: missing input $path"
+    }
+    return $path
+}
+
+set_thread_count $::env(POWER_THREADS)
+
+# typical corner, macros and the lane view last
+read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+read_lef [need_file $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+read_liberty [need_file $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
+foreach lef $::env(POWER_BLOCK_LEFS) {
+    read_lef [need_file $lef]
+}
+foreach lib $::env(POWER_BLOCK_LIBS) {
+    read_liberty [need_file $lib]
+}
+read_def [need_file $::env(POWER_DEF)]
+read_sdc [need_file $::env(POWER_SDC)]
+
+# Until the block is routed and extracted, the wires are estimated from the placement with the platform's
+# layer resistance and capacitance.
+if {$parasitics eq "extracted"} {
+    read_spef [need_file $::env(POWER_SPEF)]
+} elseif {$parasitics eq "estimated"} {
+    source [need_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    estimate_parasitics -placement
+} else {
+    error "power: POWER_PARASITICS is '$parasitics', not extracted or estimated"
+}
+file mkdir $out
+set parasitic_report $out/[[ord::get_db_block] getName].parasitics.txt
+report_parasitic_annotation > $parasitic_report
+
+# one report for each run and instance
+# POWER_RUNS gives, for each report, its name, the instance of the bench's design that holds the block, and the
+# dump of that run. A dump read later replaces the activity of every pin that it covers.
+foreach {name scope vcd} $::env(POWER_RUNS) {
+    read_vcd -scope $scope [need_file $vcd]
+    set source [open $out/$name.source.txt w]
+    puts $source "def $::env(POWER_DEF)"
+    puts $source "parasitics $parasitics"
+    puts $source "vcd $vcd"
+    puts $source "scope $scope"
+    puts $source "parasitic_report $parasitic_report"
+    close $source
+    report_activity_annotation > $out/$name.annotation.txt
+    report_power -digits 6 -format json > $out/$name.power.json
+    puts "power: $name from $scope"
+    report_power -digits 4
+}

@@ -1,0 +1,136 @@
+set fault $::env(FAULT_KIND)
+
+read_db $::env(FAULT_LAYOUT)
+set block [ord::get_db_block]
+
+# The scan flop that a chain net feeds through buffers, or the buffer that drives a scan output port.
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [list flop $inst]
+        }
+        if {[[$iterm getMTerm] getName] ne "A" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        foreach port [$output getBTerms] {
+            if {[string match scan_out* [$port getName]]} {
+                return [list port $inst]
+            }
+        }
+        set found [scan_load $output]
+        if {$found ne ""} {
+            return $found
+        }
+    }
+    return ""
+}
+
+# The port whose clock reaches a flop through buffers, inverters and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            error "the clock of [$inst getName] comes from $master"
+        }
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# one bad copy of the layout
+# Each copy is written at test time from the layout that the flow has just built, and is never committed.
+switch $fault {
+    macro_r90 {
+        set macros [lsort [lmap inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            $inst getName
+        }]]
+        set macro [$block findInst [lindex $macros 0]]
+        $macro setPlacementStatus PLACED
+        $macro setOrient R90
+        $macro setPlacementStatus FIRM
+        puts "[$macro getName] turned R90"
+    }
+    pin_north {
+        # an input of the lane's operation link on the north edge
+        set pin [$block findBTerm in_valid]
+        set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
+        set die [$block getDieArea]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {double([$die yMax]) / $units}]
+        place_pin -pin_name in_valid -layer [[$box getTechLayer] getName] -location [list $x $y] \
+            -force_to_die_boundary
+        puts [format "in_valid moved to %.2f %.2f um" $x $y]
+    }
+    chain_end {
+        # The reset synchronizer's first stage leaves the head of its chain for the tail, and the second stage
+        # takes its place.
+        set first ""
+        foreach inst [$block getInsts] {
+            if {[string match {u_reset_sync.stage1$*} [$inst getName]]} {
+                set first $inst
+            }
+        }
+        set head_net [[$first findITerm SCD] getNet]
+        set first_net [[$first findITerm Q] getNet]
+        set second [lindex [scan_load $first_net] 1]
+        set last $second
+        while {[lindex [set next [scan_load [[$last findITerm Q] getNet]]] 0] eq "flop"} {
+            set last [lindex $next 1]
+        }
+        set tail_net [[$last findITerm Q] getNet]
+        set out_buffer [lindex $next 1]
+        [$second findITerm SCD] disconnect
+        [$second findITerm SCD] connect $head_net
+        [$first findITerm SCD] disconnect
+        [$first findITerm SCD] connect $tail_net
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $first_net
+        puts "[$first getName] moved to the end of its chain, after [$last getName]"
+    }
+    chain_clock {
+        # A clk flop and a host_clk flop change places between their chains, each taking the other's scan data
+        # input and feeding the other's next element.
+        set picked {}
+        foreach inst [$block getInsts] {
+            set data [$inst findITerm SCD]
+            if {$data eq "NULL" || [regexp {stage[12]} [$inst getName]]} {
+                continue
+            }
+            set port [clock_port $inst]
+            if {$port in {clk host_clk} && ![dict exists $picked $port]} {
+                set next [scan_load [[$inst findITerm Q] getNet]]
+                if {[lindex $next 0] eq "flop"} {
+                    dict set picked $port [list $inst [$data getNet] [lindex $next 1]]
+                }
+            }
+        }
+        lassign [dict get $picked clk] core_flop core_head core_next
+        lassign [dict get $picked host_clk] host_flop host_head host_next
+        foreach {flop head next} [list $core_flop $host_head $host_next \
+            $host_flop $core_head $core_next] {
+            [$flop findITerm SCD] disconnect
+            [$flop findITerm SCD] connect $head
+            [$next findITerm SCD] disconnect
+            [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+        }
+        puts "[$core_flop getName] on clk and [$host_flop getName] on host_clk change chains"
+    }
+    default {
+        error "unknown fault $fault"
+    }
+}
+write_def $::env(FAULT_OUTPUT)
