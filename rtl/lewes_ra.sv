@@ -27,6 +27,19 @@ module lewes_ra
   logic                            core_rst_n;
   logic                            host_side_rst_n;
 
+  logic                            buffer_clk;
+  logic                            kill_clk;
+  logic                            results_clk;
+  logic                            results_host_clk;
+  logic                            mbist_clk;
+  logic                            buffer_request;
+  logic                            distributor_request;
+  logic                            kill_request;
+  logic                            results_request;
+  logic                            fifo_write_request;
+  logic                            fifo_read_request;
+  logic                            mbist_request;
+
   logic                            buffer_room;
   logic                            beat_valid;
   logic [95:0]                     beat_data;
@@ -59,6 +72,7 @@ module lewes_ra
   logic                            mbist_start;
   logic                            buffer_mbist_done;
   logic                            buffer_mbist_fail;
+  logic                            buffer_mbist_active;
   logic [5:0]                      mbist_status;
 
   // resets
@@ -76,6 +90,46 @@ module lewes_ra
     .rst_n_out(host_side_rst_n)
   );
 
+  // unit clock gates
+  // Each enable is made in its own unit, from that unit's registers and from
+  // the input, credit and handshake registers in front of it, which stay on
+  // clk. A beat, kill, credit or result word that reaches a stopped unit is
+  // held there, and the enable is up in the cycle before the unit must load.
+  ra_clock_gate u_buffer_clock_gate (
+    .clk(clk),
+    .enable(buffer_request || distributor_request),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  ra_clock_gate u_kill_clock_gate (
+    .clk(clk),
+    .enable(kill_request),
+    .test_enable(scan_en),
+    .gated_clk(kill_clk)
+  );
+
+  ra_clock_gate u_results_clock_gate (
+    .clk(clk),
+    .enable(results_request || fifo_write_request),
+    .test_enable(scan_en),
+    .gated_clk(results_clk)
+  );
+
+  ra_clock_gate u_results_host_clock_gate (
+    .clk(host_clk),
+    .enable(fifo_read_request),
+    .test_enable(scan_en),
+    .gated_clk(results_host_clk)
+  );
+
+  ra_clock_gate u_mbist_clock_gate (
+    .clk(clk),
+    .enable(mbist_request),
+    .test_enable(scan_en),
+    .gated_clk(mbist_clk)
+  );
+
   // fail path
   ra_ingress u_ingress (
     .clk(clk),
@@ -89,7 +143,9 @@ module lewes_ra
   );
 
   ra_fail_buffer u_buffer (
-    .clk(clk),
+    .clk(buffer_clk),
+    .free_clk(clk),
+    .mbist_clk(mbist_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -105,11 +161,14 @@ module lewes_ra
     .head_take(head_take),
     .mbist_start(mbist_start),
     .mbist_done(buffer_mbist_done),
-    .mbist_fail(buffer_mbist_fail)
+    .mbist_fail(buffer_mbist_fail),
+    .mbist_active(buffer_mbist_active),
+    .clock_request(buffer_request)
   );
 
   ra_distributor u_distributor (
-    .clk(clk),
+    .clk(buffer_clk),
+    .free_clk(clk),
     .rst_n(core_rst_n),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -120,7 +179,8 @@ module lewes_ra
     .head_take(head_take),
     .lane_credit(lane_in_credit),
     .lane_valid(lane_in_valid),
-    .lane_data(lane_in_data)
+    .lane_data(lane_in_data),
+    .clock_request(distributor_request)
   );
 
   // analysis lanes
@@ -218,39 +278,47 @@ module lewes_ra
 
   // kill events
   ra_kill_map u_kill_map (
-    .clk(clk),
+    .clk(kill_clk),
+    .free_clk(clk),
     .rst_n(core_rst_n),
     .lane_kill_valid(lane_kill_valid),
     .lane_kill_set(lane_kill_set),
     .lane_kill_index(lane_kill_index),
     .lane_kill_credit(lane_kill_credit),
     .kill_valid(kill_valid),
-    .kill_device(kill_device)
+    .kill_device(kill_device),
+    .clock_request(kill_request)
   );
 
   // results
   ra_results u_results (
-    .clk(clk),
+    .clk(results_clk),
+    .free_clk(clk),
     .rst_n(core_rst_n),
     .lane_result_valid(lane_result_valid),
     .lane_result_data(lane_result_data),
     .lane_result_credit(lane_result_credit),
     .push_valid(push_valid),
     .push_data(push_data),
-    .push_ready(push_ready)
+    .push_ready(push_ready),
+    .clock_request(results_request)
   );
 
   ra_result_fifo u_result_fifo (
-    .clk(clk),
+    .clk(results_clk),
+    .free_clk(clk),
     .rst_n(core_rst_n),
     .push_valid(push_valid),
     .push_data(push_data),
     .push_ready(push_ready),
-    .host_clk(host_clk),
+    .write_request(fifo_write_request),
+    .host_clk(results_host_clk),
+    .host_free_clk(host_clk),
     .host_rst_n(host_side_rst_n),
     .res_valid(res_valid),
     .res_ready(res_ready),
-    .res_data(res_data)
+    .res_data(res_data),
+    .read_request(fifo_read_request)
   );
 
   // test access and memory test
@@ -266,7 +334,8 @@ module lewes_ra
   );
 
   ra_mbist_control u_mbist_control (
-    .clk(clk),
+    .clk(mbist_clk),
+    .free_clk(clk),
     .rst_n(core_rst_n),
     .tap_start(tap_mbist_start),
     .start(mbist_start),
@@ -274,7 +343,9 @@ module lewes_ra
     .lane_fail(lane_mbist_fail),
     .buffer_done(buffer_mbist_done),
     .buffer_fail(buffer_mbist_fail),
-    .status(mbist_status)
+    .buffer_active(buffer_mbist_active),
+    .status(mbist_status),
+    .clock_request(mbist_request)
   );
 
   // scan chains are stitched after placement

@@ -2,6 +2,7 @@ module ra_distributor
   import ra_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            free_clk,
   input  logic                            rst_n,
   input  logic                            head_valid,
   input  logic [95:0]                     head_data,
@@ -12,7 +13,8 @@ module ra_distributor
   output logic                            head_take,
   input  logic [3:0]                      lane_credit,
   output logic [3:0]                      lane_valid,
-  output logic [3:0][OPERATION_WIDTH-1:0] lane_data
+  output logic [3:0][OPERATION_WIDTH-1:0] lane_data,
+  output logic                            clock_request
 );
 
   logic [OPERATION_WIDTH-1:0]      slot0_operation;
@@ -22,8 +24,10 @@ module ra_distributor
   logic [3:0]                      fits;
   logic [3:0]                      room_one;
   logic [3:0]                      room_two;
+  logic [3:0]                      write_offered;
   logic [3:0][1:0]                 write_count;
   logic [3:0][OPERATION_WIDTH-1:0] write_first;
+  logic [3:0]                      queue_request;
 
   // lane operations of the head beat
   assign slot0_operation = {KIND_FAIL, head_data[47:40], head_data[37:22], head_data[21:8]};
@@ -42,11 +46,14 @@ module ra_distributor
   assign head_take = head_valid && (&fits);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign write_offered[lane] = head_valid && (head_needed[lane] != 2'd0);
     assign write_count[lane] = head_take ? head_needed[lane] : 2'd0;
 
     ra_distributor_queue u_queue (
       .clk(clk),
+      .free_clk(free_clk),
       .rst_n(rst_n),
+      .write_offered(write_offered[lane]),
       .write_count(write_count[lane]),
       .write_first(write_first[lane]),
       .write_second(slot1_operation),
@@ -54,8 +61,11 @@ module ra_distributor
       .room_two(room_two[lane]),
       .lane_credit(lane_credit[lane]),
       .link_valid(lane_valid[lane]),
-      .link_data(lane_data[lane])
+      .link_data(lane_data[lane]),
+      .clock_request(queue_request[lane])
     );
   end
+
+  assign clock_request = |queue_request;
 
 endmodule

@@ -2,7 +2,9 @@ module ra_distributor_queue
   import ra_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       free_clk,
   input  logic                       rst_n,
+  input  logic                       write_offered,
   input  logic [1:0]                 write_count,
   input  logic [OPERATION_WIDTH-1:0] write_first,
   input  logic [OPERATION_WIDTH-1:0] write_second,
@@ -10,7 +12,8 @@ module ra_distributor_queue
   output logic                       room_two,
   input  logic                       lane_credit,
   output logic                       link_valid,
-  output logic [OPERATION_WIDTH-1:0] link_data
+  output logic [OPERATION_WIDTH-1:0] link_data,
+  output logic                       clock_request
 );
 
   // the credits match the lane input queue
@@ -28,6 +31,7 @@ module ra_distributor_queue
   logic [3:0]                 credits;
   logic                       credit_return;
   logic                       launch;
+  logic                       room_settled;
 
   assign second_pointer = write_pointer + 3'd1;
   assign launch = (count != 4'd0) && (credits != 4'd0);
@@ -99,13 +103,21 @@ module ra_distributor_queue
     end
   end
 
+  // The credit return register runs on the free clock, so that a credit
+  // that reaches a stopped unit is held until the unit clock runs.
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= lane_credit;
+    end
+  end
+
   // credits of the lane input queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit_return <= 1'b0;
       credits <= 4'(CREDITS);
     end else begin
-      credit_return <= lane_credit;
       credits <= credits + 4'(credit_return) - 4'(launch);
     end
   end
@@ -125,14 +137,23 @@ module ra_distributor_queue
     end
   end
 
+  // The unit clock runs while a beat may write here, while entries wait or a
+  // credit returns, for the edge that drops the link valid, and while the
+  // room flags are behind the count after reset.
+  assign room_settled = (room_one == (count <= 4'(DEPTH - 1))) && (room_two == (count <= 4'(DEPTH - 2)));
+  assign clock_request = write_offered || (count != 4'd0) || credit_return || link_valid || !room_settled;
+
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n)
     (count + 4'(write_count)) <= 4'(DEPTH));
 
-  credits_in_bounds: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_in_bounds: assert property (@(posedge free_clk) disable iff (!rst_n)
     credits <= 4'(CREDITS));
 
-  write_count_legal: assert property (@(posedge clk) disable iff (!rst_n)
+  write_count_legal: assert property (@(posedge free_clk) disable iff (!rst_n)
     write_count != 2'd3);
+
+  loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    ((write_count != 2'd0) || launch || credit_return || (count_next != count) || (room_one_next != room_one) || (room_two_next != room_two) || (link_valid != launch)) |-> clock_request);
 
 endmodule

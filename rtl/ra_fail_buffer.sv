@@ -1,5 +1,7 @@
 module ra_fail_buffer (
   input  logic            clk,
+  input  logic            free_clk,
+  input  logic            mbist_clk,
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic            test_mode,
@@ -15,13 +17,16 @@ module ra_fail_buffer (
   input  logic            head_take,
   input  logic            mbist_start,
   output logic            mbist_done,
-  output logic            mbist_fail
+  output logic            mbist_fail,
+  output logic            mbist_active,
+  output logic            clock_request
 );
 
   localparam int STAGE_DEPTH = 4;
   localparam int MACRO_ENTRIES = 256;
 
   logic [8:0]      stored;
+  logic            room_next;
   logic [7:0]      write_address;
   logic [7:0]      read_address;
   logic            write_enable;
@@ -66,6 +71,19 @@ module ra_fail_buffer (
   // read path and this read together stay within the stage depth.
   assign read_enable = (stored != 9'd0) && (in_flight < 3'(STAGE_DEPTH));
 
+  // The ingress registers this flag once more, so three beats may still
+  // arrive after the count that it is made from. The test is made on the
+  // count before this edge, for each way it moves.
+  always_comb begin
+    if (write_enable && !read_enable) begin
+      room_next = stored <= 9'(MACRO_ENTRIES - 4);
+    end else if (read_enable && !write_enable) begin
+      room_next = stored <= 9'(MACRO_ENTRIES - 2);
+    end else begin
+      room_next = stored <= 9'(MACRO_ENTRIES - 3);
+    end
+  end
+
   // macro count, addresses and room
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,17 +101,7 @@ module ra_fail_buffer (
       if (read_enable) begin
         read_address <= read_address + 8'd1;
       end
-
-      // The ingress registers this flag once more, so three beats may still
-      // arrive after the count that it is made from. The test is made on the
-      // count before this edge, for each way it moves.
-      if (write_enable && !read_enable) begin
-        room <= (stored <= 9'(MACRO_ENTRIES - 4));
-      end else if (read_enable && !write_enable) begin
-        room <= (stored <= 9'(MACRO_ENTRIES - 2));
-      end else begin
-        room <= (stored <= 9'(MACRO_ENTRIES - 3));
-      end
+      room <= room_next;
     end
   end
 
@@ -188,7 +196,7 @@ module ra_fail_buffer (
   ra_mbist #(
     .MACROS(3)
   ) u_mbist (
-    .clk(clk),
+    .clk(mbist_clk),
     .rst_n(rst_n),
     .start(mbist_start),
     .done(mbist_done),
@@ -202,17 +210,34 @@ module ra_fail_buffer (
     .bist_rd_data(macro_data)
   );
 
+  assign mbist_active = bist_enable;
+
+  // The unit clock runs while a beat arrives or is in flight, while the room
+  // flag is behind the count after reset, and while the engine owns the
+  // macros. A read is issued in every cycle in which the macros hold a beat
+  // and the stage has space, so a beat is in flight whenever they hold one.
+  assign clock_request = beat_valid || read_pending || read_valid || head_valid || (room != (stored <= 9'(MACRO_ENTRIES - 3))) || bist_enable;
+
   // checks
-  no_idle_access: assert property (@(posedge clk) disable iff (!rst_n)
+  no_idle_access: assert property (@(posedge free_clk) disable iff (!rst_n)
     ((stored == 9'd0) && !beat_valid) |-> !(read_enable || write_enable));
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n)
     write_enable |-> (stored < 9'(MACRO_ENTRIES)));
 
-  stage_in_bounds: assert property (@(posedge clk) disable iff (!rst_n)
+  stage_in_bounds: assert property (@(posedge free_clk) disable iff (!rst_n)
     in_flight <= 3'(STAGE_DEPTH));
 
-  no_empty_take: assert property (@(posedge clk) disable iff (!rst_n)
+  no_empty_take: assert property (@(posedge free_clk) disable iff (!rst_n)
     head_take |-> head_valid);
+
+  in_flight_while_stored: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (stored != 9'd0) |-> (in_flight != 3'd0));
+
+  loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (write_enable || read_enable || read_pending || read_valid || stage_push || head_take || (room_next != room)) |-> clock_request);
+
+  bist_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (bist_enable || bist_read_enable || bist_write_enable) |-> clock_request);
 
 endmodule

@@ -2,19 +2,22 @@ module ra_kill_map
   import ra_pkg::*;
 (
   input  logic            clk,
+  input  logic            free_clk,
   input  logic            rst_n,
   input  logic [3:0]      lane_kill_valid,
   input  logic [3:0]      lane_kill_set,
   input  logic [3:0][7:0] lane_kill_index,
   output logic [3:0]      lane_kill_credit,
   output logic            kill_valid,
-  output logic [9:0]      kill_device
+  output logic [9:0]      kill_device,
+  output logic            clock_request
 );
 
   logic [3:0]      queued;
   logic [3:0][8:0] queue_head;
   logic [3:0]      take;
   logic [3:0]      marked;
+  logic [3:0]      queue_request;
 
   logic [1:0]      last_lane;
   logic            selected;
@@ -39,13 +42,15 @@ module ra_kill_map
       .DEPTH(LINK_CREDITS)
     ) u_queue (
       .clk(clk),
+      .free_clk(free_clk),
       .rst_n(rst_n),
       .in_valid(lane_kill_valid[lane]),
       .in_data({lane_kill_set[lane], lane_kill_index[lane]}),
       .out_valid(queued[lane]),
       .out_data(queue_head[lane]),
       .out_take(take[lane]),
-      .credit(lane_kill_credit[lane])
+      .credit(lane_kill_credit[lane]),
+      .clock_request(queue_request[lane])
     );
 
     logic [9:0] head_device;
@@ -142,5 +147,14 @@ module ra_kill_map
   end
 
   assign kill_device = pending_device;
+
+  // The unit clock runs while a kill is queued and in the cycle after each
+  // take, when the queue's credit, the map write and the kill port register
+  // all load, so the queues' own requests cover the whole map.
+  assign clock_request = |queue_request;
+
+  // checks
+  loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (selected || pending || (kill_valid != event_valid)) |-> clock_request);
 
 endmodule

@@ -3,13 +3,15 @@ module ra_link_queue #(
   parameter int DEPTH = 4
 ) (
   input  logic             clk,
+  input  logic             free_clk,
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_take,
-  output logic             credit
+  output logic             credit,
+  output logic             clock_request
 );
 
   localparam int SPARE = DEPTH - 1;
@@ -34,8 +36,10 @@ module ra_link_queue #(
   assign consume = out_take && ((count != '0) || to_entries);
   assign head_load = to_head || out_take;
 
-  // the head is a register of its own, so the arbiter reads it from flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head is a register of its own, so the arbiter reads it from flops.
+  // It runs on the free clock to catch a word that reaches a stopped unit,
+  // and the entries behind it load only while the head is full.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (head_load) begin
@@ -53,7 +57,7 @@ module ra_link_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (head_load) begin
       out_data <= (count == '0) ? in_data : oldest;
     end
@@ -88,11 +92,17 @@ module ra_link_queue #(
     end
   end
 
+  // unit clock while a word is held or a credit is owed
+  assign clock_request = out_valid || credit;
+
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n)
     to_entries |-> (count < (POINTER_WIDTH + 1)'(SPARE)));
 
-  no_empty_take: assert property (@(posedge clk) disable iff (!rst_n)
+  no_empty_take: assert property (@(posedge free_clk) disable iff (!rst_n)
     out_take |-> out_valid);
+
+  loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (to_entries || consume || (credit != out_take)) |-> clock_request);
 
 endmodule

@@ -2,15 +2,19 @@ module ra_result_fifo
   import ra_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    free_clk,
   input  logic                    rst_n,
   input  logic                    push_valid,
   input  logic [RESULT_WIDTH-1:0] push_data,
   output logic                    push_ready,
+  output logic                    write_request,
   input  logic                    host_clk,
+  input  logic                    host_free_clk,
   input  logic                    host_rst_n,
   output logic                    res_valid,
   input  logic                    res_ready,
-  output logic [RESULT_WIDTH-1:0] res_data
+  output logic [RESULT_WIDTH-1:0] res_data,
+  output logic                    read_request
 );
 
   localparam int DEPTH = 16;
@@ -35,16 +39,17 @@ module ra_result_fifo
   logic       filled;
   logic       pop;
 
-  // each side sees the other side's reset as data
+  // Each side sees the other side's reset as data. The synchronizers run on
+  // the free clocks, and each side's own registers on its unit clock.
   ra_sync u_host_running_sync (
-    .clk(clk),
+    .clk(free_clk),
     .rst_n(rst_n),
     .d(host_rst_n),
     .q(host_running)
   );
 
   ra_sync u_core_running_sync (
-    .clk(host_clk),
+    .clk(host_free_clk),
     .rst_n(host_rst_n),
     .d(rst_n),
     .q(core_running)
@@ -53,14 +58,14 @@ module ra_result_fifo
   // pointers across
   for (genvar index = 0; index < 5; index++) begin : g_pointer_sync
     ra_sync u_read_pointer_sync (
-      .clk(clk),
+      .clk(free_clk),
       .rst_n(rst_n),
       .d(read_gray[index]),
       .q(read_gray_seen[index])
     );
 
     ra_sync u_write_pointer_sync (
-      .clk(host_clk),
+      .clk(host_free_clk),
       .rst_n(host_rst_n),
       .d(write_gray[index]),
       .q(write_gray_synced[index])
@@ -139,11 +144,22 @@ module ra_result_fifo
     end
   end
 
+  // unit clocks while a word is offered, held or on its way, or while the
+  // other side is in reset
+  assign write_request = push_valid || !host_running;
+  assign read_request = filled || res_valid || !core_running || (write_gray_synced != write_gray_seen);
+
   // checks
-  write_gray_one_step: assert property (@(posedge clk) disable iff (!rst_n || !host_running)
+  write_gray_one_step: assert property (@(posedge free_clk) disable iff (!rst_n || !host_running)
     $countones(write_gray ^ $past(write_gray)) <= 1);
 
-  read_gray_one_step: assert property (@(posedge host_clk) disable iff (!host_rst_n || !core_running)
+  read_gray_one_step: assert property (@(posedge host_free_clk) disable iff (!host_rst_n || !core_running)
     $countones(read_gray ^ $past(read_gray)) <= 1);
+
+  write_loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (push || !host_running) |-> write_request);
+
+  read_loads_clocked: assert property (@(posedge host_free_clk) disable iff (!host_rst_n)
+    (pop || !core_running || ((pop || res_ready) && (res_valid != pop)) || (write_gray_synced != write_gray_seen)) |-> read_request);
 
 endmodule

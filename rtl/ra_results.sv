@@ -2,13 +2,15 @@ module ra_results
   import ra_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         free_clk,
   input  logic                         rst_n,
   input  logic [3:0]                   lane_result_valid,
   input  logic [3:0][RESULT_WIDTH-1:0] lane_result_data,
   output logic [3:0]                   lane_result_credit,
   output logic                         push_valid,
   output logic [RESULT_WIDTH-1:0]      push_data,
-  input  logic                         push_ready
+  input  logic                         push_ready,
+  output logic                         clock_request
 );
 
   logic [3:0]                   queued;
@@ -17,6 +19,7 @@ module ra_results
   logic [3:0]                   head_device;
   logic [3:0]                   at_end;
   logic [3:0]                   ready;
+  logic [3:0]                   queue_request;
 
   logic [1:0]                   last_lane;
   logic                         locked;
@@ -42,13 +45,15 @@ module ra_results
       .DEPTH(LINK_CREDITS)
     ) u_queue (
       .clk(clk),
+      .free_clk(free_clk),
       .rst_n(rst_n),
       .in_valid(lane_result_valid[lane]),
       .in_data(queue_in),
       .out_valid(queued[lane]),
       .out_data(queue_out),
       .out_take(take[lane]),
-      .credit(lane_result_credit[lane])
+      .credit(lane_result_credit[lane]),
+      .clock_request(queue_request[lane])
     );
 
     assign queue_head[lane] = queue_out[RESULT_WIDTH-1:0];
@@ -133,8 +138,14 @@ module ra_results
     end
   end
 
+  // unit clock while a word is queued or offered to the fifo
+  assign clock_request = (|queue_request) || push_valid;
+
   // checks
-  no_end_inside_device: assert property (@(posedge clk) disable iff (!rst_n)
+  no_end_inside_device: assert property (@(posedge free_clk) disable iff (!rst_n)
     locked |-> !at_end[last_lane]);
+
+  loads_clocked: assert property (@(posedge free_clk) disable iff (!rst_n)
+    (emit || (load && ((|queued) || (push_valid != (selected || sweep_end))))) |-> clock_request);
 
 endmodule
