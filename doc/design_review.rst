@@ -134,6 +134,15 @@ over the revised plan.
      - ``start`` is a level, and the ``clk`` side ignores it until it has seen
        it low since its own reset.
      - ``test=mbist``
+   * - C5
+     - With the lanes idle, the spine's tree still drove 979 inferred gates
+       and 324 free-running flops in every cycle, and idle standard-cell power
+       was 16.8% of full load against 15%.
+     - medium
+     - Five unit gates in the spine with enables from top registers, and
+       free-running heads that catch words and credits arriving at a stopped
+       unit (the spine's form of R10).
+     - power of the workloads, ``test=buffer`` and the units' own assertions
 
 The top level's share of the static IR-drop budget, 1.2%, could not be
 checked against a case, since it rests on the TopMetal1 trunks in the lane
