@@ -151,8 +151,9 @@ Top-level ports
      - ``clk`` / ``host_clk``
      - scan chain outputs
 
-Scan chains 0 to 7 are on ``clk``: chain ``k`` runs through a segment of the
-top level and then through chain ``k % 2`` of lane ``k / 2``. Chain 8 holds the
+Scan chains 0 to 7 are on ``clk``: ``scan_in[k]`` drives chain ``k % 2`` of
+lane ``k / 2``, whose output continues through a segment of the top level to
+``scan_out[k]``. Chain 8 holds the
 ``host_clk`` registers. The TAP's own registers are not scanned. In the RTL the
 scan outputs are driven low and the chains are stitched after placement.
 

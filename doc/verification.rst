@@ -70,10 +70,11 @@ Checks
        lanes and carries the number of ``DEVICE`` words.
    * - resets
      - ``fail_ready`` and ``kill_valid`` are low while ``rst_n`` is low and
-       until its synchronizer releases, ``res_valid`` is low while
-       ``host_rst_n`` is low and four host edges after ``rst_n`` falls, and
-       no transfer happens meanwhile. Words lost to a reset are accepted only
-       from lanes whose FIFO path that reset cleared, at most 64 a reset.
+       until its synchronizer releases. ``res_valid`` is low while
+       ``host_rst_n`` is low, and from the fourth host edge after ``rst_n``
+       falls until ``rst_n`` rises. No transfer happens meanwhile. Words
+       lost to a reset are accepted only from lanes whose FIFO path that
+       reset cleared, at most 64 a reset.
    * - control outputs
      - ``fail_ready``, ``kill_valid`` and ``res_valid`` are never unknown out
        of reset, nor is the data that a valid qualifies.
@@ -111,7 +112,7 @@ Runs
      - 256 configured devices of lane 0, then two fails for lane 0 every
        fourth cycle, and the partial power window.
    * - ``+test=latency``
-     - 32 isolated kills, eight in each lane, at random distances, figure
+     - 32 isolated kills, eight in each lane, 3 to 300 cycles apart, figure
        ``kill_latency_cycles``, and more kills in one lane than its kill
        queue holds.
    * - ``+test=forwarding``
@@ -127,8 +128,9 @@ Runs
    * - ``+test=config``
      - ``CFG_DEVICE`` and ``END_TEST`` under random result backpressure, a
        lane with 10 devices against one with 256 (R11), further
-       ``END_TEST`` packets while the first sweep drains, kills of four lanes in one cycle in round-robin order,
-       kill map set and clear, and a clear behind an older kill (C2).
+       ``END_TEST`` packets while the first sweep drains, kills of four
+       lanes in one cycle in round-robin order, kill map set and clear, and
+       a clear behind an older kill (C2).
    * - ``+test=buffer``
      - A full fail buffer with packets stored in its macros (R4), one lane
        at two fails a cycle, isolated kills in an idle lane (R10), a kill
@@ -146,8 +148,9 @@ Runs
      - 30,000 cycles of mixed random traffic, reserved and ignored packet
        bits, random result backpressure, TAP access and random resets.
 
-The lane bench runs with ``ra_lane`` alone, from the ``[[extra_bench]]``
-entry of the lane's sign-off configuration.
+The twelve runs take about 2.3 s of simulation together. The lane bench
+runs with ``ra_lane`` alone, from the ``[[extra_bench]]`` entry of the lane's
+sign-off configuration, and its three runs take about 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +161,8 @@ entry of the lane's sign-off configuration.
    * - ``+test=lane +seed=1``, ``+seed=2``
      - Reserved operations of kind 3 with any payload, sweeps of no device,
        some devices and all 256, the end-of-sweep word and its count, kill
-       and result links held without credits, then twelve rounds of random
+       and result links held without credits, both with nothing else to do
+       and with operations waiting, then twelve rounds of random
        operations over 48 devices with random credit returns and three
        resets in mid-traffic.
    * - ``+test=mbist``
@@ -240,14 +244,192 @@ Figures
 Mutants
 -------
 
-MUTANTS_PENDING
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic for each level, and a mutant is caught when a run fails or
+hangs. The lane's draw counts both benches. The figures below are from the
+RTL with the unit clock gates at the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Level
+     - All
+     - Control
+     - Bar
+   * - ``lewes_ra``
+     - 25 of 30
+     - 16 of 20, and 1 proved equivalent
+     - 26 of 30 and 14 of 20
+   * - ``ra_lane``
+     - 28 of 30
+     - 18 of 20, and 1 proved equivalent
+     - 26 of 30 and 14 of 20
+
+The top level misses its bar of 26 of 30 by one mutant. Two of its five
+survivors in that draw are in the enables of the unit clock gates and change
+only when a clock runs, which no port shows. This miss is open.
+
+The lane's own bench catches the lane's ``idle`` stuck low and an
+``END_TEST`` or reserved operation that enters the pipeline, which the top
+hides. Without it the lane's draw gives 27 of 30 and 17 of 20, and only the
+design's own bench counts at a release.
+
+No test at the ports reaches the survivors below, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - Level
+     - Mutant
+     - Change
+     - Reason
+   * - ``lewes_ra``
+     - 9
+     - ``ra_mbist.sv`` line 87, the ``PHASE_IDLE`` match of ``if (armed)``
+       stuck at 1, lane 1
+     - Acts only when ``start`` rises in the cycle after it falls. ``start``
+       comes from the TAP through a synchronizer and a register, and two
+       updates of ``MBIST_CTRL`` are at least four ``tck`` cycles (26 ``clk``
+       cycles) apart.
+   * - ``lewes_ra``
+     - 14
+     - ``ra_lane.sv`` line 176, ``issue_valid`` stuck at 1 in ``walk_step``,
+       lane 0
+     - Acts only while a memory test runs during the clearing after reset or
+       during a sweep. A run destroys the contexts and needs ``rst_n``
+       afterwards, which clears them again. The only difference seen is whether
+       a sweep that overlaps a run still ends, which the specification leaves
+       open.
+   * - ``lewes_ra``
+     - 17
+     - ``ra_sync.sv`` line 11, first stage of bit 3 of the write pointer
+       synchronizer without its reset
+     - The write side clears its pointer three ``clk`` edges after
+       ``host_rst_n`` falls, and the stage samples the cleared bit long before
+       a reset of the minimum length ends.
+   * - ``lewes_ra``
+     - 18
+     - ``ra_distributor.sv`` line 49, ``write_offered`` of lane 2 inverted
+     - The term feeds only the distributor's clock request. Its gate is shared
+       with the fail buffer, whose request holds ``head_valid``, which is high
+       whenever a beat is offered, so the change only runs the clock more
+       often.
+   * - ``lewes_ra``
+     - 21
+     - ``ra_mbist_control.sv`` line 67, the start terms of ``clock_request``
+       stuck at 1
+     - The MBIST control's unit clock then runs in every cycle. In the cycles
+       that the request leaves out, every register behind the gate would load
+       the value that it already holds, so only the power changes.
+   * - ``lewes_ra``
+     - 94
+     - ``ra_merge.sv`` line 150, the row term of ``fail_k1`` stuck at 0, lane 3
+     - With no spare row every uncovered fail promotes its column, and after
+       the retest steps no column holds a sparse cell. A row is then promoted
+       only with no spare column, where the column term kills the device.
+   * - ``lewes_ra``
+     - 103, 104, 110
+     - ``ra_result_format.sv`` lines 111 to 113, the lane's ``device_count``
+     - The count is carried only in the lane's end-of-sweep word, which the
+       results unit takes and replaces by its own ``END`` word. The lane's
+       bench checks it.
+   * - ``ra_lane``
+     - 6, 95
+     - ``ra_sram_2p.sv`` lines 26 and 30, macro blocking under ``scan_en`` or
+       ``test_mode``
+     - They change the macro enables only while ``scan_en`` or ``test_mode`` is
+       high. Both are static and low in function.
+   * - ``ra_lane``
+     - 13
+     - ``ra_mbist.sv`` line 114, ``PHASE_QUIT`` matched as another code
+     - As mutant 9 of the top level, the phase is reached only when ``start``
+       rises in the cycle after it falls.
+   * - ``ra_lane``
+     - 97
+     - ``ra_lane_kill.sv`` line 83, ``kill_set`` inverted while no event is
+       sent
+     - It changes ``kill_set`` only in cycles with ``kill_valid`` low. The
+       interface gives ``kill_set`` a meaning only with ``kill_valid``, and the
+       top loads it only then.
 
 Coverage
 --------
 
-COVERAGE_PENDING
+Coverage is taken over all runs of each level, the lane's with both
+benches. Both levels pass without exclusions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Lines
+     - Branches
+     - Bar
+   * - ``lewes_ra``
+     - 99.41% (847 of 852)
+     - 99.33% (448 of 451)
+     - 90% of each
+   * - ``ra_lane``
+     - 98.92% (457 of 462)
+     - 98.60% (212 of 215)
+     - 90% of each
+
+The points left uncovered are the same at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - ``ra_mbist.sv`` line 68, the fail bit set
+     - A fail needs a macro that returns a wrong word. The macro models never
+       do, and no port can disturb them.
+   * - ``ra_mbist.sv`` line 114, ``PHASE_QUIT``
+     - Reached only when ``start`` rises in the cycle after it falls during
+       a run (mutant 9 below).
+   * - ``ra_reset_sync.sv`` line 22, the ``test_mode`` arm
+     - ``test_mode`` is a static scan input, low in every functional run.
 
 Known weaknesses
 ----------------
 
-WEAKNESSES_PENDING
+The bench has the following known weaknesses.
+
+* It sees the ports only. The macro enables of the idle and partial workloads,
+  the lane clock gates and the fill of the fail buffer are not checked by the
+  bench. The power analysis checks the enables from the dump, and the bench
+  waits a fixed drain time instead of observing the buffer.
+* A power window is held to steady state only through the latency of the kills
+  in it, with a bound of 40 cycles. A short queue in the buffer would pass.
+* The reference model and the RTL were both written from the same
+  specification, so a rule misread in both is not found. The model has no
+  timing, and the kill cause (K1, K2 or K3) is not visible at the ports.
+* Kill latency is held to its limit only in the uncontended phases of the
+  latency and MBIST runs. Under load it is only reported.
+* ``fails_per_kcycle`` below 1,995 is reported and left to the sign-off goal,
+  not failed by the bench.
+* A reset may take up to 64 result words, and the lost words are matched by
+  position within that reach, so a reset that drops the wrong words of a
+  cleared lane can pass.
+* ``res_valid`` may stay high for four host edges after ``rst_n`` falls, a
+  margin that the specification does not state.
+* Reset pulses start 1 ns after a falling ``clk`` edge. The clocks keep fixed
+  periods and phases, so a reset never meets a clock edge of either domain
+  closely.
+* ``scan_en`` and ``test_mode`` stay low, so macro blocking in scan and the
+  reset bypass are left to the scan shift simulation (mutants 6 and 95).
+* The MBIST fail bits are only seen to stay low, since no fault can be put
+  into a macro from the ports.
+* ``kill_set``, ``kill_device`` and the lane result data are checked only
+  in cycles where their valid is high (mutant 97).
+* Only ``RECORDS`` = 3 is run. The bench and the model follow the package
+  constant, but the fallback of two records has not been simulated.
+* Mutants that change only a clock enable to run more often are not visible
+  at any port. The unit clock gates at the top level add such logic, and two
+  of its mutants survive.
+* The lane's bench compares the lane's outputs in order but does not measure
+  the lane's latency, and it checks ``idle`` with two edges of lag.

@@ -35,6 +35,14 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The top-level bench sees the lane only through the top, which drops the lane's end-of-sweep count and leaves
+# its idle output open. This bench drives the lane's own ports.
+[[extra_bench]]
+top = "ra_lane_tb"
+files = ["tb/ra_model_pkg.sv", "tb/ra_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lane +seed=1", "+test=lane +seed=2", "+test=mbist"]
+
 # raw core reset, released through the lane's own synchronizer
 [[crossing]]
 scheme = "reset"
