@@ -28,8 +28,8 @@ FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place lane-clock \
     lane-global-route lane-route lane-final lane-gds lane-abstract top-synth top-floorplan top-scan top-pdn \
-    top-global-place top-place top-clock top-global-route top-route top-final top-gds ci-flow lane-equivalence clean-lane \
-    clean-top FORCE
+    top-global-place top-place top-clock top-global-route top-route top-final top-gds ci-flow lane-equivalence \
+    clean-lane clean-top FORCE
 FORCE:
 
 all: lane-gds lane-abstract top-gds
@@ -101,12 +101,14 @@ $(2)/final.def $(2)/final.v: $(2)/10_final.odb
 $(2)/6_detail_place.def: $(2)/6_detail_place.odb
 
 # GDS streamed from the DEF, with the cells', macros' and hardened blocks' own GDS merged in
-$(2)/final.gds: $(2)/final.def flow/lib/stream.py $(8)
+$(2)/final.gds: $(2)/final.def $(2)/10_final.odb flow/lib/stream.py $(8)
 	klayout -b -r flow/lib/stream.py -rd design=$(1) -rd def_file=$(2)/final.def -rd output=$$@ \
 	    -rd lefs="$(STREAM_LEFS) $(7)" -rd gds="$(STREAM_GDS) $(8)" -rd layer_map=$(STREAM_MAP) \
 	    > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; exit 1; }
 	tail -3 $(2)/stream.log
 
+$(2)/6_detail_place.png: $(2)/6_detail_place.odb
+$(2)/final.png: $(2)/10_final.odb
 $(2)/6_detail_place.png $(2)/final.png: $(2)/%.png: $(2)/%.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_RESOLUTION=$(6) \
 	PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) flow/lib/picture.tcl > $(2)/picture.log 2>&1 \

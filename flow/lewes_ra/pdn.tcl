@@ -126,6 +126,7 @@ set taps 5
 set tap_length 10.0
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach net_name {VDD VSS} type {POWER GROUND} {
     set net [$block findNet $net_name]
     set rail {}
@@ -141,6 +142,7 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
     $bterm setIoType INOUT
     for {set tap 0} {$tap < $taps} {incr tap} {
         set center [expr {[$die xMin] + ([$die dx] * (2 * $tap + 1)) / (2 * $taps)}]
+        set center [expr {$center - $center % $grid}]
         set half [expr {[database_units $tap_length] / 2}]
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer [expr {$center - $half}] [$rail yMin] [expr {$center + $half}] [$rail yMax]

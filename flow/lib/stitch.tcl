@@ -1,5 +1,5 @@
 # The setup's scan_chains gives each chain as {scan input, scan output, clock, lane or spine}, and a spine
-# chain may go on through a lane instance's scan input and output pins.
+# chain may start with a lane instance's chain, from its scan input to its scan output pin.
 set block [ord::get_db_block]
 
 proc center_of {box} {
@@ -162,9 +162,9 @@ if {[info exists lane_chain_file]} {
 }
 
 # stitching
-# Each flop's scan data input leaves its own output for the element before it. A lane's scan input leaves the
-# top-level port for the end of its segment, and the buffer that drove each scan output low takes the chain's
-# last output.
+# Each flop's scan data input leaves its own output for the element before it. A chain through a lane starts
+# with the lane and goes on from the lane's scan output, and the buffer that drove each scan output low takes
+# the chain's last output.
 set report [open $results/scan_chains.txt w]
 puts $report "# chain\tposition\tclock\tinstance"
 puts $report "# Position 0 is the flop whose scan data input is the chain's scan_in port, and the last position drives"
@@ -173,28 +173,12 @@ puts $report "# named LANE_INSTANCE/NAME."
 foreach chain $scan_chains {
     lassign $chain input output clock segment lane lane_input lane_output
     set chain_index [regsub {.*\[([0-9]+)\]$} $input {\1}]
-    set previous [[$block findBTerm $input] getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block $input]
-        [$block findBTerm $input] connect $previous
-    }
-    foreach iterm [$previous getITerms] {
-        $iterm disconnect
-    }
     set position 0
     set last_flop {}
-    foreach flop [dict get $members $input] {
-        set scan_data [$flop findITerm SCD]
-        $scan_data disconnect
-        $scan_data connect $previous
-        set previous [[$flop findITerm Q] getNet]
-        puts $report "$chain_index\t$position\t$clock\t[string map {\\ {}} [$flop getName]]"
-        incr position
-        set last_flop $flop
-    }
     if {$segment eq "spine" && $lane ne ""} {
+        # The lane comes first, so its scan input keeps the top-level port that the RTL gives it, and the
+        # equivalence checks find the lane's inputs unchanged.
         set lane_inst [$block findInst $lane]
-        [$lane_inst findITerm $lane_input] connect $previous
         set lane_chain [regsub {.*\[([0-9]+)\]$} $lane_input {\1}]
         foreach name [dict get $lane_orders $lane_chain] {
             puts $report "$chain_index\t$position\t$clock\t$lane/$name"
@@ -206,7 +190,24 @@ foreach chain $scan_chains {
             set previous [odb::dbNet_create $block ${lane}_$lane_output]
             $out_iterm connect $previous
         }
-        set last_flop {}
+    } else {
+        set previous [[$block findBTerm $input] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block $input]
+            [$block findBTerm $input] connect $previous
+        }
+        foreach iterm [$previous getITerms] {
+            $iterm disconnect
+        }
+    }
+    foreach flop [dict get $members $input] {
+        set scan_data [$flop findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$flop findITerm Q] getNet]
+        puts $report "$chain_index\t$position\t$clock\t[string map {\\ {}} [$flop getName]]"
+        incr position
+        set last_flop $flop
     }
     if {$last_flop ne "" && [string match *.stage1\$* [$last_flop getName]]} {
         error "chain $input ends on the first synchronizer stage [$last_flop getName]"
