@@ -257,12 +257,41 @@ signoff:
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff-levels:
 	status=0; \
-	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
-	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lewes_ra || status=1; \
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
+	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lewes_ra \
+	    || status=1; \
 	exit $$status
 
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
     check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics by corner from the sign-off
+# runs, and the constraints by mode
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+$(TOP)/lewes_ra.lef: $(TOP)/10_final.odb flow/lib/handoff.tcl
+	FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_slow.log)
+	FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_typ.log)
+	FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_fast.log)
+
+handoff: $(LANE)/final.gds $(LANE)/ra_lane.lef $(TOP)/final.gds $(TOP)/lewes_ra.lef
+	rm -rf $(HANDOFF)
+	for level in ra_lane lewes_ra; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typ,fast}.lib $(HANDOFF)/$$level/; \
+	    cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	    for spef in $(SIGNOFF_OUT)/$$level/parasitics/*.spef; do \
+	        cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); \
+	    done; \
+	    cp -r constraints/$$level $(HANDOFF)/$$level/constraints; \
+	done
+	ls $(HANDOFF)/*

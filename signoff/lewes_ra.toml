@@ -125,3 +125,8 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 336.0, 1370.0], ["TopMetal2", 1008.0, 1370.0], ["TopMetal2", 1680.0, 1370.0], ["TopMetal2", 2352.0, 1370.0], ["TopMetal2", 3024.0, 1370.0]]
 sources.VSS = [["TopMetal2", 336.0, 1350.0], ["TopMetal2", 1008.0, 1350.0], ["TopMetal2", 1680.0, 1350.0], ["TopMetal2", 2352.0, 1350.0], ["TopMetal2", 3024.0, 1350.0]]
+
+# The kit's extra rules run on one core and take over an hour on this die; the main deck runs in full. A release
+# run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
