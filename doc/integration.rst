@@ -3,9 +3,9 @@ Lewes-RA integration notes
 
 ``lewes_ra`` is delivered as a hard block for the channel ASIC. It contains
 four placed copies of the hardened lane ``ra_lane`` and 19 SRAM macros, and
-its ports behave as the Lewes-RA interface specification gives them. The die
-is planned at about 3,360 x 1,400 um. The outline fixed at RTL freeze is
-[pending: outline recomputed from the scan-inserted netlist at RTL freeze].
+its ports behave as the Lewes-RA interface specification gives them. The outline
+fixed at RTL freeze is 3,428.16 x 1,428.84 um for the die and 822.24 x
+786.24 um for each lane.
 
 Clocks and resets
 -----------------
@@ -129,8 +129,9 @@ There are nine chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are chains on
 Shift runs both clocks at 40 ns (25 MHz) with ``scan_en`` and ``test_mode``
 high. ``scan_en`` is also the test enable of every clock gate, so every flop
 shifts. The macros are disabled while ``scan_en`` or ``test_mode`` is high.
-The TAP is not scanned and stays usable in scan test. The chain lengths are
-[pending: chain lengths from the stitched netlist].
+The TAP is not scanned and stays usable in scan test. In the routed design
+chains 0 to 7 hold 1,432 to 1,439 flops each (726 or 725 of them in the lane)
+and chain 8 holds 94.
 
 Memory BIST
 -----------

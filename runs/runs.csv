@@ -1,0 +1,12 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
+001,ra_lane,synthesis RECORDS=3,,,,,,4750,,001_trial_synthesis.rst
+001,ra_lane,synthesis RECORDS=2,,,,,,3790,,001_trial_synthesis.rst
+001,lewes_ra,synthesis,,,,,,17950,,001_trial_synthesis.rst
+002,ra_lane,global placement,1.040,0.000,,,,,,002_trial_placement.rst
+002,ra_lane,detailed placement,1.268,0.000,,,,6851,638930,002_trial_placement.rst
+002,lewes_ra,global placement,0.263,0.000,,,,,,002_trial_placement.rst
+002,lewes_ra,detailed placement,1.028,0.000,,,,25233,4925000,002_trial_placement.rst
+003,ra_lane,sign-off (routed; slow corner setup / fast hold),0.138,0.000,0.106,0,0,8015,646478,003_first_full_pass.rst
+003,lewes_ra,sign-off (routed; slow corner setup / fast hold),0.504,0.000,0.070,0,0,27027,4898292,003_first_full_pass.rst
+003,flat,flat timing of the top with four lanes,0.039,0.000,0.032,,,59087,4898292,003_first_full_pass.rst
+004,both,own checks on bad inputs,,,,,,,,004_own_checks_bad_inputs.rst
