@@ -95,7 +95,8 @@ over the revised plan.
      - The lane's boundary input registers and credit counters run on the
        free-running clock branch, and the gate enable includes every pending
        credit.
-     - ``test=latency``, ``test=config``, ``test=mbist``
+     - ``test=buffer`` (isolated kills in an idle lane, result credits after
+       a sweep), ``test=mbist`` (MBIST started with every lane idle)
    * - R11
      - A lane with few enabled devices finishes its sweep early, and a second
        ``END_TEST`` sends its new words ahead of another lane's first ones.
@@ -146,5 +147,7 @@ over the revised plan.
 
 The top level's share of the static IR-drop budget, 1.2%, could not be
 checked against a case, since it rests on the TopMetal1 trunks in the lane
-channels and on a full-load power figure that does not yet exist. It is
-covered by the top's static IR analysis in the first full sign-off run.
+channels and on a full-load power figure that did not exist when the plan was
+reviewed. The first full sign-off run measured 2.5% on the spine with the
+trunks alone. With the top's TopMetal1 straps joined to the lanes' straps the
+drop is 0.19% (run 003).
