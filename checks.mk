@@ -277,10 +277,10 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 
-$(TOP)/lewes_ra.lef: $(TOP)/10_final.odb flow/lib/handoff.tcl
-	FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_slow.log)
-	FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_typ.log)
-	FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/handoff.tcl,$(TOP)/handoff_fast.log)
+$(TOP)/lewes_ra.lef: $(TOP)/10_final.odb flow/lib/abstract.tcl
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_slow.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_typ.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_fast.log)
 
 handoff: $(LANE)/final.gds $(LANE)/ra_lane.lef $(TOP)/final.gds $(TOP)/lewes_ra.lef
 	rm -rf $(HANDOFF)

@@ -9,6 +9,11 @@ report_clock_latency > $results/abstract_${corner}_latency.rpt
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 
 # the abstract, once
+# The lane's abstract opens windows at its pins for the top's wires; the top's own hand-off abstract is plain.
 if {$corner eq "slow"} {
-    source flow/lib/abstract_lef.tcl
+    if {[info exists ::env(FLOW_PLAIN_ABSTRACT)]} {
+        write_abstract_lef -bloat_occupied_layers $results/$design.lef
+    } else {
+        source flow/lib/abstract_lef.tcl
+    }
 }
