@@ -231,7 +231,7 @@ Figures
    * - ``fails_per_kcycle``
      - ``workload``
      - 2,000
-     - at least 1,995
+     - at least 2,000
    * - ``kill_latency_cycles``
      - ``latency``
      - 11
@@ -410,7 +410,7 @@ The bench has the following known weaknesses.
   timing, and the kill cause (K1, K2 or K3) is not visible at the ports.
 * Kill latency is held to its limit only in the uncontended phases of the
   latency and MBIST runs. Under load it is only reported.
-* ``fails_per_kcycle`` below 1,995 is reported and left to the sign-off goal,
+* ``fails_per_kcycle`` below 2,000 is reported and left to the sign-off goal,
   not failed by the bench.
 * A reset may take up to 64 result words, and the lost words are matched by
   position within that reach, so a reset that drops the wrong words of a

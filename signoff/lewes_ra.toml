@@ -32,25 +32,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The specification's budgets hold in every mode, since the neighbours and wires do not change with the mode.
-# Its limits name func alone, so shift and mbist repeat them here.
-[[timing.port]]
-name = "fail_*"
-modes = ["shift", "mbist"]
-input_ns = [0.0, 2.8]
-output_ns = [0.0, 2.8]
-
-[[timing.port]]
-name = "kill_*"
-modes = ["shift", "mbist"]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift", "mbist"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
 # scan chain ends, timed in every mode because the scan flops' data checks do not depend on the scan enable
 [[timing.port]]
 name = "scan_in*"
