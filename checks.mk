@@ -229,9 +229,8 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 	grep "^idle .*FAIL" $(BAD)/power.rpt
 	touch $@
 
-# landing checks, about 20 minutes
-# The bench, the design descriptions and the lock at both levels, mutants at the top (its draw covers the lane's
-# modules), the lane's flow through global placement with its equivalence and floorplan checks, and the
+# landing checks, about 10 minutes
+# The bench, the design descriptions, the lock and the mutants at both levels, the lane's flow through global placement with its equivalence and floorplan checks, and the
 # constraints of each level before routing.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
@@ -240,7 +239,8 @@ CI_OUT := $(BUILD)/ci
 
 ci:
 	rm -rf $(CI_OUT)
-	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ra_lane
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/ra_lane
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/lewes_ra
 	$(MAKE) ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
@@ -257,19 +257,22 @@ signoff:
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
+# the release bars
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff-levels:
 	status=0; \
-	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
-	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lewes_ra \
+	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
+	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/lewes_ra \
 	    || status=1; \
 	exit $$status
 
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
-    check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs
+    check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
+    antenna-strict-bad-input
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics by corner from the sign-off
 # runs, and the constraints by mode
@@ -295,3 +298,49 @@ handoff: $(LANE)/final.gds $(LANE)/ra_lane.lef $(TOP)/final.gds $(TOP)/lewes_ra.
 	    cp -r constraints/$$level $(HANDOFF)/$$level/constraints; \
 	done
 	ls $(HANDOFF)/*
+
+# The kit's extra DRC rules on the top's final GDS. The top's configuration leaves them out, as a release of
+# over 10,000 cells does; this target runs the sign-off command's DRC once with them, from a copy of the
+# configuration that differs only in that setting. It takes about an hour.
+DRC_EXTRA := $(BUILD)/drc-extra
+
+.PHONY: drc-extra-top antenna-strict antenna-strict-bad-input
+
+drc-extra-top: $(TOP)/final.gds
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/lewes_ra.toml > $(DRC_EXTRA)/lewes_ra.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/lewes_ra.toml
+	signoff run $(DRC_EXTRA)/lewes_ra.toml -j $(SIGNOFF_CORES) --only drc --out $(DRC_EXTRA)/lewes_ra \
+	    | tee $(DRC_EXTRA)/summary.txt
+	grep -q 'drc.*pass' $(DRC_EXTRA)/summary.txt
+
+# A stricter copy of the kit's antenna deck, generated into the build folder, that does not count a diode
+# which only a higher metal joins to the gate. It runs on both final GDS and fails on any marker.
+ANTENNA_STRICT := $(BUILD)/antenna-strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(ANTENNA_STRICT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	! cmp -s $< $@
+
+$(ANTENNA_STRICT)/%.lyrdb: $(BUILD)/%/final.gds $(ANTENNA_STRICT)/strict.drc
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd threads=$(THREADS) \
+	    -rd report=$(abspath $@).new > $(ANTENNA_STRICT)/$*.log 2>&1 || { tail -20 $(ANTENNA_STRICT)/$*.log; exit 1; }
+	mv $@.new $@
+
+antenna-strict: $(ANTENNA_STRICT)/ra_lane.lyrdb $(ANTENNA_STRICT)/lewes_ra.lyrdb
+	python3 scripts/count_markers.py $^
+
+# the strict deck and the count on a bad input: a 400 um Metal2 wire on an inverter's input, with no diode
+$(ANTENNA_STRICT)/bad-input.failed: $(ANTENNA_STRICT)/strict.drc tests/cases/antenna_long_wire.py scripts/count_markers.py
+	klayout -b -r tests/cases/antenna_long_wire.py -rd cells=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    -rd output=$(ANTENNA_STRICT)/antenna_case.gds
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(ANTENNA_STRICT))/antenna_case.gds \
+	    -rd topcell=antenna_case -rd threads=$(THREADS) -rd report=$(abspath $(ANTENNA_STRICT))/antenna_case.lyrdb \
+	    > $(ANTENNA_STRICT)/antenna_case.log 2>&1
+	status=0; python3 scripts/count_markers.py $(ANTENNA_STRICT)/antenna_case.lyrdb || status=$$?; test $$status -eq 1
+	touch $@
+
+antenna-strict-bad-input: $(ANTENNA_STRICT)/bad-input.failed
