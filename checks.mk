@@ -344,3 +344,56 @@ $(ANTENNA_STRICT)/bad-input.failed: $(ANTENNA_STRICT)/strict.drc tests/cases/ant
 	touch $@
 
 antenna-strict-bad-input: $(ANTENNA_STRICT)/bad-input.failed
+
+# memory BIST on the final netlists, through the TAP
+# One run has no fault and each other run one stuck-at pin fault from the list. Every macro takes a fault model
+# of its own library around the kit's model, which the bench's configuration binds. A run that fails to start,
+# crashes or reads a wrong status still leaves its time file, and the summary fails on it.
+MBIST := $(SIM_CHECKS)/mbist
+MBIST_FAULTS := tests/cases/mbist_faults.txt
+MBIST_BENCH := tests/mbist/sram_fault_model.sv tests/mbist/lewes_ra_mbist_tb.sv
+MBIST_FILES := $(call simulation_library,fault) tests/mbist/sram_fault_model.sv $(call simulation_library,work) \
+    $(NETLISTS) tests/mbist/lewes_ra_mbist_tb.sv
+MBIST_RUNS := $(shell awk '!/^\#/ && NF { print $$1 }' $(MBIST_FAULTS))
+MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS)
+
+.PHONY: mbist-faults mbist-faults-bad-input
+
+signoff-scripts: mbist-faults mbist-faults-bad-input
+
+# $(call mbist_run,NAME,FOLDER,PLUSARGS) leaves the exit code and seconds of one run in FOLDER/NAME.time
+define mbist_run
+	@mkdir -p $(2)
+	@echo "mbist run $(1) $(3)"
+	@start=$$(date +%s.%N); status=0; \
+	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) $(3),$(2)/$(1).log) \
+	    || status=$$?; \
+	echo "$$status $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')" \
+	    > $(2)/$(1).time
+endef
+
+mbist-faults: $(MBIST)/mbist.pass
+
+$(MBIST)/runs/%.time: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS)
+	$(call mbist_run,$*,$(MBIST)/runs)
+
+$(MBIST)/mbist.pass: $(foreach run,$(MBIST_RUNS),$(MBIST)/runs/$(run).time) tests/mbist/mbist_summary.py
+	$(MBIST_SUMMARY) --runs $(MBIST)/runs --summary $(MBIST)/summary.txt > /dev/null || { tail -8 $(MBIST)/summary.txt; exit 1; }
+	tail -1 $(MBIST)/summary.txt
+	touch $@
+
+# The check must fail on a lane fault whose fail flag is held low at the lane's port, so that the status reads
+# no failing group.
+MBIST_BAD := $(MBIST)/bad-input
+MBIST_BAD_RUN := lane2_macro1_read_data
+MBIST_BAD_LANE := 2
+
+mbist-faults-bad-input: $(MBIST_BAD)/cut.failed
+
+$(MBIST_BAD)/cut.failed: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/mbist_summary.py
+	rm -rf $(MBIST_BAD)
+	$(call mbist_run,$(MBIST_BAD_RUN),$(MBIST_BAD),+cut_lane=$(MBIST_BAD_LANE))
+	grep "^mbist: fail flag of lane $(MBIST_BAD_LANE) held low" $(MBIST_BAD)/$(MBIST_BAD_RUN).log
+	! $(MBIST_SUMMARY) --runs $(MBIST_BAD) --only $(MBIST_BAD_RUN) --summary $(MBIST_BAD)/summary.txt > /dev/null
+	grep "^FAIL $(MBIST_BAD_RUN): expected lane$(MBIST_BAD_LANE), reported none" $(MBIST_BAD)/summary.txt
+	touch $@

@@ -422,8 +422,13 @@ The bench has the following known weaknesses.
   closely.
 * ``scan_en`` and ``test_mode`` stay low, so macro blocking in scan and the
   reset bypass are left to the scan shift simulation (mutants 6 and 95).
-* The MBIST fail bits are only seen to stay low, since no fault can be put
-  into a macro from the ports.
+* The bench sees the MBIST fail bits stay low only, since no fault can be put
+  into a macro from the ports. The memory BIST fault runs
+  (``make mbist-faults``) set the fail bit of each group on the final
+  netlists, with one stuck-at fault on a pin of one macro in each run. They do
+  not run on the RTL, so the coverage and the mutants of the RTL do not count
+  them. Their fault model starts the faulty macro with a fixed pattern, where
+  the kit's model starts unknown.
 * ``kill_set``, ``kill_device`` and the lane result data are checked only
   in cycles where their valid is high (mutant 97).
 * Only ``RECORDS`` = 3 is run. The bench and the model follow the package
