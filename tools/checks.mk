@@ -13,6 +13,9 @@ SIMULATION_MODELS := +define+FUNCTIONAL \
 simulation_command = $(SIMULATION_TOOL) sim $(SIMULATION_MODELS) $(2) $(foreach top,$(1),--top $(top)) \
     --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
 
+# $(call simulation_library,NAME) puts the files that follow it in FILES into library NAME
+simulation_library = -work $(1)
+
 # $(call simulate,TOPS,FILES,PLUSARGS,LOG)
 define simulate
 	@mkdir -p $(dir $(4))
