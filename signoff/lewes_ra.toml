@@ -101,11 +101,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement, and the RTL drives scan_out low"
 
-# five taps a rail on the northmost TopMetal2 straps, where the chip's core ring lands
+# the supply pins: five taps a rail on the TopMetal2 rails along the north edge, where the chip's core ring lands
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 336.0, 1370.0], ["TopMetal2", 1008.0, 1370.0], ["TopMetal2", 1680.0, 1370.0], ["TopMetal2", 2352.0, 1370.0], ["TopMetal2", 3024.0, 1370.0]]
-sources.VSS = [["TopMetal2", 336.0, 1350.0], ["TopMetal2", 1008.0, 1350.0], ["TopMetal2", 1680.0, 1350.0], ["TopMetal2", 2352.0, 1350.0], ["TopMetal2", 3024.0, 1350.0]]
+sources.VDD = [["TopMetal2", 342.815, 1415.06], ["TopMetal2", 1028.445, 1415.06], ["TopMetal2", 1714.08, 1415.06], ["TopMetal2", 2399.71, 1415.06], ["TopMetal2", 3085.34, 1415.06]]
+sources.VSS = [["TopMetal2", 342.815, 1400.06], ["TopMetal2", 1028.445, 1400.06], ["TopMetal2", 1714.08, 1400.06], ["TopMetal2", 2399.71, 1400.06], ["TopMetal2", 3085.34, 1400.06]]
 
 # The kit's extra rules run on one core and take over an hour on this die; the main deck runs in full. A release
 # run leaves them out above 10,000 cells as well.
