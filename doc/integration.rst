@@ -2,163 +2,729 @@ Lewes-RA integration notes
 ==========================
 
 ``lewes_ra`` is delivered as a hard block for the channel ASIC. It contains
-four placed copies of the hardened lane ``ra_lane`` and 19 SRAM macros, and
-its ports behave as the Lewes-RA interface specification gives them. The outline
-fixed at RTL freeze is 3,428.16 x 1,428.84 um for the die and 822.24 x
-786.24 um for each lane.
+four placed copies of the hardened analysis lane ``ra_lane`` and 19 two-port
+SRAM macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``), three in the fail buffer
+and four in each lane. Its ports behave as the Lewes-RA interface
+specification gives them. The block runs on one supply and three clocks, and
+it is built in IHP SG13G2.
 
-Clocks and resets
------------------
+The measured figures below come from run 003, the first full pass at RTL
+freeze, and each table names its run. At run 003 the lane passes sign-off,
+and the top level does not (Known limits).
 
-.. list-table::
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze at 3,428.16 x 1,428.84 um (4,898,292 um2,
+2.40:1). Coordinates in this document are in micrometres from the block's
+southwest corner. The LEF obstructs every layer from Metal1 to TopMetal2 over
+the whole outline, so chip wires route around the block.
+
+Every signal pin is on Metal3, 0.72 um deep from the edge and 0.20 um wide.
+Pins of one group stand at a pitch of 1.26 um, groups are 5.04 um apart, and
+buses run from bit 0 at the south end. The core clock pin is at the southwest
+corner, where the chip's clock root lies. The fail link faces the comparator
+receive block and the kill port faces the device power sequencer, both on the
+east edge.
+
+.. list-table:: Signal pins of ``lewes_ra`` (layout of run 003)
    :header-rows: 1
-   :widths: 16 18 66
-
-   * - Pin
-     - Edge
-     - Rule
-   * - ``clk``
-     - west, at the southwest corner
-     - 133 MHz core clock. Drive it from the chip's clock root at that
-       corner. The block's insertion delay is at most 5.1 ns to any flop or
-       macro, so that the chip can balance it with the comparator receive
-       block.
-   * - ``host_clk``
-     - east
-     - 100 MHz, asynchronous to ``clk``
-   * - ``tck``
-     - west
-     - 20 MHz, asynchronous to both
-   * - ``rst_n``
-     - west, at the southwest corner
-     - core reset, active low, asserted asynchronously
-   * - ``host_rst_n``
-     - east
-     - host reset, active low, asserted asynchronously
-   * - ``trst_n``
-     - west
-     - TAP reset, active low
-
-Each reset may be asserted at any time and is released inside the block
-through a synchronizer on its own clock, so no chip-level synchronizer is
-needed. The minimum lengths are in the interface specification (Resets). Both
-``clk`` and ``host_clk`` must run while ``rst_n`` or ``host_rst_n`` is held,
-since the result FIFO learns of each reset through the other domain's clock. ``fail_ready`` and
-``res_valid`` stay low while the logic behind them is in reset, and after a
-core reset the lanes hold incoming beats while they clear their contexts.
-While ``test_mode`` is high the reset pins act directly.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+   :widths: 10 60 30
 
    * - Edge
-     - Pins
+     - Pins, south to north
+     - Pin centres, y (um)
    * - west
-     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
+     - ``clk``, ``rst_n``
+     - 11.34 to 12.60
+   * - west
+     - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 17.64 to 22.68
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - 27.72 to 51.66
    * - east
-     - ``fail_valid``, ``fail_ready``, ``fail_data``, ``kill_valid``,
-       ``kill_device``, ``res_valid``, ``res_ready``, ``res_data``
+     - ``fail_valid``, ``fail_ready``, ``fail_data[0:95]``
+     - 11.34 to 133.56
+   * - east
+     - ``kill_valid``, ``kill_device[0:9]``
+     - 138.60 to 151.20
+   * - east
+     - ``host_clk``, ``host_rst_n``, ``res_valid``, ``res_ready``,
+       ``res_data[0:63]``
+     - 156.24 to 240.66
 
-The clock and reset pins are placed as in Clocks and resets. The fail link
-faces the comparator receive block and the kill port faces the device power
-sequencer, both on the east side.
+The supply pins lie along the north edge (Supply and layers). The north and
+south edges carry no signal pin.
 
 Supply and layers
 -----------------
 
-The supply enters at five taps per rail on TopMetal2 along the north edge,
-where the chip's core ring lands. The supply nets are ``VDD`` and ``VSS``. The
-block's static drop is at most 1.6% at its full-load workload, which is 2% at
-1.25 times that power. The chip's own drop up to the taps is outside that
-budget.
+The block has one supply, ``VDD`` and ``VSS``, which also feeds the array and
+periphery of every macro and the four lanes. Two rails on TopMetal2, each
+10 um wide and 5 um apart, run along the north edge across the block. Each
+rail carries five taps, which are the block's supply pins. A tap is a square
+of 10 x 10 um on its rail, and the taps stand at one tenth, three tenths and
+so on of the width, 685.63 um apart.
 
-The block routes signals up to TopMetal1 and uses TopMetal2 for its supply.
-Its grid and wires occupy every layer up to TopMetal2, so chip wires route
-around it.
+.. list-table:: Supply pins of ``lewes_ra`` (layout of run 003)
+   :header-rows: 1
+   :widths: 10 14 26 50
+
+   * - Net
+     - Layer
+     - Rail, y (um)
+     - Tap centres, x (um)
+   * - ``VDD``
+     - TopMetal2
+     - 1,410.06 to 1,420.06
+     - 342.815, 1,028.445, 1,714.080, 2,399.710, 3,085.340
+   * - ``VSS``
+     - TopMetal2
+     - 1,395.06 to 1,405.06
+     - 342.815, 1,028.445, 1,714.080, 2,399.710, 3,085.340
+
+The chip's core ring must connect all ten taps. It lands on the block's rails
+along the north edge, with its ``VDD`` line over 1,410.06 to 1,420.06 um and
+its ``VSS`` line over 1,395.06 to 1,405.06 um, each 10 um wide like the rails.
+A feed from north of the outline can reach the ``VDD`` taps only, because the
+``VDD`` rail lies between the ``VSS`` taps and the edge. Between the taps the
+ring lies over a rail of its own net, which the LEF marks as obstruction, so
+that overlap must be checked on the GDS.
+
+Inside the block, TopMetal2 straps 8 um wide cross the die at a pitch of
+50 um, over the lanes too, and meet the lanes' TopMetal1 supply pins and the
+top level's own TopMetal1 trunks (4 um wide, 50 um pitch), which carry the
+current to the spine. The block routes signals up to TopMetal1 and uses
+TopMetal2 for its supply alone. The lanes route signals on Metal1 to Metal5.
+
+Static drop is at most 2% per rail at 1.25 times full-load power, so 1.6% at
+the full-load workload. The drops of the two levels add, and the top level
+takes 1.2% of that and each lane 0.4%. The chip's own drop up to the taps is
+outside this budget.
+
+.. list-table:: Static IR drop at the full-load workload (run 003)
+   :header-rows: 1
+   :widths: 20 16 16 16
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - ``lewes_ra``
+     - 1.2%
+     - 0.169%
+     - 0.189%
+   * - ``ra_lane``
+     - 0.4%
+     - 0.054%
+     - 0.039%
+
+Clocks
+------
+
+The block has three clock pins, each with a tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Pin
+     - Position
+     - Period
+     - Relation
+   * - ``clk``
+     - west, y = 11.34 um
+     - 7.518 ns (133 MHz), 40 ns in scan shift
+     - core clock
+   * - ``host_clk``
+     - east, y = 156.24 um
+     - 10 ns (100 MHz), 40 ns in scan shift
+     - asynchronous to ``clk``
+   * - ``tck``
+     - west, y = 17.64 um
+     - 50 ns (20 MHz)
+     - asynchronous to both
+
+``clk`` must be driven from the chip's clock root at the southwest corner.
+Its insertion delay from the pin is at most 5.1 ns to any flop or macro, and
+its skew within 0.7 ns, so that the chip can balance the block with the
+comparator receive block. ``host_clk`` clocks only the read side of the
+result FIFO and the host reset synchronizer, near the result port. ``tck``
+clocks the TAP, near the TAP pins.
+
+The flat timing check (``make check-flat-timing``) times the top level with
+its four lanes on the sign-off netlists and parasitics and reads the late
+arrival (with the 5% late derate) at every one of the 11,507 flop and macro
+clock pins that ``clk`` reaches.
+
+.. list-table:: Insertion delay of ``clk``, flat, ``func`` mode (run 003)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.901
+     - 3.389
+     - 0.488
+   * - typical, 1.20 V, 25 C
+     - 1.830
+     - 2.115
+     - 0.285
+   * - fast, 1.32 V, -40 C
+     - 1.211
+     - 1.409
+     - 0.198
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which the sign-off command gives at each corner.
+
+.. list-table:: Mean clock arrival at the port registers (run 003)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 3.005
+     - 1.896
+     - 1.271
+   * - ``host_clk``
+     - 0.630
+     - 0.397
+     - 0.265
+   * - ``tck``
+     - 0.484
+     - 0.307
+     - 0.208
+   * - ``clk`` of ``ra_lane``, from its own pin
+     - 1.486
+     - 0.953
+     - 0.647
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released inside the
+block through a two-stage synchronizer on its own clock, so no chip-level
+synchronizer is needed and the release may fall anywhere relative to the
+clocks. While ``test_mode`` is high the synchronizers are bypassed and the
+reset pins act directly. The minimum lengths are those of the interface
+specification (Resets), and the times below follow from the functional
+periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 26 18
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - At functional periods
+   * - ``rst_n``
+     - every ``clk`` register, with the lanes and both sides of the result
+       FIFO
+     - 8 ``clk`` and 8 ``host_clk`` cycles
+     - 80 ns
+   * - ``host_rst_n``
+     - every ``host_clk`` register and both sides of the result FIFO
+     - 8 ``clk`` and 8 ``host_clk`` cycles
+     - 80 ns
+   * - ``trst_n``
+     - the TAP controller and its registers (``IDCODE`` selected,
+       ``start`` of ``MBIST_CTRL`` low)
+     - 2 ``tck`` cycles
+     - 100 ns
+
+Both ``clk`` and ``host_clk`` must run while ``rst_n`` or ``host_rst_n`` is
+low, because each side of the result FIFO learns of the other side's reset
+through its own clock. At power-up the chip runs the following sequence.
+
+#. Hold ``scan_en``, ``test_mode`` and ``fail_valid`` low.
+#. Start ``clk``, ``host_clk`` and ``tck``, and hold ``rst_n``,
+   ``host_rst_n`` and ``trst_n`` low for at least their minimum lengths.
+#. Release the three resets, in any order.
+#. Wait for ``fail_ready``, which stays low until the core synchronizer has
+   released. Beats may be offered from then on. The lanes clear their
+   contexts in the first 256 cycles and hold incoming operations in their
+   queues meanwhile.
+#. Enable the devices with ``CFG_DEVICE`` packets before their fails.
+
+Each reset may also be asserted alone at any time. A host reset alone does
+not stop the analysis or the kill events. A core reset alone clears the
+analysis, and ``res_valid`` then drops on a ``host_clk`` edge. Words held in
+the result FIFO are lost to either reset, and ``res_valid`` stays low until
+both sides are out of reset.
 
 Port budgets
 ------------
 
+Every functional port is registered at its edge. The budgets on ``clk`` and
+``host_clk`` count from the mean clock arrival at the block's own port
+registers, not from the clock pin, because the chip balances this block's
+tree with those of its neighbours. The TAP budgets count from the ``tck``
+pin. Every minimum input and output delay is zero. The budgets hold in all
+three modes (``func``, ``shift`` and ``mbist``), since the neighbours and the
+wires do not change with the mode.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 16 24
+   :widths: 34 14 14 14 24
 
    * - Ports
      - Clock
      - Input delay
      - Output delay
      - Counted from
-   * - ``fail_valid``, ``fail_data``, ``fail_ready``
+   * - ``fail_valid``, ``fail_data``
      - ``clk``
      - 2.8 ns
+     -
+     - mean arrival
+   * - ``fail_ready``
+     - ``clk``
+     -
      - 2.8 ns
-     - mean clock arrival
+     - mean arrival
    * - ``kill_valid``, ``kill_device``
      - ``clk``
      -
      - 3.0 ns
-     - mean clock arrival
-   * - ``res_valid``, ``res_data``, ``res_ready``
+     - mean arrival
+   * - ``res_ready``
      - ``host_clk``
      - 4.5 ns
+     -
+     - mean arrival
+   * - ``res_valid``, ``res_data``
+     - ``host_clk``
+     -
      - 4.5 ns
-     - mean clock arrival
-   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - mean arrival
+   * - ``tap_tms``, ``tap_tdi``
      - ``tck``
      - 20 ns
+     -
+     - ``tck`` pin
+   * - ``tap_tdo``
+     - ``tck``
+     -
      - 20 ns
      - ``tck`` pin
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns
+     - mean arrival
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``host_clk``
+     - 3.0 ns
+     - 3.0 ns
+     - mean arrival
 
-The budgets on ``clk`` and ``host_clk`` count from the mean clock arrival at
-the block's own registers, not from the clock pin. The chip balances this
-block's tree with its neighbours' at the insertion cap, so the registers on
-both sides of a port are clocked at about the same time. The minimum input
-and output delays are zero. Every port is registered at its edge, and
-``kill_valid`` is high for one cycle per event with no backpressure.
+The scan ports take the kill port's budget. They are timed in every mode,
+because the scan data checks of the flops do not depend on ``scan_en``.
+``tap_tdo`` changes on the falling edge of ``tck``. The reset pins are
+asynchronous and have no budget. ``kill_valid`` is high for one cycle per
+event and has no backpressure.
+
+Every input is timed as driven by ``sg13g2_buf_4``, and every output with a
+load of 20 fF, at both levels and in every mode. The requirements give no
+driver or load, so these are a project choice. A port that the chip drives
+with a weaker cell, or loads with more than 20 fF, must be timed again with
+the chip's own figures. Every port that switches meets a buffer of its own at
+the pin.
+
+The table gives the worst slack on the ports of each group in the ``func``
+mode, setup at the slow corner and hold at the fast corner. The ``mbist``
+mode gives the same figures. The ``shift`` mode gives the same hold slacks
+and larger setup slacks, except at the TAP ports, whose figures do not
+change.
+
+.. list-table:: Port slack in sign-off, ``func`` mode (run 003)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``fail_valid``, ``fail_data``
+     - 0.792
+     - 0.123
+   * - ``fail_ready``
+     - 2.856
+     - 0.443
+   * - ``kill_valid``, ``kill_device``
+     - 1.555
+     - 0.493
+   * - ``res_ready``
+     - 3.315
+     - 0.162
+   * - ``res_valid``, ``res_data``
+     - 4.252
+     - 0.166
+   * - ``tap_tms``, ``tap_tdi``
+     - 27.999
+     - 0.158
+   * - ``tap_tdo``
+     - 3.832
+     - 25.314
+   * - ``scan_in``
+     - 1.556
+     - 0.269
+   * - ``scan_out``
+     - 1.819
+     - 0.522
+
+The port registers of each clock are balanced to their mean arrival. Their
+skew is the largest distance of one register's arrival from that mean. The
+limit is 0.5 ns on ``clk`` and ``host_clk`` (1.2 ns in ``shift``) and 1.5 ns
+on ``tck``. The ``mbist`` and ``shift`` modes give the same figures as
+``func``.
+
+.. list-table:: Port register skew, ``func`` mode (run 003)
+   :header-rows: 1
+   :widths: 28 16 14 14 14 14
+
+   * - Clock
+     - Registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Limit (ns)
+   * - ``clk``
+     - 117
+     - 0.097
+     - 0.058
+     - 0.046
+     - 0.5
+   * - ``host_clk``
+     - 76
+     - 0.012
+     - 0.013
+     - 0.011
+     - 0.5
+   * - ``tck``
+     - 9
+     - 0.003
+     - 0.005
+     - 0.002
+     - 1.5
+   * - ``clk`` of ``ra_lane``
+     - 127
+     - 0.087
+     - 0.081
+     - 0.084
+     - 0.5
+
+Lane ``ra_lane``
+----------------
+
+The lane is a hard block of 822.24 x 786.24 um (646,478 um2), fixed at RTL
+freeze. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the outline,
+except for its supply pins and for the Metal4 pin tracks along the south
+edge, and leaves TopMetal2 open for the top level's straps.
+
+Every signal pin is on the south edge, on Metal4, 0.20 um wide and 0.72 um
+deep, at a pitch of 2.40 um, with 19.2 um between groups. Along that edge a
+band 1.5 um deep carries no lane wire except on each pin's own track, so the
+top level reaches every pin from the south.
+
+.. list-table:: Signal pins of ``ra_lane`` (layout of run 003)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Pins, west to east
+     - Pin centres, x (um)
+   * - ``scan_in[0:1]``, ``scan_out[0:1]``, ``scan_en``, ``test_mode``,
+       ``rst_n``, ``mbist_start``, ``mbist_done``, ``mbist_fail``, ``idle``
+     - 250.08 to 274.08
+   * - ``in_valid``, ``in_data[0:39]``, ``in_credit``
+     - 293.28 to 391.68
+   * - ``clk``
+     - 410.88
+   * - ``kill_valid``, ``kill_set``, ``kill_index[0:7]``, ``kill_credit``
+     - 430.08 to 454.08
+   * - ``res_valid``, ``res_data[0:63]``, ``res_credit``
+     - 473.28 to 629.28
+
+The supply pins are 16 TopMetal1 straps of each net, 4 um wide over the full
+height, at a pitch of 50 um. ``VSS`` straps are centred at x = 22.1 to
+772.1 um and ``VDD`` straps at x = 47.1 to 797.1 um. The top level's
+TopMetal2 straps cross them, and its TopMetal1 trunks meet them at the lane's
+south edge.
+
+Every lane port is timed with 3.0 ns outside the lane, counted from the mean
+clock arrival at the lane's port registers, which leaves about 4.5 ns of the
+core period for the lane's own path. The raw ``rst_n`` has 4.518 ns from
+the lane's pin to its synchronizer. The lane uses the same driver and load as
+the top level.
+
+The four lanes stand in a row along the north edge, 10 um below it, at a
+pitch of 850 um. The channels between them and the west margin are 27.76 um
+wide, and the east margin is 28.16 um. Every lane is R0, with its pins facing
+the spine. Lane ``k`` serves the devices whose two lowest bits are ``k``. The
+three fail buffer macros lie along the south edge, turned MX so that their
+pins face north.
+
+.. list-table:: Macros of ``lewes_ra`` (layout of run 003)
+   :header-rows: 1
+   :widths: 38 16 18 10 18
+
+   * - Instance
+     - Devices
+     - Origin (um)
+     - Orient.
+     - ``clk`` pin (um)
+   * - ``u_lane0``
+     - ``device[1:0]`` = 0
+     - 27.76, 632.60
+     - R0
+     - 438.64, 632.60
+   * - ``u_lane1``
+     - ``device[1:0]`` = 1
+     - 877.76, 632.60
+     - R0
+     - 1,288.64, 632.60
+   * - ``u_lane2``
+     - ``device[1:0]`` = 2
+     - 1,727.76, 632.60
+     - R0
+     - 2,138.64, 632.60
+   * - ``u_lane3``
+     - ``device[1:0]`` = 3
+     - 2,577.76, 632.60
+     - R0
+     - 2,988.64, 632.60
+   * - ``u_buffer.g_macro[0].u_ram.u_macro``
+     - fail buffer
+     - 649.92, 3.78
+     - MX
+     -
+   * - ``u_buffer.g_macro[1].u_ram.u_macro``
+     - fail buffer
+     - 1,362.75, 3.78
+     - MX
+     -
+   * - ``u_buffer.g_macro[2].u_ram.u_macro``
+     - fail buffer
+     - 2,075.58, 3.78
+     - MX
+     -
 
 Scan
 ----
 
-There are nine chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are chains on
-``clk``, and ``scan_in[8]`` and ``scan_out[8]`` the chain on ``host_clk``.
-Shift runs both clocks at 40 ns (25 MHz) with ``scan_en`` and ``test_mode``
+Scan covers every flop on ``clk`` and ``host_clk`` in nine chains. The TAP's
+registers are not scanned, and the TAP stays usable in scan test. Shift runs
+``clk`` and ``host_clk`` at 40 ns (25 MHz) with ``scan_en`` and ``test_mode``
 high. ``scan_en`` is also the test enable of every clock gate, so every flop
-shifts. The macros are disabled while ``scan_en`` or ``test_mode`` is high.
-The TAP is not scanned and stays usable in scan test. In the routed design
-chains 0 to 7 hold 1,432 to 1,439 flops each (726 or 725 of them in the lane)
-and chain 8 holds 94.
+shifts, and the macros are disabled while ``scan_en`` or ``test_mode`` is
+high. Chain ``k`` of 0 to 7 enters chain ``k % 2`` of lane ``k / 2`` from
+``scan_in[k]`` and continues through a segment of the top level to
+``scan_out[k]``. A chain never mixes clocks. The flow writes the order of
+every chain, flop by flop, beside each level's final layout
+(``scan_chains.txt``).
 
-Memory BIST
------------
+.. list-table:: Scan chains of ``lewes_ra`` (layout of run 003)
+   :header-rows: 1
+   :widths: 10 30 14 14 16 16
 
-MBIST runs through the TAP, on ``clk`` at speed, in all 19 macros at once.
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - In the lane
+     - In the top
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,435
+     - 726 (``u_lane0``, chain 0)
+     - 709
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 1,432
+     - 725 (``u_lane0``, chain 1)
+     - 707
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 1,433
+     - 726 (``u_lane1``, chain 0)
+     - 707
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 1,432
+     - 725 (``u_lane1``, chain 1)
+     - 707
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 1,433
+     - 726 (``u_lane2``, chain 0)
+     - 707
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 1,432
+     - 725 (``u_lane2``, chain 1)
+     - 707
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,433
+     - 726 (``u_lane3``, chain 0)
+     - 707
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 1,439
+     - 725 (``u_lane3``, chain 1)
+     - 714
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``host_clk``
+     - 94
+     -
+     - 94
 
-#. Keep the fail link idle, with ``fail_valid`` low.
-#. Shift ``MBIST_CTRL`` with ``start`` low, then with ``start`` high. A start
-   counts only after the core side has seen it low since its last reset.
-#. Read ``MBIST_STATUS`` until ``done`` is set, then read the fail bits of the
-   fail buffer and of each lane.
-#. Clear ``start``, which also clears the status.
-#. Pulse ``rst_n``, since the test destroys every context and the buffer
-   contents.
+The longest chain takes 1,439 shift cycles to load. The scan shift
+simulation of run 003 passed a pattern through every chain of both levels.
 
-The manufacturer field of ``IDCODE`` is zero until chip integration assigns
-it.
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. ``trst_n``, or five cycles of ``tap_tms`` high, puts it in
+Test-Logic-Reset with ``IDCODE`` selected. Data shifts in at ``tap_tdi`` and
+out at ``tap_tdo`` with bit 0 first. ``tap_tdo`` changes on the falling edge
+of ``tck`` and is driven at all times, holding its last bit outside Shift-IR
+and Shift-DR. The block has no TDO enable, so a chip that shares the TDO line
+must provide its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 54
+
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32
+     - ``32'h10A01001``: version 1, part ``16'h0A01``, manufacturer field
+       zero
+   * - ``MBIST_CTRL``
+     - 1000
+     - 1
+     - bit 0 ``start``, set at Update-DR, captures its present value
+   * - ``MBIST_STATUS``
+     - 1001
+     - 8
+     - read only, bits below
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1
+     - bypass
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Meaning
+   * - 0
+     - ``done``, every engine has finished
+   * - 1
+     - a macro of the fail buffer read a wrong word
+   * - 2 + k
+     - a macro of lane ``k`` read a wrong word (bits 5:2)
+   * - 7:6
+     - zero
+
+A run tests all 19 macros at once, at speed on ``clk``, with a March C-
+sequence through the macros' BIST ports. A tester runs it as follows.
+
+#. Hold ``fail_valid`` low, ``scan_en`` and ``test_mode`` low, and run
+   ``clk`` at its functional period with ``rst_n`` released.
+#. Select ``MBIST_CTRL`` and shift ``start`` = 0 and then ``start`` = 1,
+   each through Update-DR. A start counts only after the ``clk`` side has
+   seen ``start`` low since its last core reset.
+#. Select ``MBIST_STATUS`` and capture and shift its 8 bits until ``done`` is
+   set.
+#. Read the fail bits from the capture that shows ``done``. Done passes one
+   more register than the fail bits, so a fail bit set with ``done`` is never
+   read later than ``done``. All fail bits low means that every macro passed.
+#. Select ``MBIST_CTRL`` and shift ``start`` = 0, which also clears the
+   status.
+#. Pulse ``rst_n``, because the run destroys every context and the buffer
+   contents, and enable the devices again.
+
+Clearing ``start`` aborts a run. Test-Logic-Reset and ``trst_n`` clear
+``start`` too, so the TAP must not pass through that state while a run is
+in progress.
+
+.. list-table:: Memory BIST in simulation (run 003)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Simulation
+     - Result
+     - Run length
+   * - testbench on the RTL, two runs and an abort
+     - pass
+     - about 2,754 ``clk`` cycles
+   * - the same run on the final netlist, without cell delays, from three
+       random start states and from all ones
+     - pass
+     - about 2,754 ``clk`` cycles
+
+The run length is measured by polling ``MBIST_STATUS`` and includes the
+polling interval.
+
+Known limits
+------------
+
+The following limits hold for the release of run 003.
+
+* The top level is not signed off. Its sign-off verdict is SIGNOFF OPEN with
+  29 checks passing and one open, the mutant score of its testbench (25 of
+  30 caught, 26 needed). The five surviving mutants change no port, and the
+  Lewes-RA verification (Mutants) gives the reason for each. The lane passes
+  sign-off.
+* The top level's DRC ran the kit's main deck. Its extra rules, the density
+  check and the kit's stricter antenna deck were not run on the top level's
+  GDS. The lanes and the SRAM macros are black boxes in the top level's DRC
+  and LVS, and each lane is checked in its own sign-off run.
+* The spread of 0.488 ns in Clocks is taken between late arrivals. Between
+  the earliest early arrival and the latest late arrival, with the 5%
+  derates in both, it is about 0.73 ns at the slow corner, above the
+  0.7 ns limit.
+* The static drop was computed with ideal sources at five points on the
+  northmost 8 um TopMetal2 straps, at y = 1,370 um (``VDD``) and 1,350 um
+  (``VSS``) and x = 336 to 3,024 um in steps of 672 um. These lie 45 to
+  50 um south of the taps and 7 to 61 um west of them. The path from the
+  taps to those points is not in the figures.
+* No mode times scan capture, in which ``scan_en`` is low and ``test_mode``
+  high, and no test patterns are delivered.
+* The MBIST fail bits are only seen to stay low, since the macro models never
+  return a wrong word and no fault can be put into a macro from the ports.
+* After ``rst_n`` falls, the testbench allows ``res_valid`` up to four
+  ``host_clk`` edges to drop. The specification gives no bound.
+* The manufacturer field of ``IDCODE`` is zero. A code of the chip's own
+  changes a constant of the TAP's RTL.
 
 Views
 -----
 
-The hand-off views of ``lewes_ra`` are its GDS, LEF, Liberty, netlist, SPEF
-and SDC by mode (``func``, ``shift`` and ``mbist``). The GDS contains the four
-lanes, and the LEF and Liberty describe the whole block, so the chip needs no
-lane view to place and time it.
-
-The lane views (GDS, LEF, Liberty, netlist and SPEF of ``ra_lane``) are needed
-only to look inside the block. For flat timing or gate-level simulation, link
-the top netlist with the lane netlist, and read each lane's SPEF at its
-instance path (``u_lane0`` to ``u_lane3``) beside the top's own.
+The hand-off views of ``lewes_ra`` and ``ra_lane`` are listed below by level,
+format and corner.
