@@ -135,8 +135,8 @@ $(eval $(call stages,ra_lane,$(LANE),$(wildcard constraints/ra_lane/*.sdc),,$(LA
 
 # The lane's abstract for the top level: its outline, pins and blockages from the routed database, and one
 # timing view for each corner, each written in a session of its own so that no view takes another's delays.
-$(LANE)/abstract.sha256: $(LANE)/10_final.odb $(wildcard constraints/ra_lane/*.sdc) $(FLOW_LIB) \
-    flow/lib/abstract.tcl flow/lib/abstract_lef.tcl flow/ra_lane/setup.tcl FORCE
+$(LANE)/abstract.sha256: $(LANE)/10_final.odb $(LANE)/handoff/ra_lane_nom.spef $(wildcard constraints/ra_lane/*.sdc) \
+    $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/abstract_lef.tcl flow/ra_lane/setup.tcl FORCE
 	$(call digest)
 $(LANE)/ra_lane.lef: $(LANE)/abstract.sha256
 	FLOW_CORNER=slow $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_slow.log)

@@ -274,30 +274,84 @@ signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top
     check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
     antenna-strict-bad-input
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics by corner from the sign-off
-# runs, and the constraints by mode
+# hand-off views of both levels, written from each level's final layout: GDS, LEF, Liberty at each corner,
+# netlists with and without supply pins, parasitics of the kit's nominal interconnect, and constraints by mode
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-fault
 
-$(TOP)/lewes_ra.lef: $(TOP)/10_final.odb flow/lib/abstract.tcl
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_slow.log)
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_typ.log)
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/handoff_fast.log)
+# $(call handoff_views,BLOCK,RESULTS,BLOCK VIEWS): the netlists and parasitics in one session, then the
+# constraints of each mode in a session of its own
+define handoff_views
+$(2)/handoff/views.sha256: $(2)/final.def $(wildcard constraints/$(1)/*.sdc) $(FLOW_LIB) flow/lib/handoff.tcl \
+    flow/lib/handoff_constraints.tcl flow/$(1)/setup.tcl $(3) FORCE
+	$$(call digest)
+$(2)/handoff/$(1)_nom.spef: $(2)/handoff/views.sha256
+	$$(call layout,$(1),flow/lib/handoff.tcl,$(2)/handoff/parasitics.log)
+$(2)/handoff/$(1).v $(2)/handoff/$(1).pg.v: $(2)/handoff/$(1)_nom.spef
+$(2)/handoff/$(1)_%.sdc: $(2)/handoff/$(1)_nom.spef
+	FLOW_SDC=constraints/$(1)/$$*.sdc $$(call layout,$(1),flow/lib/handoff_constraints.tcl,$(2)/handoff/$$*.log)
+endef
+$(eval $(call handoff_views,ra_lane,$(LANE)))
+$(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib))
 
-handoff: $(LANE)/final.gds $(LANE)/ra_lane.lef $(TOP)/final.gds $(TOP)/lewes_ra.lef
-	rm -rf $(HANDOFF)
-	for level in ra_lane lewes_ra; do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typ,fast}.lib $(HANDOFF)/$$level/; \
-	    cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	    for spef in $(SIGNOFF_OUT)/$$level/parasitics/*.spef; do \
-	        cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); \
-	    done; \
-	    cp -r constraints/$$level $(HANDOFF)/$$level/constraints; \
+# the top's plain abstract and its timing view at each corner, each in a session of its own
+$(TOP)/abstract.sha256: $(TOP)/10_final.odb $(TOP)/handoff/lewes_ra_nom.spef $(wildcard constraints/lewes_ra/*.sdc) \
+    $(FLOW_LIB) flow/lib/abstract.tcl flow/lewes_ra/setup.tcl $(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib FORCE
+	$(call digest)
+$(TOP)/lewes_ra.lef: $(TOP)/abstract.sha256
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_slow.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_typ.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_fast.log)
+$(TOP)/lewes_ra_slow.lib $(TOP)/lewes_ra_typ.lib $(TOP)/lewes_ra_fast.lib: $(TOP)/lewes_ra.lef
+
+# $(call handoff_files,BLOCK,RESULTS) lists a level's views as the flow leaves them
+handoff_files = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) \
+    $(addprefix $(2)/handoff/$(1),.v .pg.v _nom.spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# the kit's Liberty by corner, macros last
+HANDOFF_LIBERTY_slow := $(SLOW_LIBS)
+HANDOFF_LIBERTY_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBERTY_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# $(call handoff_load,BLOCK,FOLDER,MODE,CORNER,LIBERTY): one session of the load check of a level's views
+handoff_load = HANDOFF_FOLDER=$(2) HANDOFF_BLOCK=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_LIBERTY="$(5)" \
+    sta -no_init -no_splash -exit scripts/check_handoff.tcl
+
+# $(call collect_views,BLOCK,RESULTS,BLOCK LIBERTY): copies a level's views, holds each to be there and not
+# empty, and reads the netlist, parasitics and each mode's constraints at each corner in OpenSTA on the views alone
+define collect_views
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(filter-out %.gds,$(call handoff_files,$(1),$(2))) $(HANDOFF)/$(1)/
+	for view in $(notdir $(filter-out %.gds,$(call handoff_files,$(1),$(2)))) $(1).gds; do \
+	    test -s $(HANDOFF)/$(1)/$$view || { echo "hand-off view $(1)/$$view is missing or empty"; exit 1; }; \
 	done
-	ls $(HANDOFF)/*
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+	$(call handoff_load,$(1),$(HANDOFF)/$(1),$(mode),$(corner),$(HANDOFF_LIBERTY_$(corner)) $(3:%=%_$(corner).lib))))
+endef
+
+handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
+	rm -rf $(HANDOFF)
+	$(call collect_views,ra_lane,$(LANE))
+	$(call collect_views,lewes_ra,$(TOP),$(HANDOFF)/ra_lane/ra_lane)
+	ls -l $(HANDOFF)/*
+
+# The load check must fail on the lane's source constraints, which take the mean clock arrival from a file that
+# they source.
+HANDOFF_FAULT := $(CHECKS)/handoff_fault
+
+check-handoff-fault: $(LANE)/handoff/ra_lane.v $(LANE)/handoff/ra_lane_nom.spef scripts/check_handoff.tcl
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	cp $(LANE)/handoff/ra_lane.v $(LANE)/handoff/ra_lane_nom.spef $(HANDOFF_FAULT)/
+	cp constraints/ra_lane/func.sdc $(HANDOFF_FAULT)/ra_lane_func.sdc
+	! $(call handoff_load,ra_lane,$(HANDOFF_FAULT),func,slow,$(HANDOFF_LIBERTY_slow)) > $(HANDOFF_FAULT)/check.log
+	grep '^FAIL handoff ra_lane func slow: the constraints source a file' $(HANDOFF_FAULT)/check.log
 
 # The kit's extra DRC rules on the top's final GDS. The top's configuration leaves them out, as a release of
 # over 10,000 cells does; this target runs the sign-off command's DRC once with them, from a copy of the

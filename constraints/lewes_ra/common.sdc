@@ -14,7 +14,11 @@ if {$::clock_tree_built} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The sessions that write the top's timing views set timing_views and leave the drivers out, since a driver's
+# delay would otherwise go into every arc of the views.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 # on-chip variation
