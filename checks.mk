@@ -451,3 +451,32 @@ $(MBIST_BAD)/cut.failed: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/
 	! $(MBIST_SUMMARY) --runs $(MBIST_BAD) --only $(MBIST_BAD_RUN) --summary $(MBIST_BAD)/summary.txt > /dev/null
 	grep "^FAIL $(MBIST_BAD_RUN): expected lane$(MBIST_BAD_LANE), reported none" $(MBIST_BAD)/summary.txt
 	touch $@
+
+# Unit clocks without work: the RTL with the distributor's lane 2 write offer inverted (mutant 18 of the top
+# level) and with the memory test clock request held high (mutant 21) must each trip the assertion beside that
+# unit's gate in a bench run, which passes on the RTL as written.
+UNIT_CLOCKS := $(BAD)/unit-clocks
+UNIT_CLOCK_BENCH := tb/ra_model_pkg.sv tb/lewes_ra_tb_pkg.sv tb/lewes_ra_tb.sv
+UNIT_CLOCK_RUN := +test=rules
+mutant_18_ASSERTION := dut.u_distributor.g_lane[2].queue_rests
+mutant_21_ASSERTION := dut.mbist_clock_rests
+
+.PHONY: unit-clock-checks
+
+unit-clock-checks: $(BAD)/mutant_18.failed $(BAD)/mutant_21.failed
+
+sim-checks-bad-inputs: unit-clock-checks
+
+$(UNIT_CLOCKS)/rtl.pass: $(RTL) $(UNIT_CLOCK_BENCH)
+	$(call simulate,lewes_ra_tb,$(RTL) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(@:.pass=.log))
+	grep -q "^BENCH PASS" $(@:.pass=.log)
+	touch $@
+
+$(BAD)/mutant_%.failed: tests/cases/mutant_%.patch $(UNIT_CLOCKS)/rtl.pass
+	rm -rf $(UNIT_CLOCKS)/mutant_$*
+	mkdir -p $(UNIT_CLOCKS)/mutant_$*
+	cp -r rtl $(UNIT_CLOCKS)/mutant_$*/rtl
+	patch -s -p1 -d $(UNIT_CLOCKS)/mutant_$* < $<
+	! $(call simulation_command,lewes_ra_tb,$(addprefix $(UNIT_CLOCKS)/mutant_$*/,$(RTL)) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(UNIT_CLOCKS)/mutant_$*.log)
+	grep -m 1 -F "$(mutant_$*_ASSERTION)" $(UNIT_CLOCKS)/mutant_$*.log
+	touch $@

@@ -380,6 +380,8 @@ ascending order. Devices of different lanes may come in any interleaving. After
 the last word of all four lanes one ``END`` word closes the sweep. A lane that
 finishes its sweep is held until all four have finished and the ``END`` word is
 sent, so a second ``END_TEST`` never mixes its words with the first sweep's.
+A sweep that a memory test run overlaps ends in the same way, but its words
+from the start of the run on are not defined (see TAP and memory BIST).
 
 Resets
 ------
@@ -451,6 +453,21 @@ sets ``done`` when every engine has finished. A fail bit is set when its group
 read a wrong word. A run destroys the contexts and the buffer contents, so the
 fail link must be idle while it runs, and ``rst_n`` must be pulsed afterwards
 (with ``start`` cleared first or not).
+
+A run may begin while the lanes sweep their contexts after ``END_TEST``. Each
+lane then holds its sweep while its engine has the macros and goes on from the
+next context when the run has completed or been aborted, so the sweep still
+ends and its ``END`` word still closes it. The words that the lanes sent before
+the run began are those of an ordinary sweep. The later words keep the form
+that the results section gives (whole devices, ascending within a lane, and an
+``END`` word that counts every ``DEVICE`` word sent), but the devices and
+values that they report are not defined, because the run overwrites the
+contexts. For example, a device that a lane had not yet read is reported as
+the run left its context, which is disabled after a completed run and can be a
+killed device with three spares of each kind after an abort, and a device read
+just before the run can be lost if the host holds off the result stream as the
+run begins. The clearing of the contexts after ``rst_n`` is held by a run in
+the same way.
 
 Lane ports (``ra_lane``)
 ------------------------

@@ -67,7 +67,12 @@ Checks
    * - ``res_data``
      - Words of one lane come in model order, the words of a device are
        contiguous, and the ``END`` word follows the last word of all four
-       lanes and carries the number of ``DEVICE`` words.
+       lanes and carries the number of ``DEVICE`` words. In a sweep that a
+       memory test run overlaps, the words from the ``MBIST_CTRL`` update on
+       are held to their form alone: whole devices with the word count and
+       last-word bit that their ``DEVICE`` word gives, addresses ascending
+       in each lane, and an ``END`` word that counts every ``DEVICE`` word
+       of the sweep.
    * - resets
      - ``fail_ready`` and ``kill_valid`` are low while ``rst_n`` is low and
        until its synchronizer releases. ``res_valid`` is low while
@@ -142,15 +147,17 @@ Runs
        result transfer (R9, C3).
    * - ``+test=mbist``
      - TAP states, ``IDCODE`` and ``BYPASS``, two MBIST runs with all lanes
-       idle, the core reset after each with ``start`` still high (C4), and
-       an aborted run.
+       idle, the core reset after each with ``start`` still high (C4), an
+       aborted run, and a completed and an aborted run that begin in the
+       middle of a sweep, which must still end.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 30,000 cycles of mixed random traffic, reserved and ignored packet
        bits, random result backpressure, TAP access and random resets.
 
-The twelve runs take about 2.3 s of simulation together. The lane bench
-runs with ``ra_lane`` alone, from the ``[[extra_bench]]`` entry of the lane's
-sign-off configuration, and its three runs take about 0.1 s.
+In the sign-off bench check that gave the top level's mutant figures below,
+the twelve runs took 1.8 s of simulation together. The lane bench runs with
+``ra_lane`` alone, from the ``[[extra_bench]]`` entry of the lane's sign-off
+configuration, and its three runs take about 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +254,10 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic for each level, and a mutant is caught when a run fails or
 hangs. The lane's draw counts both benches. The figures below are from the
-RTL with the unit clock gates at the top level.
+RTL with the unit clock gates at the top level. The top level's come from a
+run of the lock, design, bench, coverage and mutant checks made after the
+memory test runs during a sweep joined the ``mbist`` run, and the lane's from
+the run before.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +268,7 @@ RTL with the unit clock gates at the top level.
      - Control
      - Bar
    * - ``lewes_ra``
-     - 25 of 30
+     - 26 of 30
      - 16 of 20, and 1 proved equivalent
      - 26 of 30 and 14 of 20
    * - ``ra_lane``
@@ -266,9 +276,19 @@ RTL with the unit clock gates at the top level.
      - 18 of 20, and 1 proved equivalent
      - 26 of 30 and 14 of 20
 
-The top level misses its bar of 26 of 30 by one mutant. Two of its five
-survivors in that draw are in the enables of the unit clock gates and change
-only when a clock runs, which no port shows. This miss is open.
+The top level meets its bar with no mutant to spare. Mutant 14, a lane walk
+that steps while a memory test holds the macros, is caught by the ``mbist``
+run since the bench drives a run in the middle of a sweep, which the lane
+then never ends. Two of the four survivors are in the enables of the unit
+clock gates and change only when a clock runs, which no port shows. Mutated
+netlists carry no assertions, so the sign-off command cannot see the
+assertions that catch them. ``make unit-clock-checks`` applies each of the
+two changes to a copy of the RTL from ``tests/cases/mutant_18.patch`` and
+``tests/cases/mutant_21.patch``, runs ``+test=rules`` in the simulator, and
+requires ``queue_rests`` or ``mbist_clock_rests`` to fail there, after the
+same run has passed on the RTL as written. In Verilator, with assertions on
+as the sign-off bench runs them, the same run stopped at the same assertion.
+The target is part of ``sim-checks-bad-inputs``.
 
 The lane's own bench catches the lane's ``idle`` stuck low and an
 ``END_TEST`` or reserved operation that enters the pipeline, which the top
@@ -276,6 +296,7 @@ hides. Without it the lane's draw gives 27 of 30 and 17 of 20, and only the
 design's own bench counts at a release.
 
 No test at the ports reaches the survivors below, for the reason given.
+Mutants 18 and 21 are caught by assertions, as described above.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +315,6 @@ No test at the ports reaches the survivors below, for the reason given.
        updates of ``MBIST_CTRL`` are at least four ``tck`` cycles (26 ``clk``
        cycles) apart.
    * - ``lewes_ra``
-     - 14
-     - ``ra_lane.sv`` line 176, ``issue_valid`` stuck at 1 in ``walk_step``,
-       lane 0
-     - Acts only while a memory test runs during the clearing after reset or
-       during a sweep. A run destroys the contexts and needs ``rst_n``
-       afterwards, which clears them again. The only difference seen is whether
-       a sweep that overlaps a run still ends, which the specification leaves
-       open.
-   * - ``lewes_ra``
      - 17
      - ``ra_sync.sv`` line 11, first stage of bit 3 of the write pointer
        synchronizer without its reset
@@ -315,14 +327,17 @@ No test at the ports reaches the survivors below, for the reason given.
      - The term feeds only the distributor's clock request. Its gate is shared
        with the fail buffer, whose request holds ``head_valid``, which is high
        whenever a beat is offered, so the change only runs the clock more
-       often.
+       often. In simulation of the RTL, ``queue_rests`` of lane 2 fails in the
+       first idle cycle after reset (``make unit-clock-checks``).
    * - ``lewes_ra``
      - 21
      - ``ra_mbist_control.sv`` line 67, the start terms of ``clock_request``
        stuck at 1
      - The MBIST control's unit clock then runs in every cycle. In the cycles
        that the request leaves out, every register behind the gate would load
-       the value that it already holds, so only the power changes.
+       the value that it already holds, so only the power changes. In
+       simulation of the RTL, ``mbist_clock_rests`` fails in the first idle
+       cycle after reset (``make unit-clock-checks``).
    * - ``lewes_ra``
      - 94
      - ``ra_merge.sv`` line 150, the row term of ``fail_k1`` stuck at 0, lane 3
@@ -435,6 +450,13 @@ The bench has the following known weaknesses.
   constant, but the fallback of two records has not been simulated.
 * Mutants that change only a clock enable to run more often are not visible
   at any port. The unit clock gates at the top level add such logic, and two
-  of its mutants survive.
+  of its mutants survive the sign-off draw. Assertions that no clock runs
+  without work exist only for the distributor queues and the MBIST gate, and
+  the kill, result and host result gates have none.
+* In a sweep that a memory test run overlaps, the words after the run starts
+  are checked for their form only, as the specification leaves their devices
+  and values open. The runs start about 100 cycles into the sweep and with
+  the host taking every word, and the clearing after reset is never
+  overlapped.
 * The lane's bench compares the lane's outputs in order but does not measure
   the lane's latency, and it checks ``idle`` with two edges of lag.

@@ -130,6 +130,13 @@ module lewes_ra
     .gated_clk(mbist_clk)
   );
 
+  // no memory test clock once start has been low for two edges, the buffer engine has let go of its macros
+  // and the status register holds what the engines report
+  mbist_clock_rests: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (!mbist_start && !$past(mbist_start) && !buffer_mbist_active
+     && (mbist_status == {$past(lane_mbist_fail), buffer_mbist_fail, (&$past(lane_mbist_done)) && buffer_mbist_done}))
+    |-> !mbist_request);
+
   // fail path
   ra_ingress u_ingress (
     .clk(clk),

@@ -64,6 +64,11 @@ module ra_distributor
       .link_data(lane_data[lane]),
       .clock_request(queue_request[lane])
     );
+
+    // no clock for a queue that is offered nothing, holds nothing and has no launch or credit under way
+    queue_rests: assert property (@(posedge free_clk) disable iff (!rst_n)
+      (!(head_valid && (head_needed[lane] != 2'd0)) && (u_queue.count == 4'd0) && !lane_valid[lane]
+       && !$past(lane_credit[lane]) && room_one[lane] && room_two[lane]) |-> !queue_request[lane]);
   end
 
   assign clock_request = |queue_request;
