@@ -229,6 +229,72 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 	grep "^idle .*FAIL" $(BAD)/power.rpt
 	touch $@
 
+# power and IR report on the sign-off runs' layouts and typical-corner parasitics, with the workloads' dumps:
+# power by group, level and workload, the ratios and gated flops, the static drop of both levels scaled to
+# 1.25 times full load, and the IR maps under doc/
+# The run that the table names is the last sign-off run in runs/runs.csv unless POWER_RUN names another.
+POWER_REPORT := $(POWER)/signoff
+POWER_REPORT_BAD := $(POWER_REPORT)/bad-input
+POWER_RUN ?= run $(lastword $(shell awk -F, '$$3 ~ /^sign-off/ {print $$1}' runs/runs.csv))
+SIGNOFF_PARASITICS := parasitics/typ_1p20V_25C.spef
+TYPICAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_TABLE = python3 scripts/power_table.py --run "$(POWER_RUN)" --reports $(POWER_REPORT)/reports \
+    --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib) \
+    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/ra_lane.limits.toml --top-limits signoff/lewes_ra.limits.toml
+
+.PHONY: power-report power-report-bad-input
+
+# $(call signoff_power,BLOCK,SIGNOFF RUN,SDC,LEFS,LIBRARIES,RUNS)
+define signoff_power
+	mkdir -p $(POWER_REPORT)/reports
+	POWER_PARASITICS=extracted POWER_DEF=$(2)/layout/final.def POWER_SPEF=$(2)/$(SIGNOFF_PARASITICS) POWER_SDC=$(3) \
+	POWER_BLOCK_LEFS="$(4)" POWER_BLOCK_LIBS="$(5)" POWER_RUNS="$(6)" POWER_OUT=$(POWER_REPORT)/reports \
+	POWER_THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) scripts/power.tcl \
+	    > $(POWER_REPORT)/$(1).log 2>&1 || { tail -20 $(POWER_REPORT)/$(1).log; exit 1; }
+	touch $@
+endef
+
+$(POWER_REPORT)/lewes_ra.done: $(POWER_DUMPS) $(TOP_SIGNOFF)/layout/final.def $(TOP_SIGNOFF)/$(SIGNOFF_PARASITICS) \
+    $(TOP_SDC) $(LANE)/ra_lane.lef $(LANE)/ra_lane_typ.lib scripts/power.tcl
+	$(call signoff_power,lewes_ra,$(TOP_SIGNOFF),$(TOP_SDC),$(LANE)/ra_lane.lef,$(LANE)/ra_lane_typ.lib,$(foreach workload,$(POWER_WORKLOADS),top_$(workload) lewes_ra_tb/dut $(POWER)/$(workload).vcd))
+
+$(POWER_REPORT)/ra_lane.done: $(POWER_DUMPS) $(LANE_SIGNOFF)/layout/final.def $(LANE_SIGNOFF)/$(SIGNOFF_PARASITICS) \
+    $(LANE_SDC) scripts/power.tcl
+	$(call signoff_power,ra_lane,$(LANE_SIGNOFF),$(LANE_SDC),,,$(foreach workload,$(POWER_WORKLOADS),$(foreach lane,0 1 2 3,lane$(lane)_$(workload) lewes_ra_tb/dut/u_lane$(lane) $(POWER)/$(workload).vcd)))
+
+# Every step runs, and the target fails if any did.
+power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
+	status=0; \
+	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER_REPORT)/reports --idle-vcd $(POWER)/idle.vcd \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(POWER_REPORT)/power.rpt > /dev/null \
+	    || { tail -8 $(POWER_REPORT)/power.rpt; status=1; }; \
+	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
+	    --liberty $(GATED_LIBERTY) > $(POWER_REPORT)/gated_flops.txt || status=1; \
+	$(POWER_TABLE) --lane-signoff $(LANE_SIGNOFF) --out $(POWER_REPORT)/table.rst || status=1; \
+	for run in $(LANE_SIGNOFF):ra_lane $(TOP_SIGNOFF):lewes_ra; do \
+	    python3 scripts/ir_maps.py --block $${run#*:} --run $${run%%:*} --liberty $(TYPICAL_LIBERTY) --out doc \
+	        --picture 'ir_{block}_{rail}.png' --scale worst || status=1; \
+	done; \
+	exit $$status
+
+# The table must fail on a lane whose grid drops forty times as much as in its sign-off run.
+power-report-bad-input: power-report
+	rm -rf $(POWER_REPORT_BAD)
+	mkdir -p $(POWER_REPORT_BAD)/ra_lane/ir
+	cp $(LANE_SIGNOFF)/report.json $(POWER_REPORT_BAD)/ra_lane/
+	for rail in VDD VSS; do \
+	    awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 < 0.6 ? 40 * $$6 : 1.2 - 40 * (1.2 - $$6)) } 1' \
+	        $(LANE_SIGNOFF)/ir/$$rail.voltage.csv > $(POWER_REPORT_BAD)/ra_lane/ir/$$rail.voltage.csv; \
+	    awk '/^Worstcase IR drop/ { $$(NF - 1) = sprintf("%.2e", 40 * $$(NF - 1)) } 1' \
+	        $(LANE_SIGNOFF)/ir/$$rail.log > $(POWER_REPORT_BAD)/ra_lane/ir/$$rail.log; \
+	done
+	! $(POWER_TABLE) --lane-signoff $(POWER_REPORT_BAD)/ra_lane --out $(POWER_REPORT_BAD)/table.rst \
+	    > $(POWER_REPORT_BAD)/table.log
+	grep '^FAIL ir ra_lane VDD:' $(POWER_REPORT_BAD)/table.log
+	grep '^FAIL ir VDD:' $(POWER_REPORT_BAD)/table.log
+
+signoff-scripts: power-report power-report-bad-input
+
 # landing checks, about 10 minutes
 # The bench, the design descriptions, the lock and the mutants at both levels, the lane's flow through global placement with its equivalence and floorplan checks, and the
 # constraints of each level before routing.

@@ -62,9 +62,13 @@ def read_voltages(path):
     return points
 
 
-def draw(points, reference, supply, limit_pct, path):
-    """Maps the worst drop in each bin on a scale up to the limit or the worst drop, whichever is larger, and
-    returns the worst point and the top of the scale in volts."""
+def worst_point(points, reference):
+    return max(points, key=lambda point: abs(point[2] - reference))
+
+
+def draw(points, reference, scale, limit, path):
+    """Maps the worst drop in each bin on a scale from no drop to scale volts, with the limit marked on the bar
+    where it lies within the scale."""
     x_low = min(x for x, _, _ in points)
     y_low = min(y for _, y, _ in points)
     x_span = max(x for x, _, _ in points) - x_low
@@ -90,10 +94,8 @@ def draw(points, reference, supply, limit_pct, path):
                     grown[(column, row)] = max(near)
         worst = grown
 
-    # map with the north edge at the top, then a colour bar from no drop at the bottom, with the limit marked
-    limit = supply * limit_pct / 100.0
-    worst_point = max(points, key=lambda point: abs(point[2] - reference))
-    scale = max(limit, abs(worst_point[2] - reference))
+    # map with the north edge at the top, then a colour bar from no drop at the bottom, marked at each quarter
+    # and at the limit
     width = columns * BIN_PIXELS
     height = rows * BIN_PIXELS
     gap = BAR_PIXELS // 2
@@ -102,12 +104,15 @@ def draw(points, reference, supply, limit_pct, path):
         shade = colour(drop / scale)
         for y in range((rows - 1 - row) * BIN_PIXELS, (rows - row) * BIN_PIXELS):
             pixels[y][column * BIN_PIXELS:(column + 1) * BIN_PIXELS] = [shade] * BIN_PIXELS
-    limit_row = height - 1 - round((height - 1) * limit / scale)
+    limit_row = height - 1 - round((height - 1) * limit / scale) if limit <= scale else None
+    quarter_rows = {height - 1 - round((height - 1) * quarter / 4) for quarter in (1, 2, 3)}
     for y in range(height):
-        shade = LIMIT_MARK if abs(y - limit_row) <= 1 else colour((height - 1 - y) / max(height - 1, 1))
-        pixels[y][width + gap:] = [shade] * BAR_PIXELS
+        pixels[y][width + gap:] = [colour((height - 1 - y) / max(height - 1, 1))] * BAR_PIXELS
+        if y in quarter_rows:
+            pixels[y][width + gap:width + gap + BAR_PIXELS // 3] = [EMPTY] * (BAR_PIXELS // 3)
+        if limit_row is not None and abs(y - limit_row) <= 1:
+            pixels[y][width + gap:] = [LIMIT_MARK] * BAR_PIXELS
     write_png(path, width + gap + BAR_PIXELS, height, pixels)
-    return worst_point, scale
 
 
 def main():
@@ -118,6 +123,11 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--power", default=["VDD"], nargs="+")
     parser.add_argument("--ground", default=["VSS"], nargs="+")
+    parser.add_argument("--picture", default="{block}_{net}.png",
+                        help="name of each picture, from {block}, {net} and {rail} (the net in lower case)")
+    parser.add_argument("--scale", choices=("limit", "worst"), default="limit",
+                        help="top of the colour scale: the limit or each net's worst drop, whichever is larger, "
+                             "or the worst drop of all the level's nets")
     options = parser.parse_args()
 
     try:
@@ -133,20 +143,36 @@ def main():
 
     Path(options.out).mkdir(parents=True, exist_ok=True)
     failed = False
+    limit = supply * limit_pct / 100.0
+    nets = {}
     for net, reference in [(net, supply) for net in options.power] + [(net, 0.0) for net in options.ground]:
-        source = Path(options.run) / "ir" / f"{net}.voltage.csv"
-        picture = Path(options.out) / f"{options.block}_{net}.png"
         try:
-            points = read_voltages(source)
-            (x, y, volts), scale = draw(points, reference, supply, limit_pct, picture)
+            nets[net] = (read_voltages(Path(options.run) / "ir" / f"{net}.voltage.csv"), reference)
         except (OSError, Unreadable) as error:
             print(f"FAIL ir {options.block} {net}: cannot run: {error}")
             failed = True
-            continue
+    level_worst = max((abs(worst_point(points, reference)[2] - reference) for points, reference in nets.values()),
+                      default=0.0)
+
+    for net, (points, reference) in nets.items():
+        picture = Path(options.out) / options.picture.format(block=options.block, net=net, rail=net.lower())
+        x, y, volts = worst_point(points, reference)
         drop = abs(volts - reference)
+        scale = max(limit, drop) if options.scale == "limit" else level_worst
+        if scale <= 0.0:
+            print(f"FAIL ir {options.block} {net}: no drop anywhere on the level, so no scale")
+            failed = True
+            continue
+        try:
+            draw(points, reference, scale, limit, picture)
+        except OSError as error:
+            print(f"FAIL ir {options.block} {net}: cannot run: {error}")
+            failed = True
+            continue
         print(f"PASS ir {options.block} {net}: {picture} from {len(points):,} pins, worst {drop * 1e3:.2f} mV "
               f"({100 * drop / supply:.3f}% of {supply:g} V) at ({x:g}, {y:g}) um, colours from 0 to "
-              f"{100 * scale / supply:.3g}% with the {limit_pct:g}% limit marked on the bar")
+              f"{100 * scale / supply:.3g}% ({scale * 1e3:.3g} mV), the {limit_pct:g}% limit "
+              f"{'marked on the bar' if limit <= scale else 'above the scale'}")
     return 1 if failed else 0
 
 

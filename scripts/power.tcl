@@ -15,10 +15,17 @@ set_thread_count $::env(POWER_THREADS)
 read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
 read_lef [need_file $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
-read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set cell_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+read_liberty $cell_liberty
 read_liberty [need_file $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
+set block_masters {}
 foreach lef $::env(POWER_BLOCK_LEFS) {
     read_lef [need_file $lef]
+    set stream [open $lef]
+    foreach {line master} [regexp -all -inline -line {^MACRO\s+(\S+)} [read $stream]] {
+        lappend block_masters $master
+    }
+    close $stream
 }
 foreach lib $::env(POWER_BLOCK_LIBS) {
     read_liberty [need_file $lib]
@@ -40,6 +47,49 @@ file mkdir $out
 set parasitic_report $out/[[ord::get_db_block] getName].parasitics.txt
 report_parasitic_annotation > $parasitic_report
 
+# clock gates of the cell library, by their Liberty attribute
+set stream [open $cell_liberty]
+set gate_cells {}
+foreach {match cell} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*clock_gating_integrated_cell} [read $stream]] {
+    lappend gate_cells $cell
+}
+close $stream
+if {$gate_cells eq {}} {
+    error "power: $cell_liberty names no clock gate"
+}
+
+proc power_sum {instances} {
+    set sum {0.0 0.0 0.0 0.0}
+    foreach instance $instances {
+        set sum [lmap total $sum part [sta::instance_power $instance [sta::cmd_scene]] {expr {$total + $part}}]
+    }
+    return $sum
+}
+
+proc cells_of {masters} {
+    set found {}
+    foreach master $masters {
+        lappend found {*}[get_cells -quiet -filter "ref_name == $master"]
+    }
+    return $found
+}
+
+# Power by group, in watts: internal, switching, leakage and total. The clock gates are part of the clock
+# group and the hardened blocks part of the macro group, each line with its instance count.
+proc write_groups {path gate_cells block_masters} {
+    set design [sta::design_power [sta::cmd_scene]]
+    set stream [open $path w]
+    puts $stream "group internal_w switching_w leakage_w total_w instances"
+    foreach {group first} {total 0 register 4 combinational 8 clock 12 macro 16 pad 20} {
+        puts $stream "$group [lrange $design $first [expr {$first + 3}]] -"
+    }
+    set gates [cells_of $gate_cells]
+    puts $stream "clock_gates [power_sum $gates] [llength $gates]"
+    set blocks [cells_of $block_masters]
+    puts $stream "blocks [power_sum $blocks] [llength $blocks]"
+    close $stream
+}
+
 # one report for each run and instance
 # POWER_RUNS gives, for each report, its name, the instance of the bench's design that holds the block, and the
 # dump of that run. A dump read later replaces the activity of every pin that it covers.
@@ -54,6 +104,7 @@ foreach {name scope vcd} $::env(POWER_RUNS) {
     close $source
     report_activity_annotation > $out/$name.annotation.txt
     report_power -digits 6 -format json > $out/$name.power.json
+    write_groups $out/$name.groups.txt $gate_cells $block_masters
     puts "power: $name from $scope"
     report_power -digits 4
 }
