@@ -104,6 +104,8 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # the supply pins: five taps a rail on the TopMetal2 rails along the north edge, where the chip's core ring lands
 [power]
 workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 sources.VDD = [["TopMetal2", 342.815, 1415.06], ["TopMetal2", 1028.445, 1415.06], ["TopMetal2", 1714.08, 1415.06], ["TopMetal2", 2399.71, 1415.06], ["TopMetal2", 3085.34, 1415.06]]
 sources.VSS = [["TopMetal2", 342.815, 1400.06], ["TopMetal2", 1028.445, 1400.06], ["TopMetal2", 1714.08, 1400.06], ["TopMetal2", 2399.71, 1400.06], ["TopMetal2", 3085.34, 1400.06]]
 

@@ -67,3 +67,5 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # the lane is fed over its own TopMetal1 supply pins
 [power]
 workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
