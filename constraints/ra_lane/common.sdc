@@ -26,17 +26,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Every lane port is registered in the lane and in the top level, and the wire between them crosses the spine.
-# Each port leaves 3.0 ns of the core period outside for the top's register and spine wire, and about 4.5 ns
-# for the lane's own path, counted from the mean arrival at the lane's registers.
+# Each port leaves at least 3.0 ns of the core period outside for the top's register and spine wire, counted from
+# the mean arrival at the lane's registers. Where the flat timing of the placed top measured a longer share,
+# the budget is that share plus 0.3 ns, so that the lane's own closure holds the top's side of the path.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set spine_ns 3.0
 
 # operations from the distributor
 set operation_inputs [get_ports {in_valid in_data[*]}]
-set_input_delay {*}$core_clock -max $spine_ns $operation_inputs
+set_input_delay {*}$core_clock -max 4.7 $operation_inputs
 set_input_delay {*}$core_clock -min 0.0 $operation_inputs
-set_output_delay {*}$core_clock -max $spine_ns [get_ports in_credit]
+set_output_delay {*}$core_clock -max 3.9 [get_ports in_credit]
 set_output_delay {*}$core_clock -min 0.0 [get_ports in_credit]
 
 # kills to the kill map
@@ -48,21 +49,22 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports kill_credit]
 
 # result words to the result arbiter
 set result_outputs [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core_clock -max $spine_ns $result_outputs
+set_output_delay {*}$core_clock -max 4.7 $result_outputs
 set_output_delay {*}$core_clock -min 0.0 $result_outputs
-set_input_delay {*}$core_clock -max $spine_ns [get_ports res_credit]
+set_input_delay {*}$core_clock -max 3.3 [get_ports res_credit]
 set_input_delay {*}$core_clock -min 0.0 [get_ports res_credit]
 
 # memory BIST control, already on clk at the top level
-set_input_delay {*}$core_clock -max $spine_ns [get_ports mbist_start]
+set_input_delay {*}$core_clock -max 4.5 [get_ports mbist_start]
 set_input_delay {*}$core_clock -min 0.0 [get_ports mbist_start]
 set status_outputs [get_ports {mbist_done mbist_fail idle}]
-set_output_delay {*}$core_clock -max $spine_ns $status_outputs
+set_output_delay {*}$core_clock -max 3.6 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_clock -max $spine_ns [get_ports idle]
 set_output_delay {*}$core_clock -min 0.0 $status_outputs
 
 # scan chains
 # The cells' scan data checks do not depend on the scan enable, so the chain ends are timed in every mode.
-set_input_delay {*}$core_clock -max $spine_ns [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 4.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max $spine_ns [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
