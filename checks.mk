@@ -518,6 +518,38 @@ $(MBIST_BAD)/cut.failed: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/
 	grep "^FAIL $(MBIST_BAD_RUN): expected lane$(MBIST_BAD_LANE), reported none" $(MBIST_BAD)/summary.txt
 	touch $@
 
+# the five worst setup and hold paths of the lane, the top and the flat design over every mode and corner, from
+# the sign-off runs' netlists and parasitics and the cell library that sign-off reads
+# Each level's table is held to that level's sign-off figures, and a session that stops fails the target.
+WORST_PATHS := $(BUILD)/worst-paths
+WORST_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: worst-paths
+
+worst-paths:
+	rm -rf $(WORST_PATHS)
+	status=0; \
+	for level in ra_lane lewes_ra flat; do \
+	    mkdir -p $(WORST_PATHS)/$$level; \
+	    for corner in slow typ fast; do \
+	        for mode in func shift mbist; do \
+	            session=$(WORST_PATHS)/$$level/$${mode}_$$corner; \
+	            WORST_LEVEL=$$level WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SESSION=$$session \
+	            WORST_LANE_RUN=$(LANE_SIGNOFF) WORST_TOP_RUN=$(TOP_SIGNOFF) WORST_LANE_VIEWS=$(LANE) \
+	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) sta -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
+	                > $$session.log 2>&1 || { echo "worst paths: $$level $$mode $$corner stopped"; \
+	                grep -m1 '^Error' $$session.log; status=1; }; \
+	        done; \
+	    done; \
+	done; \
+	for level in ra_lane:$(LANE_SIGNOFF)/report.json lewes_ra:$(TOP_SIGNOFF)/report.json flat:; do \
+	    name=$${level%%:*}; figures=$${level#*:}; \
+	    env WORST_TABLE=$(WORST_PATHS)/$$name $${figures:+WORST_SIGNOFF_REPORT=$$figures} tclsh scripts/worst_paths.tcl \
+	        > $(WORST_PATHS)/$$name.rpt || status=1; \
+	    cat $(WORST_PATHS)/$$name.rpt; \
+	done; \
+	exit $$status
+
 # Unit clocks without work: the RTL with the distributor's lane 2 write offer inverted (mutant 18 of the top
 # level) and with the memory test clock request held high (mutant 21) must each trip the assertion beside that
 # unit's gate in a bench run, which passes on the RTL as written.
