@@ -338,7 +338,7 @@ signoff-levels:
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
     check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
-    antenna-strict-bad-input
+    antenna-strict-bad-input worst-paths
 
 # hand-off views of both levels, written from each level's final layout: GDS, LEF, Liberty at each corner,
 # netlists with and without supply pins, parasitics of the kit's nominal interconnect, and constraints by mode
