@@ -163,8 +163,11 @@ power-workloads: $(POWER)/power.pass
 $(POWER)/%.window.log: $(NETLISTS) $(BENCH)
 	$(call simulate,lewes_ra_tb,$(NETLISTS) $(BENCH),+test=$*,$@)
 
-$(POWER)/%.vcd: $(POWER)/%.window.log tests/power/power_window.sv
-	$(call simulate,lewes_ra_tb power_window,$(NETLISTS) $(BENCH) tests/power/power_window.sv,+test=$* +window_log=$< +power_vcd=$@,$(POWER)/$*.sim.log)
+# The power analysis takes a code that starts with '#' for a time, so such codes are renamed in the dump.
+$(POWER)/%.vcd: $(POWER)/%.window.log tests/power/power_window.sv scripts/vcd_ids.py
+	$(call simulate,lewes_ra_tb power_window,$(NETLISTS) $(BENCH) tests/power/power_window.sv,+test=$* +window_log=$< +power_vcd=$@.raw,$(POWER)/$*.sim.log)
+	python3 scripts/vcd_ids.py $@.raw $@
+	rm $@.raw
 
 # $(call power_report,BLOCK,VIEWS,PARASITICS,SDC,LEFS,LIBRARIES,RUNS)
 define power_report
