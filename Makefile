@@ -113,6 +113,15 @@ $(2)/6_detail_place.png $(2)/final.png: $(2)/%.png: $(2)/%.def flow/lib/picture.
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_RESOLUTION=$(6) \
 	PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) flow/lib/picture.tcl > $(2)/picture.log 2>&1 \
 	    || { tail -20 $(2)/picture.log; exit 1; }
+
+# congestion map of the global route over the placed cells, in the area that $(1)_CONGESTION_AREA names
+$(2)/8_global_route.def $(2)/8_global_route.congestion.txt: $(2)/8_global_route.odb
+$(2)/8_global_route.png: $(2)/8_global_route.def $(2)/8_global_route.congestion.txt flow/lib/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_MAP=$(2)/8_global_route.congestion.txt PICTURE_FILE=$$@ \
+	PICTURE_RESOLUTION=$(6) PICTURE_AREA="$$($(1)_CONGESTION_AREA)" \
+	PICTURE_DIRECTION=All PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) \
+	    flow/lib/congestion_picture.tcl > $(2)/congestion_picture.log 2>&1 || { tail -20 $(2)/congestion_picture.log; exit 1; }
+	test -s $$@
 endef
 
 # streaming
@@ -128,6 +137,9 @@ $(LANE)/1_synth.sha256: $(LANE_SOURCES) $(wildcard constraints/ra_lane/*.sdc) to
 	$(call digest,$(SYNTH_DONT_USE) $(ra_lane_SYNTH_CLEAR_INPUTS))
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha256
 	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS),$(CELL_LEF) $(SRAM_LEF))
+
+# the congestion picture shows where the upper macro channel opens into the east column
+ra_lane_CONGESTION_AREA := 400 480 822.24 720
 
 $(LANE)/%: FLOW_NETLIST = $(LANE)/1_synth.v
 $(LANE)/%: FLOW_SDC = $(LANE_SDC)
@@ -153,7 +165,7 @@ lane-pdn: $(LANE)/4_pdn.odb
 lane-global-place: $(LANE)/5_global_place.odb
 lane-place: $(LANE)/6_detail_place.odb $(LANE)/6_detail_place.png
 lane-clock: $(LANE)/7_clock.odb
-lane-global-route: $(LANE)/8_global_route.odb
+lane-global-route: $(LANE)/8_global_route.odb $(LANE)/8_global_route.png
 lane-route: $(LANE)/9_detail_route.odb
 lane-final: $(LANE)/10_final.odb $(LANE)/final.png
 lane-gds: $(LANE)/final.gds
@@ -185,7 +197,7 @@ top-pdn: $(TOP)/4_pdn.odb
 top-global-place: $(TOP)/5_global_place.odb
 top-place: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png
 top-clock: $(TOP)/7_clock.odb
-top-global-route: $(TOP)/8_global_route.odb
+top-global-route: $(TOP)/8_global_route.odb $(TOP)/8_global_route.png
 top-route: $(TOP)/9_detail_route.odb
 top-final: $(TOP)/10_final.odb $(TOP)/final.png
 top-gds: $(TOP)/final.gds

@@ -10,3 +10,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 003,lewes_ra,sign-off (routed; slow corner setup / fast hold),0.504,0.000,0.070,0,0,27027,4898292,003_first_full_pass.rst
 003,flat,flat timing of the top with four lanes,0.039,0.000,0.032,,,59087,4898292,003_first_full_pass.rst
 004,both,own checks on bad inputs,,,,,,,,004_own_checks_bad_inputs.rst
+005,ra_lane,sign-off (routed; slow corner setup / fast hold),0.726,0.000,0.103,0,0,7795,,005_global_route_overflow.rst
+005,lewes_ra,global route and partial sign-off (routed),0.808,0.000,0.070,0,0,26123,,005_global_route_overflow.rst

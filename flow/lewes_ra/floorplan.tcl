@@ -55,8 +55,16 @@ set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
 set buffer_gap 10.0
 set row_width [expr {[llength $buffers] * $buffer_width + ([llength $buffers] - 1) * $buffer_gap}]
 set x [snap [expr {$die_width / 2 - $row_width / 2}] $site_width]
+
+# The pin edge stands 0.8 um above a line of the router's gcell grid, which has a pitch of 15 Metal2 tracks
+# from the die's origin, so that the gcells that hold the pins are almost wholly open. With the edge in the
+# middle of a gcell, the router counts only the open part of that gcell for the pins' wires, and the vertical
+# tracks there ran short.
+set gcell [expr {15 * $site_width}]
+set pin_edge [expr {ceil(($margin_y + $buffer_height) / $gcell) * $gcell + 0.8}]
+set buffer_y [expr {$pin_edge - $buffer_height}]
 foreach buffer $buffers {
-    place_macro -macro_name [$buffer getName] -location [list $x $margin_y] -orientation MX -exact
+    place_macro -macro_name [$buffer getName] -location [list $x $buffer_y] -orientation MX -exact
     $buffer setPlacementStatus FIRM
     set x [expr {$x + $buffer_width + $buffer_gap}]
 }
@@ -74,10 +82,24 @@ foreach row [$block getRows] {
     }
 }
 
+# lane pin bands
+# Every lane link meets its lane at the pins along the lane's south edge, and the links of the outer lanes run
+# along under the inner lanes to reach them. The registers at the pins held the rows under the lanes half full,
+# and the tracks there ran out, so cells may fill no more than 30% of the 25 um under each lane.
+foreach lane $lanes {
+    set box [$lane getBBox]
+    set bottom [microns [$box yMin]]
+    create_blockage -region [list [microns [$box xMin]] [expr {$bottom - 25.0}] [microns [$box xMax]] $bottom] \
+        -max_density 30
+}
+
 # buffer registers
-# The registers that read the buffer macros and write them are held to a strip along their pins.
+# The registers that read the buffer macros and write them are held to a strip along their pins. The strip
+# is also the way along the 2.1 mm row of macros for the buses between the macros, the ingress at the east edge
+# and the distributor in the middle, and the spine has room to spare, so the registers fill 30% of it. Filled
+# to half, the strip was five rows high and its horizontal tracks ran out.
 foreach buffer $buffers {
-    hold_at_pins $buffer $halo 0.5
+    hold_at_pins $buffer $halo 0.3
 }
 
 set spine_height [expr {$lane_y - $margin_y}]

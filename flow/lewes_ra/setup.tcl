@@ -30,7 +30,7 @@ set scan_enable scan_en
 set clock_gate_cell sg13g2_slgcp_1
 set unscanned_clocks tck
 
-# Chains 0 to 7 run through a spine segment and then chain k % 2 of lane k / 2; chain 8 holds the host clock's
+# Chains 0 to 7 run through chain k % 2 of lane k / 2 and then a spine segment; chain 8 holds the host clock's
 # registers.
 # chains sweep the flops in rows of this height
 set snake_row_height 20.0
@@ -59,8 +59,13 @@ set setup_margin 0.1
 set hold_uncertainty 0.05
 set hold_margin 0.05
 set macro_hold_margin 0.1
-set eco_setup_margin 0.35
-set eco_hold_margin 0.02
+# The final setup repair keeps 0.55 ns in hand. Weak gates on the spine's long wires slow down more than the
+# extracted capacitance alone suggests, and the memory test's compare across the fail buffer read 0.48 ns less
+# at sign-off than at the flow's last report.
+set eco_setup_margin 0.55
+# The final hold repair keeps 0.05 ns. Flat timing counts the port budgets from the mean arrival over every
+# register, the lanes' too, which comes about 0.03 ns later at the fast corner than the top's own mean.
+set eco_hold_margin 0.05
 set port_buffer_cell sg13g2_buf_2
 
 # routing

@@ -8,6 +8,7 @@ source flow/$block/setup.tcl
 
 # options that the tool in use adds to OpenROAD's commands
 set tool_clock_tree_options {}
+set tool_global_route_options {}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
     source $::env(FLOW_TOOL_OPTIONS)
 }
@@ -222,6 +223,32 @@ proc report_placed_timing {name {parasitics {estimate_parasitics -placement}}} {
     report_design_area >> $report
     puts [format "%s: worst slack %.3f ns, total negative slack %.3f ns, worst hold slack %.3f ns" $name \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Capacity and use of every gcell and routing layer after global routing, for the congestion picture, which is
+# drawn from a DEF in a program that cannot read the router's database.
+proc write_congestion_map {path} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set stream [open $path w]
+    puts $stream "x [$grid getGridX]"
+    puts $stream "y [$grid getGridY]"
+    set columns [llength [$grid getGridX]]
+    set rows [llength [$grid getGridY]]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getRoutingLevel] == 0} {
+            continue
+        }
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set row 0} {$row < $rows} {incr row} {
+                set capacity [$grid getCapacity $layer $column $row]
+                set usage [$grid getUsage $layer $column $row]
+                if {$capacity > 0 || $usage > 0} {
+                    puts $stream [list [$layer getName] $column $row $capacity $usage]
+                }
+            }
+        }
+    }
+    close $stream
 }
 
 proc write_layout {name} {

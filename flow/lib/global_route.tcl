@@ -10,8 +10,10 @@ global_connect
 detailed_placement
 
 # global route
-# An overflow stops the stage here, with the congestion report written.
-global_route -congestion_iterations 100 -congestion_report_file $results/8_global_route.congestion.rpt -verbose
+# An overflow stops the stage here, with the congestion report written. The tool's options keep the routes on
+# the tracks of every layer, so that a crowded floorplan shows here.
+global_route -congestion_iterations 100 -congestion_report_file $results/8_global_route.congestion.rpt -verbose \
+    {*}$tool_global_route_options
 report_placed_timing 8_global_route_first {estimate_parasitics -global_routing}
 
 # repair on the global routes
@@ -19,7 +21,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $results/8_global_route.congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $results/8_global_route.congestion.rpt -verbose \
+    {*}$tool_global_route_options
+write_congestion_map $results/8_global_route.congestion.txt
 
 # antennas
 repair_antennas $diode_cell -ratio_margin 10
@@ -34,3 +38,4 @@ check_supplies
 report_placed_timing 8_global_route {estimate_parasitics -global_routing}
 report_clock_tree 8_global_route
 save_stage 8_global_route
+write_def $results/8_global_route.def

@@ -5,7 +5,13 @@
 remove_fillers
 global_route -start_incremental
 restore_port_buffers $port_buffer_cell
-repair_design
+
+# Sign-off holds every net to its slew and load limits, also the nets that the test controls hold constant in
+# every mode, which the timer leaves without a slew. The electrical repair therefore runs with the controls
+# released, and with the same allowance for the extracted capacitance as the setup repair.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

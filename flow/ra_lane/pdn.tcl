@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 12.5 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail vias are two cuts wide. A via as wide as the strap shuts nine Metal2 and Metal4 tracks under every
+# strap over the full height of the lane, a seventh of the vertical tracks, which the column and the channel
+# mouths need. The rails draw little current at each strap, so the static drop stays well inside its limit.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # macro grid
 # The macros' supply pins run upright on Metal4 over their whole height, so Metal5 straps cross them close
