@@ -40,8 +40,8 @@ if {abs(fmod($lane_strap_center(VSS) - $lane_strap_center(VDD) + $strap_pitch, $
 set rail_width 10.0
 set rail_spacing 5.0
 set rail_offset [expr {$core_height - 2 * $rail_width - $rail_spacing}]
-# The chip's feed points lie on the northmost strap pair, VDD at y = 1370 um and VSS at y = 1350 um, so that
-# pair is centred at 1372.5 um (VDD) and 1347.5 um (VSS), 8 um wide, and the straps repeat at the pitch below it.
+# The northmost strap pair lies just south of the supply rails, centred at 1372.5 um (VDD) and 1347.5 um (VSS),
+# 8 um wide, and the straps repeat at the pitch below it.
 set strap_width 8.0
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set north_vss_center 1347.5
