@@ -3,33 +3,33 @@ lewes_ra,bench_fails_per_kcycle,2000
 lewes_ra,bench_kill_latency_cycles,11
 lewes_ra,bench_window_from_ns,20089
 lewes_ra,bench_window_to_ns,50161
-lewes_ra,cell_area_um2,585423
+lewes_ra,cell_area_um2,585244
 lewes_ra,core_area_um2,4.84581e+06
 lewes_ra,die_area_um2,4.89829e+06
 lewes_ra,excepted_endpoints,3382
 lewes_ra,exceptions,21
-lewes_ra,hold_slack_ns,0.070397
+lewes_ra,hold_slack_ns,0.069635
 lewes_ra,max_delays_ns,107.518
 lewes_ra,period_ns,7.518
-lewes_ra,power_mw,81.6728
-lewes_ra,setup_slack_ns,0.50389
-lewes_ra,synth_cells,18043
+lewes_ra,power_mw,127.556
+lewes_ra,setup_slack_ns,0.807464
+lewes_ra,synth_cells,18007
 lewes_ra,timed_endpoints,43344
-lewes_ra,wire_length_um,2.57763e+06
+lewes_ra,wire_length_um,2.70052e+06
 ra_lane,bench_fails_per_kcycle,2000
 ra_lane,bench_kill_latency_cycles,11
 ra_lane,bench_window_from_ns,20089
 ra_lane,bench_window_to_ns,50161
-ra_lane,cell_area_um2,158843
+ra_lane,cell_area_um2,157196
 ra_lane,core_area_um2,625311
 ra_lane,die_area_um2,646478
 ra_lane,excepted_endpoints,210
 ra_lane,exceptions,9
-ra_lane,hold_slack_ns,0.106049
+ra_lane,hold_slack_ns,0.103071
 ra_lane,max_delays_ns,41.518
 ra_lane,period_ns,7.518
-ra_lane,power_mw,16.1944
-ra_lane,setup_slack_ns,0.137924
-ra_lane,synth_cells,4785
-ra_lane,timed_endpoints,10500
-ra_lane,wire_length_um,703293
+ra_lane,power_mw,26.4119
+ra_lane,setup_slack_ns,0.725538
+ra_lane,synth_cells,4787
+ra_lane,timed_endpoints,10496
+ra_lane,wire_length_um,687631
