@@ -224,3 +224,11 @@ clean-top:
 	rm -rf $(TOP)/*
 
 include checks.mk
+
+# the layout pictures of the documents, scaled down from the final stages' pictures
+.PHONY: pictures
+pictures: doc/layout.png doc/ra_lane.png
+doc/layout.png: $(TOP)/final.png
+	convert $< -resize 892x $@
+doc/ra_lane.png: $(LANE)/final.png
+	convert $< -resize 450x $@
