@@ -5,9 +5,10 @@ The plan of Lewes-RA was reviewed before any design work, from the
 requirements and the plan alone. A finding stands only with a concrete case
 that fails. Every finding below has been answered in the plan, in the
 Lewes-RA interface specification or in the Lewes-RA specification, and each
-names the testbench run (by its plusargs) or the flow run that covers it.
-Cases R1 to R11 come from the first review, and C1 to C4 from a second pass
-over the revised plan.
+names the testbench run (by its plusargs) and the check of the release run
+(run 007) that covers it. Cases R1 to R11 come from the first review, C1 to C4
+from a second pass over the revised plan, and C5 from the power analysis of
+the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ over the revised plan.
        from a history of the contexts written that covers every write from a
        read's issue edge up to the edge that commits it. Packets and sweep
        reads take the same path.
-     - ``test=forwarding``
+     - ``test=forwarding``, run 007
    * - R2
      - With three spare rows and three spare columns, a row failing at four
        columns fills the column records with its first three cells, and its
@@ -38,7 +39,7 @@ over the revised plan.
      - A record bitmap. The must-repair test runs before allocation, a
        promoted line allocates nothing on the other side, and records left
        with no fail are released. Line counts are distinct cells.
-     - ``test=rules``
+     - ``test=rules``, run 007
    * - R3
      - Two devices with one spare row and two spare columns reach the same
        line counts, yet need different repairs, so no solution built from
@@ -46,39 +47,39 @@ over the revised plan.
      - high
      - The bitmap keeps which row goes with which column, and the sweep
        reports must-repair lines and sparse cells.
-     - ``test=rules``
+     - ``test=rules``, run 007
    * - R4
      - A configuration packet marked by a 97th qualifier bit comes back from
        the 96-bit fail buffer as two fails.
      - high
      - No qualifier pin. A beat whose two I/O masks are zero is a packet.
-     - ``test=buffer``
+     - ``test=buffer``, run 007
    * - R5
      - Timed from the ``clk`` pin, the kill port register, clocked 4.9 ns
        late, misses its 3.0 ns output budget by about 1.5 ns.
      - medium
      - Budgets on ``clk`` and ``host_clk`` count from the mean clock arrival
        at the block's registers, and the TAP budget from the ``tck`` pin.
-     - the first full sign-off run
+     - port budgets and port register skew at sign-off, run 007
    * - R6
      - The lane as first drawn, 820 x 1,150 um with its four macros, starts
        at 45.7% utilization instead of 54%.
      - medium
      - Lane of 800 x 1,070 um in a die of 3,360 x 1,400 um, with the outline
        recomputed from the scan-inserted netlist at RTL freeze.
-     - the floorplan check script
+     - the floorplan check, run 007
    * - R7
      - The hops from the ingress to the fail buffer (1.7 mm) and from lane 0
        to the kill map (2.6 mm) were said to need extra pipeline stages.
      - none
      - Rejected. Repeated wire costs about 0.5 ns a millimetre at the slow
        corner, so 2.6 mm takes about 1.3 ns of a 7.5 ns cycle.
-     - placed timing of the trial netlist, ``test=latency``
+     - spine paths at sign-off and ``test=latency``, run 007
    * - R8
      - The merge loop budget left out the 5% derate on its logic.
      - low
      - The budget is 6.0 ns of logic after the derate.
-     - placed timing of the trial netlist
+     - merge loop paths at sign-off (worst-path tables), run 007
    * - R9
      - A core reset alone, with nine words in the result FIFO, moves the Gray
        write pointer by several bits at once, so the host side reads stale
@@ -86,7 +87,7 @@ over the revised plan.
      - high
      - Either reset clears both sides of the result FIFO. Its words are lost,
        and ``res_valid`` stays low until both sides are out of reset.
-     - ``test=resets``
+     - ``test=resets``, run 007
    * - R10
      - After one kill in an idle lane the lane clock gate closes, so the
        returning kill credit is never counted. More isolated kills than the
@@ -96,14 +97,14 @@ over the revised plan.
        free-running clock branch, and the gate enable includes every pending
        credit.
      - ``test=buffer`` (isolated kills in an idle lane, result credits after
-       a sweep), ``test=mbist`` (MBIST started with every lane idle)
+       a sweep), ``test=mbist`` (MBIST started with every lane idle), run 007
    * - R11
      - A lane with few enabled devices finishes its sweep early, and a second
        ``END_TEST`` sends its new words ahead of another lane's first ones.
      - medium
      - The results unit holds each lane at its end-of-sweep marker until all
        four reach theirs, then sends the ``END`` word and releases them.
-     - ``test=config``
+     - ``test=config``, run 007
    * - C1
      - With two spare rows and two spare columns, the fails (A,1), (A,2),
        (B,3), (C,3), (D,3) and (E,4) kill the device, although column 3 and
@@ -112,14 +113,14 @@ over the revised plan.
      - high
      - Retest steps after every promotion (interface specification, Device
        context and merge rules).
-     - ``test=rules``
+     - ``test=rules``, run 007
    * - C2
      - A ``CFG_DEVICE`` clear reaches the kill map ahead of an older kill of
        the same device, and the kill then sets the bit again.
      - high
      - The clear travels through the lane's kill link, in order with the
        lane's kills.
-     - ``test=config``
+     - ``test=config``, run 007
    * - C3
      - Each reset cleared result FIFO registers of the other domain
        asynchronously, while that domain's clock was still running.
@@ -127,14 +128,14 @@ over the revised plan.
      - The other domain sees the reset only through a synchronizer that
        samples it as data. It stops, clears its pointer and resumes when both
        sides are out of reset.
-     - ``test=resets``
+     - ``test=resets``, run 007
    * - C4
      - The core reset that must follow MBIST starts MBIST again, because
        ``start`` is still high in the ``tck`` domain.
      - medium
      - ``start`` is a level, and the ``clk`` side ignores it until it has seen
        it low since its own reset.
-     - ``test=mbist``
+     - ``test=mbist``, run 007
    * - C5
      - With the lanes idle, the spine's tree still drove 979 inferred gates
        and 324 free-running flops in every cycle, and idle standard-cell power
@@ -143,11 +144,13 @@ over the revised plan.
      - Five unit gates in the spine with enables from top registers, and
        free-running heads that catch words and credits arriving at a stopped
        unit (the spine's form of R10).
-     - power of the workloads, ``test=buffer`` and the units' own assertions
+     - power of the workloads, ``test=buffer``, the units' own assertions and
+       ``make unit-clock-checks``, run 007
 
 The top level's share of the static IR-drop budget, 1.2%, could not be
 checked against a case, since it rests on the TopMetal1 trunks in the lane
 channels and on a full-load power figure that did not exist when the plan was
 reviewed. The first full sign-off run measured 2.5% on the spine with the
 trunks alone. With the top's TopMetal1 straps joined to the lanes' straps the
-drop is 0.19% (run 003).
+drop at the full-load workload, fed at the ten supply taps, is 0.233% on
+``VDD`` and 0.213% on ``VSS`` (run 007).

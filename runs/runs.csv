@@ -12,3 +12,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 004,both,own checks on bad inputs,,,,,,,,004_own_checks_bad_inputs.rst
 005,ra_lane,sign-off (routed; slow corner setup / fast hold),0.726,0.000,0.103,0,0,7795,,005_global_route_overflow.rst
 005,lewes_ra,global route and partial sign-off (routed),0.808,0.000,0.070,0,0,26123,,005_global_route_overflow.rst
+006,both,extra DRC rules on the top and strict antenna deck on both levels,,,,,0,,,006_extra_drc_decks.rst
+007,ra_lane,release sign-off (routed; slow corner setup / fast hold),0.726,0.000,0.103,0,0,7845,646478,007_release_1.0.rst
+007,lewes_ra,release sign-off (routed; slow corner setup / fast hold),0.808,0.000,0.070,0,0,26943,4898292,007_release_1.0.rst
+007,flat,flat timing of the top with four lanes (kit library),0.634,0.000,0.067,,,58323,4898292,007_release_1.0.rst
