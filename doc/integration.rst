@@ -8,9 +8,9 @@ and four in each lane. Its ports behave as the Lewes-RA interface
 specification gives them. The block runs on one supply and three clocks, and
 it is built in IHP SG13G2.
 
-The measured figures below come from run 003, the first full pass at RTL
-freeze, and each table names its run. At run 003 the lane passes sign-off,
-and the top level does not (Known limits).
+The measured figures below come from run 007, the release build at commit
+89cc138, and each table names its run. In run 007 both levels pass sign-off
+(SIGNOFF PASS under the release bars of the sign-off command).
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ corner, where the chip's clock root lies. The fail link faces the comparator
 receive block and the kill port faces the device power sequencer, both on the
 east edge.
 
-.. list-table:: Signal pins of ``lewes_ra`` (layout of run 003)
+.. list-table:: Signal pins of ``lewes_ra`` (layout of run 007)
    :header-rows: 1
    :widths: 10 60 30
 
@@ -67,7 +67,7 @@ rail carries five taps, which are the block's supply pins. A tap is a square
 of 10 x 10 um on its rail, and the taps stand at one tenth, three tenths and
 so on of the width, 685.63 um apart.
 
-.. list-table:: Supply pins of ``lewes_ra`` (layout of run 003)
+.. list-table:: Supply pins of ``lewes_ra`` (layout of run 007)
    :header-rows: 1
    :widths: 10 14 26 50
 
@@ -90,7 +90,9 @@ its ``VSS`` line over 1,395.06 to 1,405.06 um, each 10 um wide like the rails.
 A feed from north of the outline can reach the ``VDD`` taps only, because the
 ``VDD`` rail lies between the ``VSS`` taps and the edge. Between the taps the
 ring lies over a rail of its own net, which the LEF marks as obstruction, so
-that overlap must be checked on the GDS.
+that overlap must be checked on the GDS. The sign-off drop analysis feeds the
+supply at the ten taps, with the ideal sources of each rail at the centres of
+its five taps.
 
 Inside the block, TopMetal2 straps 8 um wide cross the die at a pitch of
 50 um, over the lanes too, and meet the lanes' TopMetal1 supply pins and the
@@ -103,7 +105,7 @@ the full-load workload. The drops of the two levels add, and the top level
 takes 1.2% of that and each lane 0.4%. The chip's own drop up to the taps is
 outside this budget.
 
-.. list-table:: Static IR drop at the full-load workload (run 003)
+.. list-table:: Static IR drop at the full-load workload (run 007)
    :header-rows: 1
    :widths: 20 16 16 16
 
@@ -113,12 +115,12 @@ outside this budget.
      - ``VSS``
    * - ``lewes_ra``
      - 1.2%
-     - 0.169%
-     - 0.189%
+     - 0.233%
+     - 0.213%
    * - ``ra_lane``
      - 0.4%
-     - 0.054%
-     - 0.039%
+     - 0.150%
+     - 0.151%
 
 Clocks
 ------
@@ -158,7 +160,7 @@ its four lanes on the sign-off netlists and parasitics and reads the late
 arrival (with the 5% late derate) at every one of the 11,507 flop and macro
 clock pins that ``clk`` reaches.
 
-.. list-table:: Insertion delay of ``clk``, flat, ``func`` mode (run 003)
+.. list-table:: Insertion delay of ``clk``, flat, ``func`` mode (run 007)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -167,22 +169,22 @@ clock pins that ``clk`` reaches.
      - Latest (ns)
      - Spread (ns)
    * - slow, 1.08 V, 125 C
-     - 2.901
-     - 3.389
-     - 0.488
+     - 2.730
+     - 3.231
+     - 0.501
    * - typical, 1.20 V, 25 C
-     - 1.830
-     - 2.115
-     - 0.285
+     - 1.714
+     - 2.060
+     - 0.346
    * - fast, 1.32 V, -40 C
-     - 1.211
-     - 1.409
-     - 0.198
+     - 1.122
+     - 1.381
+     - 0.259
 
 The port budgets count from the mean clock arrival at the block's port
 registers, which the sign-off command gives at each corner.
 
-.. list-table:: Mean clock arrival at the port registers (run 003)
+.. list-table:: Mean clock arrival at the port registers (run 007)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -191,21 +193,21 @@ registers, which the sign-off command gives at each corner.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 3.005
-     - 1.896
-     - 1.271
+     - 2.948
+     - 1.868
+     - 1.246
    * - ``host_clk``
-     - 0.630
-     - 0.397
-     - 0.265
+     - 0.707
+     - 0.449
+     - 0.306
    * - ``tck``
-     - 0.484
-     - 0.307
-     - 0.208
+     - 0.472
+     - 0.298
+     - 0.201
    * - ``clk`` of ``ra_lane``, from its own pin
-     - 1.486
-     - 0.953
-     - 0.647
+     - 1.476
+     - 0.938
+     - 0.629
 
 Resets
 ------
@@ -346,7 +348,7 @@ mode gives the same figures. The ``shift`` mode gives the same hold slacks
 and larger setup slacks, except at the TAP ports, whose figures do not
 change.
 
-.. list-table:: Port slack in sign-off, ``func`` mode (run 003)
+.. list-table:: Port slack in sign-off, ``func`` mode (run 007)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -354,40 +356,40 @@ change.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - ``fail_valid``, ``fail_data``
-     - 0.792
-     - 0.123
+     - 1.244
+     - 0.179
    * - ``fail_ready``
-     - 2.856
-     - 0.443
+     - 3.068
+     - 0.362
    * - ``kill_valid``, ``kill_device``
-     - 1.555
-     - 0.493
+     - 1.623
+     - 0.410
    * - ``res_ready``
-     - 3.315
-     - 0.162
+     - 3.123
+     - 0.146
    * - ``res_valid``, ``res_data``
-     - 4.252
-     - 0.166
+     - 4.232
+     - 0.163
    * - ``tap_tms``, ``tap_tdi``
-     - 27.999
-     - 0.158
+     - 28.243
+     - 0.170
    * - ``tap_tdo``
-     - 3.832
-     - 25.314
+     - 3.841
+     - 25.311
    * - ``scan_in``
-     - 1.556
-     - 0.269
+     - 1.673
+     - 0.312
    * - ``scan_out``
-     - 1.819
-     - 0.522
+     - 2.030
+     - 0.300
 
 The port registers of each clock are balanced to their mean arrival. Their
 skew is the largest distance of one register's arrival from that mean. The
 limit is 0.5 ns on ``clk`` and ``host_clk`` (1.2 ns in ``shift``) and 1.5 ns
-on ``tck``. The ``mbist`` and ``shift`` modes give the same figures as
-``func``.
+on ``tck``. The ``shift`` mode gives the same figures as ``func``, and the
+``mbist`` mode the same within 0.001 ns.
 
-.. list-table:: Port register skew, ``func`` mode (run 003)
+.. list-table:: Port register skew, ``func`` mode (run 007)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -399,27 +401,27 @@ on ``tck``. The ``mbist`` and ``shift`` modes give the same figures as
      - Limit (ns)
    * - ``clk``
      - 117
-     - 0.097
-     - 0.058
-     - 0.046
+     - 0.090
+     - 0.050
+     - 0.053
      - 0.5
    * - ``host_clk``
      - 76
-     - 0.012
-     - 0.013
-     - 0.011
+     - 0.005
+     - 0.004
+     - 0.004
      - 0.5
    * - ``tck``
      - 9
-     - 0.003
-     - 0.005
-     - 0.002
+     - 0.008
+     - 0.009
+     - 0.006
      - 1.5
    * - ``clk`` of ``ra_lane``
      - 127
-     - 0.087
-     - 0.081
-     - 0.084
+     - 0.088
+     - 0.065
+     - 0.066
      - 0.5
 
 Lane ``ra_lane``
@@ -435,7 +437,7 @@ deep, at a pitch of 2.40 um, with 19.2 um between groups. Along that edge a
 band 1.5 um deep carries no lane wire except on each pin's own track, so the
 top level reaches every pin from the south.
 
-.. list-table:: Signal pins of ``ra_lane`` (layout of run 003)
+.. list-table:: Signal pins of ``ra_lane`` (layout of run 007)
    :header-rows: 1
    :widths: 70 30
 
@@ -472,7 +474,7 @@ the spine. Lane ``k`` serves the devices whose two lowest bits are ``k``. The
 three fail buffer macros lie along the south edge, turned MX so that their
 pins face north.
 
-.. list-table:: Macros of ``lewes_ra`` (layout of run 003)
+.. list-table:: Macros of ``lewes_ra`` (layout of run 007)
    :header-rows: 1
    :widths: 38 16 18 10 18
 
@@ -503,17 +505,17 @@ pins face north.
      - 2,988.64, 632.60
    * - ``u_buffer.g_macro[0].u_ram.u_macro``
      - fail buffer
-     - 649.92, 3.78
+     - 649.92, 7.83
      - MX
      -
    * - ``u_buffer.g_macro[1].u_ram.u_macro``
      - fail buffer
-     - 1,362.75, 3.78
+     - 1,362.75, 7.83
      - MX
      -
    * - ``u_buffer.g_macro[2].u_ram.u_macro``
      - fail buffer
-     - 2,075.58, 3.78
+     - 2,075.58, 7.83
      - MX
      -
 
@@ -531,7 +533,7 @@ high. Chain ``k`` of 0 to 7 enters chain ``k % 2`` of lane ``k / 2`` from
 every chain, flop by flop, beside each level's final layout
 (``scan_chains.txt``).
 
-.. list-table:: Scan chains of ``lewes_ra`` (layout of run 003)
+.. list-table:: Scan chains of ``lewes_ra`` (layout of run 007)
    :header-rows: 1
    :widths: 10 30 14 14 16 16
 
@@ -597,7 +599,7 @@ every chain, flop by flop, beside each level's final layout
      - 94
 
 The longest chain takes 1,439 shift cycles to load. The scan shift
-simulation of run 003 passed a pattern through every chain of both levels.
+simulation of run 007 passed a pattern through every chain of both levels.
 
 TAP and memory BIST
 -------------------
@@ -673,7 +675,7 @@ Clearing ``start`` aborts a run. Test-Logic-Reset and ``trst_n`` clear
 ``start`` too, so the TAP must not pass through that state while a run is
 in progress.
 
-.. list-table:: Memory BIST in simulation (run 003)
+.. list-table:: Memory BIST in simulation (run 007)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -687,37 +689,43 @@ in progress.
        random start states and from all ones
      - pass
      - about 2,754 ``clk`` cycles
+   * - fault runs on the final netlists, one without a fault and 33 with
+       one stuck-at fault on a pin of one macro
+     - 34 of 34 as expected
+     - about 2,661 ``clk`` cycles
 
-The run length is measured by polling ``MBIST_STATUS`` and includes the
-polling interval.
+The run length is measured by polling ``MBIST_STATUS``, in each testbench's
+own way, and includes the polling interval. In the fault runs a stuck-at fault
+on the read data of each of the 19 macros, and on 11 BIST address, data, mask,
+enable and select pins, sets the fail bit of the macro's group and no other.
+The three faults that the BIST cannot see, on two functional pins and on a
+BIST enable stuck at 1, set no fail bit.
 
 Known limits
 ------------
 
-The following limits hold for the release of run 003.
+The following limits hold for the release of run 007.
 
-* The top level is not signed off. Its sign-off verdict is SIGNOFF OPEN with
-  29 checks passing and one open, the mutant score of its testbench (25 of
-  30 caught, 26 needed). The five surviving mutants change no port, and the
-  Lewes-RA verification (Mutants) gives the reason for each. The lane passes
-  sign-off.
-* The top level's DRC ran the kit's main deck. Its extra rules, the density
-  check and the kit's stricter antenna deck were not run on the top level's
-  GDS. The lanes and the SRAM macros are black boxes in the top level's DRC
-  and LVS, and each lane is checked in its own sign-off run.
-* The spread of 0.488 ns in Clocks is taken between late arrivals. Between
-  the earliest early arrival and the latest late arrival, with the 5%
-  derates in both, it is about 0.73 ns at the slow corner, above the
-  0.7 ns limit.
-* The static drop was computed with ideal sources at five points on the
-  northmost 8 um TopMetal2 straps, at y = 1,370 um (``VDD``) and 1,350 um
-  (``VSS``) and x = 336 to 3,024 um in steps of 672 um. These lie 45 to
-  50 um south of the taps and 7 to 61 um west of them. The path from the
-  taps to those points is not in the figures.
+* The top level's DRC in sign-off ran the kit's main deck. The kit's extra
+  rules are left out of it, as the release bars allow for a design of over
+  10,000 cells, and the density check was run at neither level. The lanes
+  and the SRAM macros are black boxes in the top level's DRC and LVS, and
+  each lane is checked in its own sign-off run. The kit's stricter antenna
+  deck ran on the GDS of both levels and found no violation.
+* The spread of 0.501 ns in Clocks is taken between late arrivals. The spread
+  between the earliest early arrival and the latest late arrival, with the
+  5% derates in both, was not measured in run 007. In run 003 it was about
+  0.73 ns at the slow corner, above the 0.7 ns limit, where the late arrivals
+  spread by 0.488 ns.
 * No mode times scan capture, in which ``scan_en`` is low and ``test_mode``
   high, and no test patterns are delivered.
-* The MBIST fail bits are only seen to stay low, since the macro models never
-  return a wrong word and no fault can be put into a macro from the ports.
+* The memory BIST reaches the arrays through the macros' BIST pins only, so
+  it does not report a fault on a functional pin of a macro, nor a BIST
+  enable stuck at 1.
+* The memory BIST fault runs put their faults on the pins of the macro models
+  in the final netlists, and not into the arrays. Their fault model starts
+  the faulty macro with a fixed pattern, where the kit's model starts
+  unknown.
 * After ``rst_n`` falls, the testbench allows ``res_valid`` up to four
   ``host_clk`` edges to drop. The specification gives no bound.
 * The manufacturer field of ``IDCODE`` is zero. A code of the chip's own
@@ -726,5 +734,95 @@ The following limits hold for the release of run 003.
 Views
 -----
 
-The hand-off views of ``lewes_ra`` and ``ra_lane`` are listed below by level,
-format and corner.
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/handoff/<level>/``, where ``<level>`` is ``lewes_ra`` or
+``ra_lane``. It then reads each level's netlist and parasitics with the
+constraints of each mode back in OpenSTA at every corner, and fails on a view
+that is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - Files
+     - Use
+   * - Layout
+     - ``<level>.gds``
+     - Merged into the chip GDS. ``lewes_ra.gds`` already contains the
+       layouts of the cells, the SRAMs and the four lanes.
+   * - Abstract
+     - ``<level>.lef``
+     - Chip placement and routing. ``lewes_ra.lef`` obstructs every layer
+       that the block uses over the whole outline and shows the signal and
+       supply pins. ``ra_lane.lef`` is the abstract that the top level was
+       built with.
+   * - Timing models
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - The block as one cell, for setup at the slow corner and hold at the
+       fast corner. Each corner is written in a session of its own, in the
+       ``func`` mode and without input drivers.
+   * - Netlist
+     - ``<level>.v``
+     - Flat timing, gate-level simulation and equivalence checking. It holds
+       no fill or decap cells.
+   * - Netlist with supplies
+     - ``<level>.pg.v``
+     - LVS and supply-aware checks.
+   * - Parasitics
+     - ``<level>_nom.spef``
+     - Timing at every corner, with the capacitance scaled as below. Flat
+       timing reads the lane's file once for each copy
+       (``read_spef -path u_laneN``).
+   * - Constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_mbist.sdc``
+     - Block timing in each mode, with the netlist and the parasitics. They
+       are written from the final database, so they stand alone without the
+       sign-off command's helper file that the source constraints read. The
+       reasons for the exceptions are given in the source constraints.
+
+The timing models and the timing with the parasitics use the corners of
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Corner
+     - Supply and temperature
+     - Capacitance of the nominal extraction
+   * - slow
+     - 1.08 V, 125 C
+     - 1.12 times
+   * - typical
+     - 1.20 V, 25 C
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C (the SRAM's fast view at -55 C)
+     - 0.88 times
+
+The kit's extraction rules cover the nominal interconnect only, so the
+parasitics are extracted once and scaled at each corner, as sign-off scales
+its own extraction. The hand-off extraction gives somewhat more capacitance
+than sign-off's own extraction of the same layout.
+
+.. list-table:: Hand-off parasitics against sign-off's extraction (layout of run 007)
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - Hand-off (pF)
+     - Sign-off (pF)
+     - Ratio per net
+   * - ``ra_lane``
+     - 124.21 (+1.7%)
+     - 122.10
+     - median 1.05, 5th percentile 0.99, 95th 1.24
+   * - ``lewes_ra``
+     - 405.68 (+2.0%)
+     - 397.75
+     - median 1.05, 5th percentile 0.99, 95th 1.24
+
+The totals are the sums of the nets' capacitances in each file, and the
+ratios are taken net by net over all nets (7,973 in the lane and 26,768 in
+the top level).

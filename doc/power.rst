@@ -11,7 +11,7 @@ Analysis
 --------
 
 Power is taken at the typical corner (1.20 V, 25 C) on the final netlists of
-run 003. Each level is read from the layout of its sign-off run, with the
+run 007. Each level is read from the layout of its sign-off run, with the
 parasitics that the sign-off command extracted at the typical corner. The
 activity comes from the testbench's three power windows, dumped from the
 final netlists of both levels (Lewes-RA verification, "Power windows"). The
@@ -54,7 +54,7 @@ the gated-flop check and the sign-off runs.
 Power by workload
 -----------------
 
-.. list-table:: Power at the typical corner (run 003)
+.. list-table:: Power at the typical corner (run 007)
    :header-rows: 1
    :widths: 12 16 16 12 12 12 12
 
@@ -68,78 +68,78 @@ Power by workload
    * - idle
      - top level
      - 0.308
-     - 1.670
+     - 1.703
      - 0.000
      - 0.008
-     - 1.986
+     - 2.018
    * -
      - four lanes
      - 0.280
-     - 0.508
+     - 0.468
      - 0.000
-     - 0.011
-     - 0.798
+     - 0.010
+     - 0.758
    * -
      - ``lewes_ra``
      - 0.588
-     - 2.178
+     - 2.171
      - 0.000
      - 0.018
-     - 2.784
+     - 2.777
    * - partial
      - top level
-     - 5.582
-     - 4.833
+     - 5.541
+     - 4.927
      - 0.766
      - 0.008
-     - 11.188
+     - 11.241
    * -
      - four lanes
-     - 7.327
-     - 4.058
+     - 7.295
+     - 4.269
      - 16.734
      - 0.010
-     - 28.129
+     - 28.309
    * -
      - ``lewes_ra``
-     - 12.908
-     - 8.891
+     - 12.836
+     - 9.196
      - 17.500
      - 0.018
-     - 39.317
+     - 39.550
    * - full load
      - top level
-     - 15.269
-     - 5.803
+     - 15.155
+     - 5.887
      - 1.173
      - 0.008
-     - 22.252
+     - 22.223
    * -
      - four lanes
-     - 26.787
-     - 14.316
+     - 26.645
+     - 15.258
      - 65.088
      - 0.011
-     - 106.202
+     - 107.003
    * -
      - ``lewes_ra``
-     - 42.056
-     - 20.119
+     - 41.800
+     - 21.146
      - 66.261
      - 0.018
-     - 128.455
+     - 129.226
 
 The idle figure is mostly clock. The top level's trunk, its free-running
-branches and its ungated registers take 1.99 mW, and the four lanes take
-0.80 mW, mostly in their trees up to the closed gates. At partial load the
+branches and its ungated registers take 2.02 mW, and the four lanes take
+0.76 mW, mostly in their trees up to the closed gates. At partial load the
 loaded lane draws about as much as each lane at full load, and the three
-others stay at their idle power. At full load the clock gates draw 28% of the
+others stay at their idle power. At full load the clock gates draw 26% of the
 clock power.
 
 The specification's limits (Lewes-RA specification, "Power workloads") are
 met as follows.
 
-.. list-table:: Standard-cell power against full load (run 003)
+.. list-table:: Standard-cell power against full load (run 007)
    :header-rows: 1
    :widths: 24 28 14 14 10
 
@@ -149,13 +149,13 @@ met as follows.
      - Limit
      - Met
    * - idle
-     - 2.781 of 62.190 mW
-     - 4.5%
+     - 2.774 of 62.961 mW
+     - 4.4%
      - 15%
      - yes
    * - partial
-     - 21.814 of 62.190 mW
-     - 35.1%
+     - 22.047 of 62.961 mW
+     - 35.0%
      - 40%
      - yes
 
@@ -171,7 +171,7 @@ netlists back through buffers and inverters to a clock gate or to a port.
 A lane flop that reaches the lane's clock port is traced on into the top
 level for the flat share.
 
-.. list-table:: Flops behind clock gates (run 003)
+.. list-table:: Flops behind clock gates (run 007)
    :header-rows: 1
    :widths: 24 28 14 14 10
 
@@ -201,34 +201,36 @@ Static IR drop
 
 The sign-off command analyses the static drop of each level on its routed
 grid, fed from ideal supplies. The lane is fed over its 48 TopMetal1 supply
-pin shapes of each rail, and the top level at its five taps of each rail on
-the northmost TopMetal2 straps. Every instance draws its power from the
-command's own workload run (``test=workload``) at the typical corner,
-averaged over the whole run with its reset, configuration and end-of-test
-sweep. In the top-level analysis each lane draws the 16.19 mW of the lane's
-run at its supply pins. This gives a load current of 13.5 mA for a lane and
-68.1 mA for the block, about two thirds of full load.
+pin shapes of each rail, and the top level at the centres of its ten taps,
+five on each TopMetal2 rail along the north edge. Every instance draws its
+power from the command's own workload run (``test=workload``) at the typical
+corner, averaged over the full-load window of that run (20,089 to 50,161 ns),
+which the sign-off configuration takes as its power window. In the
+top-level analysis each lane draws the 26.41 mW of the lane's own run at its
+supply pins. This gives a load current of 22.0 mA for a lane and 106.3 mA
+for the block, so the sign-off runs give the drops at full load.
 
 Static drop is linear in the load current for a fixed grid. The grid is a
 network of resistors fed from ideal sources, so the drop at every node is a
 sum of the sink currents, each weighted by a transfer resistance that is
 never negative. Scaling every current by one factor scales every drop by the
 same factor, and no drop grows by more than the largest factor applied to any
-current. At full load the busiest lane draws 26.81 mW against the 16.19 mW
-analysed (1.66 times), and the top level's own cells and macros draw
-22.25 mW against 16.90 mW (1.32 times). The drops of both levels are
-therefore scaled by 1.25 x 1.66 = 2.07. This keeps the spread of the current
-within the lane and within the top level's own cells as it was in the
-sign-off run, so the scaled drops are estimates.
+current. The power analysis of this document reads the same window and gives
+slightly more than the sign-off runs. At full load the busiest lane draws
+27.01 mW against the 26.41 mW analysed (1.023 times), and the top level's own
+cells and macros draw 22.22 mW against 21.91 mW (1.014 times). The drops of
+both levels are therefore scaled by 1.25 x 1.023 = 1.28. This keeps the
+spread of the current within the lane and within the top level's own cells
+as it was in the sign-off run, so the scaled drops are estimates.
 
 The levels' shares are the specification's 0.4% and 1.2% at full load
 (Lewes-RA specification, "Static IR drop"), which are 0.5% and 1.5% at
 1.25 times full load. The two drops are added as if their worst points met.
-The lane's worst points lie in the channel of its northern macro pair, where
-the read-data registers of that pair stand, and the top level's lie in the
-spine, so the sum is an upper bound.
+The lane's worst points lie in the channel between its southern pair of
+macros (y = 223 to 234 um in the lane), and the top level's lie in the spine
+(y = 185 to 190 um), so the sum is an upper bound.
 
-.. list-table:: Static IR drop, scaled to 1.25 times full load as an estimate (run 003)
+.. list-table:: Static IR drop, scaled to 1.25 times full load as an estimate (run 007)
    :header-rows: 1
    :widths: 14 8 14 20 10 22 12
 
@@ -241,65 +243,65 @@ spine, so the sum is an upper bound.
      - Limit
    * - ``ra_lane``
      - VDD
-     - 16.19
-     - 0.643 (0.054%)
-     - 2.07
-     - 1.330 (0.111%)
+     - 26.41
+     - 1.806 (0.150%)
+     - 1.28
+     - 2.309 (0.192%)
      - 0.50%
    * -
      - VSS
-     - 16.19
-     - 0.465 (0.039%)
-     - 2.07
-     - 0.962 (0.080%)
+     - 26.41
+     - 1.812 (0.151%)
+     - 1.28
+     - 2.316 (0.193%)
      - 0.50%
    * - top level
      - VDD
-     - 81.67
-     - 2.026 (0.169%)
-     - 2.07
-     - 4.192 (0.349%)
+     - 127.56
+     - 2.795 (0.233%)
+     - 1.28
+     - 3.573 (0.298%)
      - 1.50%
    * -
      - VSS
-     - 81.67
-     - 2.266 (0.189%)
-     - 2.07
-     - 4.688 (0.391%)
+     - 127.56
+     - 2.551 (0.213%)
+     - 1.28
+     - 3.261 (0.272%)
      - 1.50%
    * - both levels
      - VDD
      -
      -
      -
-     - 5.522 (0.460%)
+     - 5.881 (0.490%)
      - 2%
    * -
      - VSS
      -
      -
      -
-     - 5.651 (0.471%)
+     - 5.577 (0.465%)
      - 2%
 
 The maps show the worst drop in each square of 3.2 um in the lane and of
 13.7 um in the top level, from blue (no drop) through green and yellow to
-red at the worst drop of the level's two rails (0.643 mV for the lane,
-2.27 mV for the top level). Marks on the colour bar stand at each
+red at the worst drop of the level's two rails (1.81 mV for the lane,
+2.79 mV for the top level). Marks on the colour bar stand at each
 quarter of the scale. Macros and lanes hold no cell pins and are drawn dark.
 The small squares inside them are the solver's nodes at the macro and lane
 pins. The maps are drawn by ``make power-report`` (``scripts/ir_maps.py``)
-from the sign-off runs of run 003.
+from the sign-off runs of run 007.
 
 .. figure:: ir_ra_lane_vdd.png
    :width: 360
-   :alt: static drop of VDD in ra_lane, worst in the channel of the northern macro pair
+   :alt: static drop of VDD in ra_lane, worst in the channel of the southern macro pair
 
    ``VDD`` of ``ra_lane``, north at the top
 
 .. figure:: ir_ra_lane_vss.png
    :width: 360
-   :alt: static drop of VSS in ra_lane, worst in the channel of the northern macro pair
+   :alt: static drop of VSS in ra_lane, worst in the channel of the southern macro pair
 
    ``VSS`` of ``ra_lane``
 
@@ -329,11 +331,11 @@ The power analysis takes no activity from the dump for the outputs of a
 macro or a lane, nor for the logic that they drive up to the next register.
 This leaves out the read data from the SRAMs into the lanes' read-data
 registers, and the lanes' credits, kill events and scan outputs into the top
-level. In the full-load window the dumps of run 003 hold 301,153 transitions
-of SRAM read data and 16,220 of lane outputs (83,733 and 4,889 at partial
+level. In the full-load window the dumps of run 007 hold 301,052 transitions
+of SRAM read data and 12,920 of lane outputs (83,733 and 3,908 at partial
 load, none at idle). At about 24 fJ for a read-data transition and 0.2 pJ for
-a lane output with its wire and buffers, they add about 0.35 mW at full
-load, 0.6% of the standard-cell power, and move neither ratio by more than
+a lane output with its wire and buffers, they add about 0.33 mW at full
+load, 0.5% of the standard-cell power, and move neither ratio by more than
 0.1 points.
 
 Power was analysed at the typical corner only, and the drop was analysed
