@@ -253,11 +253,8 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic for each level, and a mutant is caught when a run fails or
-hangs. The lane's draw counts both benches. The figures below are from the
-RTL with the unit clock gates at the top level. The top level's come from a
-run of the lock, design, bench, coverage and mutant checks made after the
-memory test runs during a sweep joined the ``mbist`` run, and the lane's from
-the run before.
+hangs. The lane's draw counts both benches, except at a release. The
+figures below are those of run 007.
 
 .. list-table::
    :header-rows: 1
