@@ -714,9 +714,9 @@ The following limits hold for the release of run 007.
   deck ran on the GDS of both levels and found no violation.
 * The spread of 0.501 ns in Clocks is taken between late arrivals. The spread
   between the earliest early arrival and the latest late arrival, with the
-  5% derates in both, was not measured in run 007. In run 003 it was about
-  0.73 ns at the slow corner, above the 0.7 ns limit, where the late arrivals
-  spread by 0.488 ns.
+  5% derates in both, is 0.841 ns at the slow corner, above the 0.7 ns limit,
+  and 0.558 ns and 0.405 ns at the typical and fast corners (layout of run 007,
+  measured once after the run).
 * No mode times scan capture, in which ``scan_en`` is low and ``test_mode``
   high, and no test patterns are delivered.
 * The memory BIST reaches the arrays through the macros' BIST pins only, so
