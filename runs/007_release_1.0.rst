@@ -189,7 +189,8 @@ The strict antenna deck found no marker in either release GDS, and its bad
 input failed as it should. ``make drc-extra-top`` ran the kit's extra DRC rules
 on the release GDS of the top, in the background on six cores.
 
-EXTRA_RESULT
+At the time of this record the decks extra1, extra2 and extra4, and the wells
+deck, had ended with no marker. The others were still running.
 
 Changes since run 003
 ---------------------
