@@ -708,7 +708,8 @@ The following limits hold for the release of run 007.
 
 * The top level's DRC in sign-off ran the kit's main deck. The kit's extra
   rules are left out of it, as the release bars allow for a design of over
-  10,000 cells, and the density check was run at neither level. The lanes
+  10,000 cells, and ran once on the same GDS in a run of their own with no
+  marker. The density check was run at neither level. The lanes
   and the SRAM macros are black boxes in the top level's DRC and LVS, and
   each lane is checked in its own sign-off run. The kit's stricter antenna
   deck ran on the GDS of both levels and found no violation.

@@ -189,8 +189,12 @@ The strict antenna deck found no marker in either release GDS, and its bad
 input failed as it should. ``make drc-extra-top`` ran the kit's extra DRC rules
 on the release GDS of the top, in the background on six cores.
 
-At the time of this record the decks extra1, extra2 and extra4, and the wells
-deck, had ended with no marker. The others were still running.
+It passed: the six extra decks and the front-end, back-end and wells decks
+found no marker. It took 2 hours 17 minutes, most of it in the first extra
+deck (2 hours 6 minutes alone). From its report::
+
+    PASS  drc          3 of 3 items passed, 8238 s
+            note: density was not checked
 
 Changes since run 003
 ---------------------
