@@ -109,14 +109,15 @@ $(2)/final.gds: $(2)/final.def $(2)/10_final.odb flow/lib/stream.py $(8)
 
 $(2)/6_detail_place.png: $(2)/6_detail_place.odb
 $(2)/final.png: $(2)/10_final.odb
-$(2)/6_detail_place.png $(2)/final.png: $(2)/%.png: $(2)/%.def flow/lib/picture.tcl
+$(2)/6_detail_place.png $(2)/final.png: $(2)/%.png: $(2)/%.def flow/lib/picture.tcl flow/lib/picture_layout.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_RESOLUTION=$(6) \
 	PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) flow/lib/picture.tcl > $(2)/picture.log 2>&1 \
 	    || { tail -20 $(2)/picture.log; exit 1; }
 
 # congestion map of the global route over the placed cells, in the area that $(1)_CONGESTION_AREA names
 $(2)/8_global_route.def $(2)/8_global_route.congestion.txt: $(2)/8_global_route.odb
-$(2)/8_global_route.png: $(2)/8_global_route.def $(2)/8_global_route.congestion.txt flow/lib/congestion_picture.tcl
+$(2)/8_global_route.png: $(2)/8_global_route.def $(2)/8_global_route.congestion.txt flow/lib/congestion_picture.tcl \
+    flow/lib/picture_layout.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_MAP=$(2)/8_global_route.congestion.txt PICTURE_FILE=$$@ \
 	PICTURE_RESOLUTION=$(6) PICTURE_AREA="$$($(1)_CONGESTION_AREA)" \
 	PICTURE_DIRECTION=All PICTURE_LEFS="$(7)" openroad -exit -no_init -threads $(THREADS) \
