@@ -13,18 +13,20 @@ ra_lane_SYNTH_BLACKBOXES :=
 lewes_ra_SYNTH_CLEAR_INPUTS := rst_n clk host_rst_n host_clk trst_n tck test_mode clk
 lewes_ra_SYNTH_BLACKBOXES := ra_lane
 
-# $(call synthesize,BLOCK,SOURCES,SDC,LIBRARIES,LEFS)
+# $(call synthesize,BLOCK,SOURCES,SDC,LIBRARIES,LEFS[,FOLDER]) with the results in FOLDER/synth, by default the
+# block's build folder
+synthesis_folder = $(or $(6),$(BUILD)/$(1))/synth
 define synthesize
-	@mkdir -p $(BUILD)/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_RESULTS=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
+	@mkdir -p $(synthesis_folder)
+	SYNTH_TOP=$(1) SYNTH_RESULTS=$(synthesis_folder) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(4)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(5)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_BLACKBOXES="$($(1)_SYNTH_BLACKBOXES)" SYNTH_CLEAR_INPUTS="$($(1)_SYNTH_CLEAR_INPUTS)" \
 	SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
-	$(SYNTHESIS_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|SEQ-011" $(BUILD)/$(1)/synth/synth.log
-	cp $(BUILD)/$(1)/synth/1_synth.v $@
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(synthesis_folder)/synth.log 2>&1 \
+	    || { tail -20 $(synthesis_folder)/synth.log; exit 1; }
+	grep -h "FLOW-040\|SEQ-011" $(synthesis_folder)/synth.log
+	cp $(synthesis_folder)/1_synth.v $@
 endef
 
 # layout
