@@ -367,7 +367,9 @@ then see cleared contexts. The kill map is not changed by ``END_TEST``.
    * - ``CELL``
      - 45:30 row, 13:0 column, a sparse fail
    * - ``END``
-     - 10:0 number of ``DEVICE`` words in the sweep
+     - 10:0 number of ``DEVICE`` words in the sweep, 21:11 number of those
+       ``DEVICE`` words whose ``killed`` bit is set (from release 1.1, zero
+       in release 1.0)
 
 Each enabled device gives one ``DEVICE`` word. A killed device gives only that
 word. Any other device's word is followed by a ``ROW`` word for each
@@ -460,7 +462,8 @@ next context when the run has completed or been aborted, so the sweep still
 ends and its ``END`` word still closes it. The words that the lanes sent before
 the run began are those of an ordinary sweep. The later words keep the form
 that the results section gives (whole devices, ascending within a lane, and an
-``END`` word that counts every ``DEVICE`` word sent), but the devices and
+``END`` word that counts every ``DEVICE`` word sent and, from release 1.1,
+those of them with ``killed`` set), but the devices and
 values that they report are not defined, because the run overwrites the
 contexts. For example, a device that a lane had not yet read is reported as
 the run left its context, which is disabled after a completed run and can be a
