@@ -225,6 +225,7 @@ clean-top:
 	rm -rf $(TOP)/*
 
 include checks.mk
+include eco.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures
