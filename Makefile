@@ -224,8 +224,8 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)/*
 
-include checks.mk
 include eco.mk
+include checks.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures

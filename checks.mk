@@ -5,10 +5,24 @@
 
 CHECKS := $(BUILD)/scripts
 SIGNOFF_OUT := $(BUILD)/signoff
+TOP_SYNTH ?= $(TOP)/1_synth.v
 LANE_SETUP := FLOW_NETLIST=$(LANE)/1_synth.v FLOW_SDC=$(LANE_SDC)
-TOP_SETUP := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC) FLOW_LANE_LEF=$(LANE)/ra_lane.lef \
+TOP_SETUP := FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) FLOW_LANE_LEF=$(LANE)/ra_lane.lef \
     FLOW_LANE_LIB=$(LANE)/ra_lane_slow.lib FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt
 TOP_PLACED_DEF ?= $(wildcard $(TOP)/6_detail_place.def)
+TOP_FAULT_LAYOUT ?= $(TOP)/6_detail_place.odb
+
+# the ECO as the release's top: its views and sign-off run, the patched RTL and bench, and result folders of its
+# own, so that no variable of the flow changes and the lane and the released top keep their stages
+# ECO and ECO_SRC are set further on, in the ECO's own make file, hence the deferred expansion. The power table
+# names the ECO's last sign-off run in runs/runs.csv unless ECO_POWER_RUN names another.
+ECO_POWER_RUN ?= run $(lastword $(shell awk -F, '$$2 == "lewes_ra_eco" && $$3 ~ /sign-off/ {print $$1}' \
+    runs/runs.csv))
+ECO_LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' signoff/lewes_ra_eco.toml)
+ECO_TOP_CHECKS = TOP_FINAL=$(ECO)/final TOP_SYNTH=$(ECO)/1_synth.v TOP_CHAINS=$(ECO)/scan_chains.txt \
+    TOP_PLACED_DEF=$(ECO)/final.def TOP_FAULT_LAYOUT=$(ECO)/final.def TOP_SIGNOFF=$(SIGNOFF_OUT)/lewes_ra_eco \
+    SIM_SOURCES=$(ECO_SRC) POWER_RUN="$(ECO_POWER_RUN)" TOP_LIMITS=$(ECO_LIMITS) CHECKS=$(ECO)/scripts \
+    SIM_CHECKS=$(ECO)/sim-checks WORST_PATHS=$(ECO)/worst-paths ANTENNA_STRICT=$(ECO)/antenna-strict
 
 # $(call floorplan_session,BLOCK,STAGE,LAYOUT,SETUP): one session of the floorplan check, which prints its items
 # or the end of its log, and leaves a mark when it fails
@@ -34,12 +48,14 @@ endif
 
 # $(call floorplan_faults,BLOCK,STAGE,LAYOUT,SETUP,FAULT:ITEM ...): each bad copy of the layout must fail the
 # floorplan check at the item that it breaks, with underscores for spaces in the item
+# A layout given as DEF is read with these views.
+FAULT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/ra_lane.lef
 define floorplan_faults
 	rm -rf $(CHECKS)/floorplan_fault/$(1)
 	mkdir -p $(CHECKS)/floorplan_fault/$(1)
 	for case in $(5); do \
 	    fault=$${case%%:*}; item=$${case#*:}; item=$${item//_/ }; copy=$(CHECKS)/floorplan_fault/$(1)/$$fault; \
-	    FAULT_KIND=$$fault FAULT_LAYOUT=$(3) FAULT_OUTPUT=$$copy.def \
+	    FAULT_KIND=$$fault FAULT_LAYOUT=$(3) FAULT_OUTPUT=$$copy.def$(if $(filter %.def,$(3)), FAULT_LEFS="$(FAULT_LEFS)") \
 	        $(call layout_script,tests/cases/floorplan_fault.tcl,$$copy.write.log) \
 	        || { tail -5 $$copy.write.log; exit 1; }; \
 	    if $(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$$copy.def \
@@ -53,7 +69,7 @@ endef
 check-floorplan-fault: $(LANE)/5_global_place.odb
 	$(call floorplan_faults,ra_lane,global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
 
-check-floorplan-fault-top: $(TOP)/6_detail_place.odb
+check-floorplan-fault-top: $(TOP_FAULT_LAYOUT)
 	$(call floorplan_faults,lewes_ra,legal,$<,$(TOP_SETUP),chain_clock:chain_clocks)
 
 # flat timing of the four lanes and the top at every mode and corner, one corner a session, on the netlists and
@@ -70,8 +86,10 @@ check-flat-timing:
 	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
 	        FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
 	            || touch $(CHECKS)/flat_timing/failed; \
-	        grep '^PASS\|^FAIL' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
+	        grep '^PASS\|^FAIL\|^INFO' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
 	            touch $(CHECKS)/flat_timing/failed; }; \
+	        grep -q "^INFO flat $$mode $$corner early_late_spread: [0-9]" $$run.log || { \
+	            echo "FAIL flat $$mode $$corner: no early-to-late spread"; touch $(CHECKS)/flat_timing/failed; }; \
 	    done; \
 	done
 	test ! -e $(CHECKS)/flat_timing/failed
@@ -110,11 +128,18 @@ TOP_FINAL ?= $(TOP)/final
 LANE_PARASITICS ?= extracted
 TOP_PARASITICS ?= extracted
 LANE_CHAINS := $(LANE)/scan_chains.txt
-TOP_CHAINS := $(TOP)/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/scan_chains.txt
 NETLISTS := $(LANE_FINAL).v $(TOP_FINAL).v
-SYNTH_NETLISTS := $(LANE)/1_synth.v $(TOP)/1_synth.v
+SYNTH_NETLISTS := $(LANE)/1_synth.v $(TOP_SYNTH)
+
+# The top's RTL and bench come from the checkout, or from the folder that SIM_SOURCES names, which holds an
+# ECO's patched copy of rtl/ and tb/. The lane's own RTL check takes the lane's sources.
+SIM_SOURCES ?=
+SIM_PREFIX := $(if $(SIM_SOURCES),$(SIM_SOURCES)/)
+SIM_RTL := $(addprefix $(SIM_PREFIX),$(RTL))
+
 # the netlists hold no package, and the bench takes a constant of the design's
-BENCH := rtl/ra_pkg.sv tb/ra_model_pkg.sv tb/lewes_ra_tb_pkg.sv tb/lewes_ra_tb.sv
+BENCH := $(SIM_PREFIX)rtl/ra_pkg.sv $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
 SCAN_CHECK := tests/scan/scan_shift_check.sv
 POWER := $(SIM_CHECKS)/power
 POWER_WORKLOADS := idle partial workload
@@ -152,7 +177,7 @@ endef
 $(eval $(call reset_run,ra_lane,rtl,$(RTL)))
 $(eval $(call reset_run,ra_lane,synth,$(LANE)/1_synth.v))
 $(eval $(call reset_run,ra_lane,final,$(LANE_FINAL).v))
-$(eval $(call reset_run,lewes_ra,rtl,$(RTL)))
+$(eval $(call reset_run,lewes_ra,rtl,$(SIM_RTL)))
 $(eval $(call reset_run,lewes_ra,synth,$(SYNTH_NETLISTS)))
 $(eval $(call reset_run,lewes_ra,final,$(NETLISTS)))
 
@@ -208,10 +233,10 @@ $(BAD)/scan.failed: $(NETLISTS) $(LANE_CHAINS) $(TOP_CHAINS) tests/cases/scan_un
 	grep "^SCAN FAIL" $(BAD)/scan_lewes_ra.log
 	touch $@
 
-$(BAD)/reset.failed: $(RTL) tests/cases/reset_kill_count.patch tests/reset/lewes_ra_reset_x_tb.sv tests/reset/ra_lane_reset_x_tb.sv
+$(BAD)/reset.failed: $(SIM_RTL) tests/cases/reset_kill_count.patch tests/reset/lewes_ra_reset_x_tb.sv tests/reset/ra_lane_reset_x_tb.sv
 	rm -rf $(BAD)/rtl
 	mkdir -p $(BAD)
-	cp -r rtl $(BAD)/rtl
+	cp -r $(SIM_PREFIX)rtl $(BAD)/rtl
 	patch -s -p1 -d $(BAD) < tests/cases/reset_kill_count.patch
 	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/ra_lane_reset_x_tb.sv,,$(BAD)/reset_ra_lane.log)
 	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/lewes_ra_reset_x_tb.sv,,$(BAD)/reset_lewes_ra.log)
@@ -239,11 +264,12 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 POWER_REPORT := $(POWER)/signoff
 POWER_REPORT_BAD := $(POWER_REPORT)/bad-input
 POWER_RUN ?= run $(lastword $(shell awk -F, '$$3 ~ /^sign-off/ {print $$1}' runs/runs.csv))
+TOP_LIMITS ?= signoff/lewes_ra.limits.toml
 SIGNOFF_PARASITICS := parasitics/typ_1p20V_25C.spef
 TYPICAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TABLE = python3 scripts/power_table.py --run "$(POWER_RUN)" --reports $(POWER_REPORT)/reports \
     --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib) \
-    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/ra_lane.limits.toml --top-limits signoff/lewes_ra.limits.toml
+    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/ra_lane.limits.toml --top-limits $(TOP_LIMITS)
 
 .PHONY: power-report power-report-bad-input
 
@@ -268,6 +294,7 @@ $(POWER_REPORT)/ra_lane.done: $(POWER_DUMPS) $(LANE_SIGNOFF)/layout/final.def $(
 # Every step runs, and the target fails if any did.
 power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
 	status=0; \
+	[[ "$(POWER_RUN)" =~ [0-9] ]] || { echo "FAIL power table: POWER_RUN ($(POWER_RUN)) names no run"; status=1; }; \
 	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER_REPORT)/reports --idle-vcd $(POWER)/idle.vcd \
 	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(POWER_REPORT)/power.rpt > /dev/null \
 	    || { tail -8 $(POWER_REPORT)/power.rpt; status=1; }; \
@@ -299,12 +326,13 @@ power-report-bad-input: power-report
 signoff-scripts: power-report power-report-bad-input
 
 # landing checks, about 10 minutes
-# The bench, the design descriptions, the lock and the mutants at both levels, the lane's flow through global placement with its equivalence and floorplan checks, and the
-# constraints of each level before routing.
+# The bench, the design descriptions, the lock and the mutants at both levels and on the ECO's patched sources,
+# the lane's flow through global placement with its equivalence and floorplan checks, and the constraints of each
+# level before routing.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci signoff signoff-levels signoff-scripts
+.PHONY: ci signoff signoff-levels signoff-scripts signoff-scripts-eco
 
 ci:
 	rm -rf $(CI_OUT)
@@ -312,18 +340,24 @@ ci:
 	    --out $(CI_OUT)/ra_lane
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/lewes_ra
+	$(MAKE) eco-sources
+	signoff run signoff/lewes_ra_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/lewes_ra_eco
 	$(MAKE) ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
 	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --early $(LANE)/5_global_place.def \
 	    --out $(CI_OUT)/ra_lane.early
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out $(CI_OUT)/lewes_ra.early
 
-# full sign-off from a clean checkout: both levels to GDS, the command on each, then the project's own scripts
+# full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, the
+# command on the lane, the released top and the changed top, then the project's own scripts with the changed top
+# as the release's top
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) all
+	$(MAKE) eco
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) signoff-scripts-eco || status=1; \
 	exit $$status
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
@@ -336,12 +370,18 @@ signoff-levels:
 	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/ra_lane || status=1; \
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/lewes_ra \
 	    || status=1; \
+	signoff run signoff/lewes_ra_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    --out $(SIGNOFF_OUT)/lewes_ra_eco || status=1; \
 	exit $$status
 
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
     check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
     antenna-strict-bad-input worst-paths
+
+# the same scripts with the ECO as the release's top
+signoff-scripts-eco: eco-sources
+	$(MAKE) -k signoff-scripts $(ECO_TOP_CHECKS)
 
 # hand-off views of both levels, written from each level's final layout: GDS, LEF, Liberty at each corner,
 # netlists with and without supply pins, parasitics of the kit's nominal interconnect, and constraints by mode
@@ -404,7 +444,17 @@ define collect_views
 	$(call handoff_load,$(1),$(HANDOFF)/$(1),$(mode),$(corner),$(HANDOFF_LIBERTY_$(corner)) $(3:%=%_$(corner).lib))))
 endef
 
-handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
+# The views of release 1.1 take the top from the ECO; handoff-1.0 writes release 1.0's into a folder of their own.
+.PHONY: handoff-1.0
+
+handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(ECO)) scripts/check_handoff.tcl
+	rm -rf $(HANDOFF)
+	$(call collect_views,ra_lane,$(LANE))
+	$(call collect_views,lewes_ra,$(ECO),$(HANDOFF)/ra_lane/ra_lane)
+	ls -l $(HANDOFF)/*
+
+handoff-1.0: HANDOFF = $(BUILD)/handoff-1.0
+handoff-1.0: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
 	rm -rf $(HANDOFF)
 	$(call collect_views,ra_lane,$(LANE))
 	$(call collect_views,lewes_ra,$(TOP),$(HANDOFF)/ra_lane/ra_lane)
@@ -448,8 +498,10 @@ $(ANTENNA_STRICT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 	! cmp -s $< $@
 
-$(ANTENNA_STRICT)/%.lyrdb: $(BUILD)/%/final.gds $(ANTENNA_STRICT)/strict.drc
-	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd threads=$(THREADS) \
+$(ANTENNA_STRICT)/ra_lane.lyrdb: $(LANE)/final.gds
+$(ANTENNA_STRICT)/lewes_ra.lyrdb: $(TOP_FINAL).gds
+$(ANTENNA_STRICT)/ra_lane.lyrdb $(ANTENNA_STRICT)/lewes_ra.lyrdb: $(ANTENNA_STRICT)/%.lyrdb: $(ANTENNA_STRICT)/strict.drc
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(filter %.gds,$^)) -rd topcell=$* -rd threads=$(THREADS) \
 	    -rd report=$(abspath $@).new > $(ANTENNA_STRICT)/$*.log 2>&1 || { tail -20 $(ANTENNA_STRICT)/$*.log; exit 1; }
 	mv $@.new $@
 
@@ -557,7 +609,7 @@ worst-paths:
 # level) and with the memory test clock request held high (mutant 21) must each trip the assertion beside that
 # unit's gate in a bench run, which passes on the RTL as written.
 UNIT_CLOCKS := $(BAD)/unit-clocks
-UNIT_CLOCK_BENCH := tb/ra_model_pkg.sv tb/lewes_ra_tb_pkg.sv tb/lewes_ra_tb.sv
+UNIT_CLOCK_BENCH := $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
 UNIT_CLOCK_RUN := +test=rules
 mutant_18_ASSERTION := dut.u_distributor.g_lane[2].queue_rests
 mutant_21_ASSERTION := dut.mbist_clock_rests
@@ -568,15 +620,15 @@ unit-clock-checks: $(BAD)/mutant_18.failed $(BAD)/mutant_21.failed
 
 sim-checks-bad-inputs: unit-clock-checks
 
-$(UNIT_CLOCKS)/rtl.pass: $(RTL) $(UNIT_CLOCK_BENCH)
-	$(call simulate,lewes_ra_tb,$(RTL) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(@:.pass=.log))
+$(UNIT_CLOCKS)/rtl.pass: $(SIM_RTL) $(UNIT_CLOCK_BENCH)
+	$(call simulate,lewes_ra_tb,$(SIM_RTL) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(@:.pass=.log))
 	grep -q "^BENCH PASS" $(@:.pass=.log)
 	touch $@
 
 $(BAD)/mutant_%.failed: tests/cases/mutant_%.patch $(UNIT_CLOCKS)/rtl.pass
 	rm -rf $(UNIT_CLOCKS)/mutant_$*
 	mkdir -p $(UNIT_CLOCKS)/mutant_$*
-	cp -r rtl $(UNIT_CLOCKS)/mutant_$*/rtl
+	cp -r $(SIM_PREFIX)rtl $(UNIT_CLOCKS)/mutant_$*/rtl
 	patch -s -p1 -d $(UNIT_CLOCKS)/mutant_$* < $<
 	! $(call simulation_command,lewes_ra_tb,$(addprefix $(UNIT_CLOCKS)/mutant_$*/,$(RTL)) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(UNIT_CLOCKS)/mutant_$*.log)
 	grep -m 1 -F "$(mutant_$*_ASSERTION)" $(UNIT_CLOCKS)/mutant_$*.log

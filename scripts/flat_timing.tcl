@@ -105,26 +105,32 @@ if {[catch {
     }
     close $stream
 
-    # insertion delay and skew of the clk tree
-    # Every flop and macro clock pin that clk reaches, in the lanes and the top, counts with its late arrival of
-    # the edge that it samples on. The skew is the spread of those arrivals.
-    if {$mode eq "func"} {
-        set clock [get_clocks clk]
-        set falling_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
-        set latencies {}
-        foreach {edge sinks} [list rise [all_registers -rise_clock $clock -clock_pins] \
-            fall [all_registers -fall_clock $clock -clock_pins]] {
-            foreach pin $sinks {
-                set arrival [get_property $pin arrival_max_$edge]
-                if {![string is double -strict $arrival]} {
-                    error "no arrival at [get_full_name $pin]"
-                }
-                if {$edge eq "fall"} {
-                    set arrival [expr {$arrival - $falling_edge}]
-                }
-                lappend latencies [list [get_full_name $pin] $arrival]
+    # clock arrivals at every flop and macro clock pin that clk reaches, in the lanes and the top, each of the
+    # edge that the pin samples on, early and late
+    set clock [get_clocks clk]
+    set falling_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+    set latencies {}
+    set early_arrivals {}
+    foreach {edge sinks} [list rise [all_registers -rise_clock $clock -clock_pins] \
+        fall [all_registers -fall_clock $clock -clock_pins]] {
+        foreach pin $sinks {
+            set arrival [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {![string is double -strict $arrival] || ![string is double -strict $early]} {
+                error "no arrival at [get_full_name $pin]"
             }
+            if {$edge eq "fall"} {
+                set arrival [expr {$arrival - $falling_edge}]
+                set early [expr {$early - $falling_edge}]
+            }
+            lappend latencies [list [get_full_name $pin] $arrival]
+            lappend early_arrivals [list [get_full_name $pin] $early]
         }
+    }
+
+    # insertion delay and skew of the clk tree
+    # The skew is the spread of the late arrivals.
+    if {$mode eq "func"} {
         if {[llength $latencies] == 0} {
             report FAIL insertion "clk reaches no register"
         } else {
@@ -140,6 +146,19 @@ if {[catch {
                     $skew_limit]
         }
     }
+
+    # spread from the earliest early to the latest late arrival, with both derates, for information
+    if {[llength $latencies] == 0} {
+        error "clk reaches no register, so the early-to-late spread is unknown"
+    }
+    lassign [lindex [lsort -real -index 1 $latencies] end] latest_pin latest
+    lassign [lindex [lsort -real -index 1 $early_arrivals] 0] earliest_pin earliest
+    set spread [format "early_late_spread: %.3f ns (earliest early %.3f ns at %s, latest late %.3f ns at %s)" \
+        [expr {$latest - $earliest}] $earliest $earliest_pin $latest $latest_pin]
+    puts "INFO flat $mode $corner $spread"
+    set stream [open $report_file a]
+    puts $stream "clk $spread"
+    close $stream
 } message]} {
     report FAIL session "cannot run: [lindex [split $message "\n"] 0]"
 }

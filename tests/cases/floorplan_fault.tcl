@@ -1,6 +1,13 @@
 set fault $::env(FAULT_KIND)
 
-read_db $::env(FAULT_LAYOUT)
+if {[file extension $::env(FAULT_LAYOUT)] eq ".odb"} {
+    read_db $::env(FAULT_LAYOUT)
+} else {
+    foreach lef $::env(FAULT_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(FAULT_LAYOUT)
+}
 set block [ord::get_db_block]
 
 # The scan flop that a chain net feeds through buffers, or the buffer that drives a scan output port.
