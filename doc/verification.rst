@@ -366,6 +366,70 @@ Mutants 18 and 21 are caught by assertions, as described above.
        interface gives ``kill_set`` a meaning only with ``kill_valid``, and the
        top loads it only then.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified with the bench of release 1.0 patched for the new
+field, in a copy that the build makes (``eco/02_bench_killed_count.patch``).
+The model counts the enabled devices of each sweep that are killed, and every
+``END`` word, that of an overlapped sweep too, is compared in bits 21:11 as in
+bits 10:0. The committed bench is the release 1.0 bench and still runs on the
+release 1.0 design.
+
+A run may name several tests, separated by commas, which run one after the
+other without a reset between. Each test ends with its sweeps closed and the
+links settled, so the next starts from the state that a test expects. The
+run list stays at twelve runs: ``+test=rules`` becomes ``+test=rules,killed``,
+and ``rules`` runs first and unchanged.
+
+.. list-table:: Sweeps of ``+test=killed``
+   :header-rows: 1
+   :widths: 10 18 30 42
+
+   * - Sweep
+     - Enabled devices
+     - Killed (lanes 0 to 3)
+     - Also
+   * - 1
+     - 1,024
+     - 683 (200, 171, 160, 152)
+     -
+   * - 2
+     - 1,024
+     - 1,024
+     - the next sweep's fails enter while its words go out
+   * - 3
+     - 1,024
+     - 0
+     - 16 devices killed first and then configured again
+   * - 4
+     - 581
+     - 341 (40, 121, 96, 84)
+     - the host takes a word in 30% of its cycles, and killed devices
+       that were then disabled give no ``DEVICE`` word
+
+Kills use all three kill rules, and the other devices keep must-repair rows,
+columns and sparse cells. The counts 683 and 341 together set and clear each
+of bits 0 to 9, and 1,024 alone sets bit 10. On the release 1.0 RTL the
+patched bench fails in eleven of its twelve runs (all but ``idle``, which
+has no kill), with messages such as ``END word f400000000000400 [... END
+devices=1024 killed=0], expected f400000000155c00 [... killed=683]``.
+
+The draw of ``lewes_ra_eco`` gives 26 of 30 over all modules and 17 of 20 in
+control logic, with one more proved equivalent, against the bars of 26 and
+14. The survivors are those of release 1.0 above under new numbers (9, 17,
+18, 21, 95, 104 and 105). One mutant falls in the new count
+(``killed_count[10]`` stuck at zero), and only the ``killed`` sweeps catch it.
+Since one mutant says little about the new logic, 29 further faults were
+planted in a copy of ``ra_results.sv``, one at a time: each bit of the count stuck at zero
+and at one, no clear at the ``END`` word, no reset, bit 46 counted in place of
+bit 47, every device counted, counting while the output is stalled, and the
+previous word counted in place of the current one. Each was caught. A count
+without its reset is caught only by ``+test=resets`` and ``+test=random
++seed=2``, not by the ``killed`` sweeps, since the sweeps of ``rules``
+before them have already cleared the count. These planted faults are not
+part of any make target.
+
 Coverage
 --------
 
