@@ -701,6 +701,27 @@ enable and select pins, sets the fail bit of the macro's group and no other.
 The three faults that the BIST cannot see, on two functional pins and on a
 BIST enable stuck at 1, set no fail bit.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is an ECO on the top of release 1.0 (run 008 is its trial; it is
+not yet signed off). For the integrator the following changes.
+
+* The ``END`` word carries the sweep's number of killed ``DEVICE`` words in
+  bits 21:11, which release 1.0 drives low.
+* Scan chain 3 holds 11 more flops, the new count's, at its head in the spine
+  segment, so it is 1,507 bits long. The other chains keep their lengths and
+  order.
+* The views of the top (GDS, LEF, Liberty, netlists, SPEF and constraints)
+  are written again from the ECO's layout. The slow-corner setup slack inside
+  the top fell from +0.808 ns to +0.473 ns in the trial, on a path into the
+  new count.
+
+The following stay as in release 1.0: the outline, every pin's shape, layer
+and place, the pin order, the supply taps and grid, the lanes and their views,
+every released cell's place and size, the clock tree's released cells, the
+port budgets and the constraints by mode, and the memory BIST procedure.
+
 Known limits
 ------------
 
