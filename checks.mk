@@ -139,7 +139,8 @@ SIM_PREFIX := $(if $(SIM_SOURCES),$(SIM_SOURCES)/)
 SIM_RTL := $(addprefix $(SIM_PREFIX),$(RTL))
 
 # the netlists hold no package, and the bench takes a constant of the design's
-BENCH := $(SIM_PREFIX)rtl/ra_pkg.sv $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
+TOP_BENCH := $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
+BENCH := $(SIM_PREFIX)rtl/ra_pkg.sv $(TOP_BENCH)
 SCAN_CHECK := tests/scan/scan_shift_check.sv
 POWER := $(SIM_CHECKS)/power
 POWER_WORKLOADS := idle partial workload
@@ -447,18 +448,20 @@ endef
 # The views of release 1.1 take the top from the ECO; handoff-1.0 writes release 1.0's into a folder of their own.
 .PHONY: handoff-1.0
 
-handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(ECO)) scripts/check_handoff.tcl
+# $(call collect_release,TOP RESULTS) collects the lane's views and those of the top in TOP RESULTS
+define collect_release
 	rm -rf $(HANDOFF)
 	$(call collect_views,ra_lane,$(LANE))
-	$(call collect_views,lewes_ra,$(ECO),$(HANDOFF)/ra_lane/ra_lane)
+	$(call collect_views,lewes_ra,$(1),$(HANDOFF)/ra_lane/ra_lane)
 	ls -l $(HANDOFF)/*
+endef
+
+handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(ECO)) scripts/check_handoff.tcl
+	$(call collect_release,$(ECO))
 
 handoff-1.0: HANDOFF = $(BUILD)/handoff-1.0
 handoff-1.0: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
-	rm -rf $(HANDOFF)
-	$(call collect_views,ra_lane,$(LANE))
-	$(call collect_views,lewes_ra,$(TOP),$(HANDOFF)/ra_lane/ra_lane)
-	ls -l $(HANDOFF)/*
+	$(call collect_release,$(TOP))
 
 # The load check must fail on the lane's source constraints, which take the mean clock arrival from a file that
 # they source.
@@ -609,7 +612,7 @@ worst-paths:
 # level) and with the memory test clock request held high (mutant 21) must each trip the assertion beside that
 # unit's gate in a bench run, which passes on the RTL as written.
 UNIT_CLOCKS := $(BAD)/unit-clocks
-UNIT_CLOCK_BENCH := $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
+UNIT_CLOCK_BENCH := $(TOP_BENCH)
 UNIT_CLOCK_RUN := +test=rules
 mutant_18_ASSERTION := dut.u_distributor.g_lane[2].queue_rests
 mutant_21_ASSERTION := dut.mbist_clock_rests
