@@ -166,5 +166,6 @@ in idle or unloaded lanes), the floorplan and scan items, and each
 bad-input case. Flat timing, gated flops, the static drop at 1.25 times full
 load, the IR maps and the worst paths were run only on the copy of run
 007's folders, not on an ECO sign-off run. The hand-off views of the changed
-top were written by the ECO's view rules, but ``make handoff``, with its load
-check in OpenSTA, was not run.
+top were written, and ``make handoff`` read the lane's and the changed top's
+netlists, parasitics and constraints back in OpenSTA at every corner and
+mode (18 sessions of the top, each PASS).
