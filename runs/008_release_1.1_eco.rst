@@ -168,4 +168,4 @@ load, the IR maps and the worst paths were run only on the copy of run
 007's folders, not on an ECO sign-off run. The hand-off views of the changed
 top were written, and ``make handoff`` read the lane's and the changed top's
 netlists, parasitics and constraints back in OpenSTA at every corner and
-mode (18 sessions of the top, each PASS).
+mode (nine sessions a level, each PASS).
