@@ -16,6 +16,23 @@ lewes_ra,setup_slack_ns,0.807464
 lewes_ra,synth_cells,18007
 lewes_ra,timed_endpoints,43344
 lewes_ra,wire_length_um,2.70052e+06
+lewes_ra_eco,bench_fails_per_kcycle,2000
+lewes_ra_eco,bench_kill_latency_cycles,11
+lewes_ra_eco,bench_window_from_ns,20089
+lewes_ra_eco,bench_window_to_ns,50161
+lewes_ra_eco,cell_area_um2,586897
+lewes_ra_eco,core_area_um2,4.84581e+06
+lewes_ra_eco,die_area_um2,4.89829e+06
+lewes_ra_eco,excepted_endpoints,3404
+lewes_ra_eco,exceptions,21
+lewes_ra_eco,hold_slack_ns,0.069635
+lewes_ra_eco,max_delays_ns,107.518
+lewes_ra_eco,period_ns,7.518
+lewes_ra_eco,power_mw,127.56
+lewes_ra_eco,setup_slack_ns,0.473258
+lewes_ra_eco,synth_cells,18092
+lewes_ra_eco,timed_endpoints,43443
+lewes_ra_eco,wire_length_um,2.73199e+06
 ra_lane,bench_fails_per_kcycle,2000
 ra_lane,bench_kill_latency_cycles,11
 ra_lane,bench_window_from_ns,20089
