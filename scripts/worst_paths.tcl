@@ -217,8 +217,8 @@ read_spef [lindex $parasitics end]
 
 # worst paths each way
 # Copies of one path in the four lanes share a key, so that the five are five different paths. Each copy is
-# listed, and only the worst is reported in full. The report and the search give the same paths in the same
-# order. The search gives the slack to the femtosecond and the report the rest.
+# listed, and only the worst is reported in full. Each reported path is paired with a path of the search at the
+# same endpoint and slack. The search gives the slack to the femtosecond and the report the rest.
 set copies [expr {max(1, [llength $lanes])}]
 set placeholders [concat {*}[lmap lane $lanes { list $lane/ */ }]]
 set table [open $session.tsv w]
@@ -229,9 +229,14 @@ foreach {check side} {setup max hold min} {
     with_output_to_variable text [list report_checks {*}$search -format json]
 
     # a later search frees these paths, so only their names and slacks are kept
-    set found [lmap path_end [find_timing_paths {*}$search] {
-        list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
-    }]
+    # Paths of equal slack may come out of the two searches in another order, and the last ones reported may
+    # tie with paths beyond the count, so the second search takes twice as many, and each reported path takes
+    # the unused one at its endpoint nearest to its slack.
+    set wider [list -path_delay $side -group_path_count [expr {2 * $count * $copies}] -sort_by_slack]
+    set found {}
+    foreach path_end [find_timing_paths {*}$wider] {
+        dict lappend found [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }
 
     # the search's warnings come out ahead of the paths and go to the log
     set first [string first "\{\"checks\"" $text]
@@ -240,19 +245,32 @@ foreach {check side} {setup max hold min} {
     }
     puts -nonewline [string range $text 0 $first-1]
     set paths [dict get [json::json2dict [string range $text $first [string last \} $text]]] checks]
-    if {[llength $paths] != [llength $found] || [llength $paths] == 0} {
-        error "$check: [llength $paths] paths reported, [llength $found] found"
+    if {[llength $paths] == 0 || [llength $paths] > [llength [concat {*}[dict values $found]]]} {
+        error "$check: [llength $paths] paths reported, [llength [concat {*}[dict values $found]]] found"
     }
 
     set keys {}
     set ends {}
     set worst {}
-    foreach path $paths end_slack $found {
+    foreach path $paths {
         set start [dict get $path startpoint]
         set end [dict get $path endpoint]
-        lassign $end_slack found_end slack
-        if {$end ne $found_end} {
-            error "$check: the report and the search part at $end"
+        if {![dict exists $found $end] || [llength [dict get $found $end]] == 0} {
+            error "$check: the report has a path to $end that the search does not"
+        }
+        # the report gives four digits, and one endpoint may end paths of several groups
+        set reported [expr {[dict get $path slack] * 1e9}]
+        set candidates [dict get $found $end]
+        set nearest 0
+        for {set index 1} {$index < [llength $candidates]} {incr index} {
+            if {abs([lindex $candidates $index] - $reported) < abs([lindex $candidates $nearest] - $reported)} {
+                set nearest $index
+            }
+        }
+        set slack [lindex $candidates $nearest]
+        dict set found $end [lreplace $candidates $nearest $nearest]
+        if {abs($reported - $slack) > 0.0005 * abs($slack) + 0.0005} {
+            error "$check: the report gives $reported ns to $end and the search $slack ns"
         }
         set group [dict get $path path_group]
         if {![dict exists $worst $group]} {
