@@ -475,20 +475,30 @@ check-handoff-fault: $(LANE)/handoff/ra_lane.v $(LANE)/handoff/ra_lane_nom.spef 
 	! $(call handoff_load,ra_lane,$(HANDOFF_FAULT),func,slow,$(HANDOFF_LIBERTY_slow)) > $(HANDOFF_FAULT)/check.log
 	grep '^FAIL handoff ra_lane func slow: the constraints source a file' $(HANDOFF_FAULT)/check.log
 
-# The kit's extra DRC rules on the top's final GDS. The top's configuration leaves them out, as a release of
-# over 10,000 cells does; this target runs the sign-off command's DRC once with them, from a copy of the
-# configuration that differs only in that setting. It takes about an hour.
+# The kit's extra DRC rules on a top's final GDS. The top's configurations leave them out, as a release of
+# over 10,000 cells does; these targets run the sign-off command's DRC once with them, from a copy of the
+# configuration that differs only in that setting. Each takes about two hours and a quarter.
+# drc-extra-top judges release 1.0's top, drc-extra-eco release 1.1's.
 DRC_EXTRA := $(BUILD)/drc-extra
 
-.PHONY: drc-extra-top antenna-strict antenna-strict-bad-input
+.PHONY: drc-extra-top drc-extra-eco antenna-strict antenna-strict-bad-input
+
+# $(call drc_extra,CONFIGURATION NAME,FOLDER,OUTPUT FOLDER). The lane is judged as a black box, clean where its
+# own sign-off run beside the output folder passed.
+define drc_extra
+	rm -rf $(2) $(3) && mkdir -p $(2)
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(1).toml > $(2)/$(1).toml
+	grep -q '^extra_rules = true' $(2)/$(1).toml
+	signoff run $(2)/$(1).toml -j $(SIGNOFF_CORES) --only drc --out $(3) \
+	    | tee $(2)/summary.txt
+	grep -q 'drc.*pass' $(2)/summary.txt
+endef
 
 drc-extra-top: $(TOP)/final.gds
-	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/lewes_ra.toml > $(DRC_EXTRA)/lewes_ra.toml
-	grep -q '^extra_rules = true' $(DRC_EXTRA)/lewes_ra.toml
-	signoff run $(DRC_EXTRA)/lewes_ra.toml -j $(SIGNOFF_CORES) --only drc --out $(DRC_EXTRA)/lewes_ra \
-	    | tee $(DRC_EXTRA)/summary.txt
-	grep -q 'drc.*pass' $(DRC_EXTRA)/summary.txt
+	$(call drc_extra,lewes_ra,$(DRC_EXTRA),$(DRC_EXTRA)/lewes_ra)
+
+drc-extra-eco: $(ECO)/final.gds
+	$(call drc_extra,lewes_ra_eco,$(ECO)/drc-extra,$(SIGNOFF_OUT)/lewes_ra_eco-drc-extra)
 
 # A stricter copy of the kit's antenna deck, generated into the build folder, that does not count a diode
 # which only a higher metal joins to the gate. It runs on both final GDS and fails on any marker.
