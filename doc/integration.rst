@@ -8,9 +8,11 @@ and four in each lane. Its ports behave as the Lewes-RA interface
 specification gives them. The block runs on one supply and three clocks, and
 it is built in IHP SG13G2.
 
-The measured figures below come from run 007, the release build at commit
-89cc138, and each table names its run. In run 007 both levels pass sign-off
-(SIGNOFF PASS under the release bars of the sign-off command).
+The measured figures below come from run 007, the release 1.0 build at
+commit 89cc138, and each table names its run. In run 007 both levels pass
+sign-off (SIGNOFF PASS under the release bars of the sign-off command).
+Release 1.1 (run 009, commit bb2170a) passes it too; what it changes is
+given in Changes in release 1.1.
 
 Outline and pins
 ----------------
@@ -704,8 +706,8 @@ BIST enable stuck at 1, set no fail bit.
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is an ECO on the top of release 1.0 (run 008 is its trial; it is
-not yet signed off). For the integrator the following changes.
+Release 1.1 is an ECO on the top of release 1.0, signed off in run 009 (its
+trial is run 008). For the integrator the following changes.
 
 * The ``END`` word carries the sweep's number of killed ``DEVICE`` words in
   bits 21:11, which release 1.0 drives low.
@@ -714,8 +716,12 @@ not yet signed off). For the integrator the following changes.
   order.
 * The views of the top (GDS, LEF, Liberty, netlists, SPEF and constraints)
   are written again from the ECO's layout. The slow-corner setup slack inside
-  the top fell from +0.808 ns to +0.473 ns in the trial, on a path into the
-  new count.
+  the top fell from +0.808 ns to +0.473 ns (run 009), on a path into the
+  ``END`` word's new bits, and flat from +0.634 ns to +0.232 ns on the kit's
+  cell library. Hold slack is unchanged (+0.070 ns).
+* The new flops hang on a clock leaf of their own, which carries the latest
+  flat arrival: insertion delay 3.331 ns (3.231 ns in 1.0) and skew between
+  late arrivals 0.601 ns (0.501 ns) at the slow corner.
 
 The following stay as in release 1.0: the outline, every pin's shape, layer
 and place, the pin order, the supply taps and grid, the lanes and their views,
@@ -725,20 +731,23 @@ port budgets and the constraints by mode, and the memory BIST procedure.
 Known limits
 ------------
 
-The following limits hold for the release of run 007.
+The following limits hold for release 1.0 (run 007) and release 1.1
+(run 009).
 
 * The top level's DRC in sign-off ran the kit's main deck. The kit's extra
   rules are left out of it, as the release bars allow for a design of over
   10,000 cells, and ran once on the same GDS in a run of their own with no
-  marker. The density check was run at neither level. The lanes
+  marker on release 1.0's GDS (run 007); on release 1.1's see run 009. The
+  density check was run at neither level. The lanes
   and the SRAM macros are black boxes in the top level's DRC and LVS, and
   each lane is checked in its own sign-off run. The kit's stricter antenna
   deck ran on the GDS of both levels and found no violation.
-* The spread of 0.501 ns in Clocks is taken between late arrivals. The spread
-  between the earliest early arrival and the latest late arrival, with the
-  5% derates in both, is 0.841 ns at the slow corner, above the 0.7 ns limit,
-  and 0.558 ns and 0.405 ns at the typical and fast corners (layout of run 007,
-  measured once after the run).
+* The spread of 0.501 ns in Clocks (0.601 ns in release 1.1) is taken between
+  late arrivals. The spread between the earliest early arrival and the latest
+  late arrival, with the 5% derates in both, is above the 0.7 ns limit at the
+  slow corner: 0.841 ns in release 1.0 (run 007) and 0.941 ns in release 1.1
+  (run 009); 0.558 and 0.405 ns, and 0.608 and 0.424 ns, at the typical and
+  fast corners.
 * No mode times scan capture, in which ``scan_en`` is low and ``test_mode``
   high, and no test patterns are delivered.
 * The memory BIST reaches the arrays through the macros' BIST pins only, so
@@ -756,9 +765,10 @@ The following limits hold for the release of run 007.
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final layouts
-into ``build/handoff/<level>/``, where ``<level>`` is ``lewes_ra`` or
-``ra_lane``. It then reads each level's netlist and parasitics with the
+``make handoff`` writes the views of the lane and of release 1.1's top from
+their final layouts into ``build/handoff/<level>/``, where ``<level>`` is
+``lewes_ra`` or ``ra_lane`` (``make handoff-1.0`` writes release 1.0's into
+``build/handoff-1.0/``). It then reads each level's netlist and parasitics with the
 constraints of each mode back in OpenSTA at every corner, and fails on a view
 that is missing or empty.
 

@@ -415,9 +415,10 @@ patched bench fails in eleven of its twelve runs (all but ``idle``, which
 has no kill), with messages such as ``END word f400000000000400 [... END
 devices=1024 killed=0], expected f400000000155c00 [... killed=683]``.
 
-The draw of ``lewes_ra_eco`` gives 26 of 30 over all modules and 17 of 20 in
-control logic, with one more proved equivalent, against the bars of 26 and
-14. The survivors are those of release 1.0 above under new numbers (9, 17,
+In the release run of release 1.1 (run 009) the draw of ``lewes_ra_eco``
+gives 26 of 30 over all modules and 17 of 20 in control logic, with one more
+proved equivalent, against the bars of 26 and 14, and coverage of 99.41%
+(850 of 855 lines) and 99.33% (448 of 451 branches). The survivors are those of release 1.0 above under new numbers (9, 17,
 18, 21, 95, 104 and 105). One mutant falls in the new count
 (``killed_count[10]`` stuck at zero), and only the ``killed`` sweeps catch it.
 Since one mutant says little about the new logic, 29 further faults were

@@ -6,9 +6,7 @@ Release 1.1 adds the number of killed ``DEVICE`` words of a sweep to bits
 (``build/lewes_ra/10_final.odb`` of commit 89cc138), with the lane untouched.
 This run built the ECO stages on a working copy of the release 1.0 build and
 ran the sign-off command on ``lewes_ra_eco`` once, without ``--record`` or
-``--release``. It is not the release run: ``make signoff`` from a clean
-checkout of the ECO's commit has not been run, so release 1.1 is not signed
-off (see the README).
+``--release``. It is not the release run, which is run 009.
 
 Patch
 -----
@@ -100,8 +98,8 @@ The lane's GDS of the working build had been streamed again after its own
 sign-off run (streaming writes the date into the GDS), so no lane run covered
 it, which fails ``levels`` and the lane part of ``lvs``, and leaves the
 lane's power out of the top's figures (21.9 mW against 127.6 mW in run 007).
-``record`` needs a ``--record`` run. All three need the release run from a
-clean build, which has not been made.
+``record`` needs a ``--record`` run. All three passed in the release run
+from a clean build (run 009).
 
 .. list-table:: Targets of the ECO (goals in ``signoff/lewes_ra_eco.toml``)
    :header-rows: 1

@@ -17,3 +17,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 007,lewes_ra,release sign-off (routed; slow corner setup / fast hold),0.808,0.000,0.070,0,0,26943,4898292,007_release_1.0.rst
 007,flat,flat timing of the top with four lanes (kit library),0.634,0.000,0.067,,,58323,4898292,007_release_1.0.rst
 008,lewes_ra_eco,trial sign-off of the ECO on a working build (routed; slow corner setup / fast hold),0.473,0.000,0.070,0,0,27061,4898292,008_release_1.1_eco.rst
+009,ra_lane,release sign-off (routed; slow corner setup / fast hold),0.726,0.000,0.103,0,0,7845,646478,009_release_1.1.rst
+009,lewes_ra,release sign-off of release 1.0's top (routed; slow corner setup / fast hold),0.808,0.000,0.070,0,0,26943,4898292,009_release_1.1.rst
+009,lewes_ra_eco,release sign-off of release 1.1's top (routed; slow corner setup / fast hold),0.473,0.000,0.070,0,0,27061,4898292,009_release_1.1.rst
+009,flat,flat timing of release 1.1's top with four lanes (kit library),0.232,0.000,0.067,,,58441,4898292,009_release_1.1.rst
