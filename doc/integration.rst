@@ -737,7 +737,7 @@ The following limits hold for release 1.0 (run 007) and release 1.1
 * The top level's DRC in sign-off ran the kit's main deck. The kit's extra
   rules are left out of it, as the release bars allow for a design of over
   10,000 cells, and ran once on the same GDS in a run of their own with no
-  marker on release 1.0's GDS (run 007); on release 1.1's see run 009. The
+  marker on the GDS of release 1.0 (run 007) and of release 1.1 (run 009). The
   density check was run at neither level. The lanes
   and the SRAM macros are black boxes in the top level's DRC and LVS, and
   each lane is checked in its own sign-off run. The kit's stricter antenna

@@ -208,10 +208,17 @@ on their own clock leaf, carry the latest clock arrival (3.331 ns against
 Extra DRC rules
 ---------------
 
-The commands of ``make drc-extra-eco`` ran on this build's GDS of the changed
-top, six cores in the background.
+The recipe of ``make drc-extra-eco`` ran by hand on this build's GDS of the
+changed top, with ``-j 6`` in place of 8, beside the release run once its
+GDS was written.
 
-It had not ended when this record was written.
+It passed: the six extra decks and the front-end, back-end and wells decks
+(862 rules) found no marker, with the lane and the SRAMs as black boxes, in
+50 minutes. From its report::
+
+    PASS  drc          3 of 3 items passed, 2995 s
+            note: black boxes, not checked inside: ra_lane (passed in .../signoff-release/ra_lane/report.json)
+            note: density was not checked
 
 Hand-off
 --------
