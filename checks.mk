@@ -618,6 +618,22 @@ worst-paths:
 	done; \
 	exit $$status
 
+# The table check must fail when a sessions' worst slack and sign-off's figure differ: a copy of the top's
+# sign-off report with its func setup figure at the slow corner 10 ps higher.
+WORST_BAD := $(WORST_PATHS)/bad-input
+
+.PHONY: worst-paths-bad-input
+
+worst-paths-bad-input: worst-paths tests/cases/shift_slack_figure.py
+	rm -rf $(WORST_BAD) && mkdir -p $(WORST_BAD)
+	python3 tests/cases/shift_slack_figure.py $(TOP_SIGNOFF)/report.json $(WORST_BAD)/report.json \
+	    setup_slack_func_slow_1p08V_125C_ns 0.01
+	! env WORST_TABLE=$(WORST_PATHS)/lewes_ra WORST_SIGNOFF_REPORT=$(WORST_BAD)/report.json \
+	    tclsh scripts/worst_paths.tcl > $(WORST_BAD)/lewes_ra.rpt
+	grep "^  func, slow: .*, which differs$$" $(WORST_BAD)/lewes_ra.rpt
+
+signoff-scripts: worst-paths-bad-input
+
 # Unit clocks without work: the RTL with the distributor's lane 2 write offer inverted (mutant 18 of the top
 # level) and with the memory test clock request held high (mutant 21) must each trip the assertion beside that
 # unit's gate in a bench run, which passes on the RTL as written.
