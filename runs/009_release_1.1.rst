@@ -229,6 +229,18 @@ supply pins, SPEF of the nominal interconnect, and the constraints of the
 three modes), and read each level's netlist, SPEF and constraints back in
 OpenSTA at every corner and mode: 18 sessions, each PASS.
 
+After the run
+-------------
+
+Commit 5ed913e gives the worst-path table check a bad input (``make
+worst-paths-bad-input``, part of ``signoff-scripts``): a copy of the top's
+sign-off report with its slow func setup figure 10 ps higher. ``make -k
+signoff-scripts-eco SIGNOFF_OUT=build/signoff-release`` at that commit, on
+this run's build and sign-off folders, passed (exit 0), and the bad input
+failed as it should::
+
+    func, slow: +0.4733 ns here, +0.4833 ns at sign-off, which differs
+
 Not run or not met
 ------------------
 
@@ -237,5 +249,7 @@ Not run or not met
   build.
 - The ECO leaves the eleven gates that drove the old ``END`` bits in place
   without loads, and its two slowest gates are of the smallest size (above).
+- The pairing of report and search inside a worst-path session has not been
+  seen to fail on a bad input; the table check has.
 - Everything that run 007 lists as not run or not met holds for release 1.1
   too.
