@@ -245,8 +245,9 @@ foreach {check side} {setup max hold min} {
     }
     puts -nonewline [string range $text 0 $first-1]
     set paths [dict get [json::json2dict [string range $text $first [string last \} $text]]] checks]
-    if {[llength $paths] == 0 || [llength $paths] > [llength [concat {*}[dict values $found]]]} {
-        error "$check: [llength $paths] paths reported, [llength [concat {*}[dict values $found]]] found"
+    set found_count [llength [concat {*}[dict values $found]]]
+    if {[llength $paths] == 0 || [llength $paths] > $found_count} {
+        error "$check: [llength $paths] paths reported, $found_count found"
     }
 
     set keys {}
