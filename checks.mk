@@ -477,7 +477,8 @@ check-handoff-fault: $(LANE)/handoff/ra_lane.v $(LANE)/handoff/ra_lane_nom.spef 
 
 # The kit's extra DRC rules on a top's final GDS. The top's configurations leave them out, as a release of
 # over 10,000 cells does; these targets run the sign-off command's DRC once with them, from a copy of the
-# configuration that differs only in that setting. Each takes about two hours and a quarter.
+# configuration that differs only in that setting. The top of release 1.0 took 2 h 17 min (run 007), that of
+# release 1.1 50 minutes on six cores (run 009).
 # drc-extra-top judges release 1.0's top, drc-extra-eco release 1.1's.
 DRC_EXTRA := $(BUILD)/drc-extra
 
