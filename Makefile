@@ -18,13 +18,27 @@ include tools/flow.mk
 include tools/checks.mk
 
 RTL := rtl/ra_pkg.sv $(filter-out rtl/ra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LANE_SOURCES ?= $(RTL)
-TOP_SOURCES ?= $(RTL)
-LANE_SDC ?= constraints/ra_lane/func.sdc
-TOP_SDC ?= constraints/lewes_ra/func.sdc
-LANE := $(BUILD)/ra_lane
-TOP := $(BUILD)/lewes_ra
-FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl
+
+# release 1.1's sources: a copy of rtl/, tb/ and tests/ with the patches of eco/ applied (eco.mk)
+ECO := $(BUILD)/lewes_ra_eco
+ECO_SRC := $(ECO)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+# The 150 MHz grade (release 1.2) builds both levels afresh from release 1.1's sources, in folders, flow settings
+# and constraints of their own: make GRADE=150 runs the targets of this file on it (grade.mk).
+GRADE ?=
+LANE_NAME := ra_lane$(if $(GRADE),_$(GRADE))
+TOP_NAME := lewes_ra$(if $(GRADE),_$(GRADE))
+LANE_SOURCES ?= $(if $(GRADE),$(ECO_RTL),$(RTL))
+TOP_SOURCES ?= $(if $(GRADE),$(ECO_RTL),$(RTL))
+LANE_SDC ?= constraints/$(LANE_NAME)/func.sdc
+TOP_SDC ?= constraints/$(TOP_NAME)/func.sdc
+LANE_CONSTRAINTS := $(wildcard constraints/$(LANE_NAME)/*.sdc) $(if $(GRADE),$(wildcard constraints/ra_lane/*.sdc))
+TOP_CONSTRAINTS := $(wildcard constraints/$(TOP_NAME)/*.sdc) $(if $(GRADE),$(wildcard constraints/lewes_ra/*.sdc))
+LANE := $(BUILD)/$(LANE_NAME)
+TOP := $(BUILD)/$(TOP_NAME)
+FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl $(if $(GRADE),$(sort $(wildcard flow/lib/grade.tcl flow/lib/spares.tcl \
+    flow/ra_lane/*.tcl flow/lewes_ra/*.tcl)))
 
 .PHONY: all lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place lane-clock \
     lane-global-route lane-route lane-final lane-gds lane-abstract top-synth top-floorplan top-scan top-pdn \
@@ -42,7 +56,8 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# $(call stages,BLOCK,RESULTS,CONSTRAINTS,VIEWS,SETTINGS,PICTURE RESOLUTION,BLOCK LEFS,BLOCK GDS)
+# $(call stages,BLOCK,RESULTS,CONSTRAINTS,VIEWS,SETTINGS,PICTURE RESOLUTION,BLOCK LEFS,BLOCK GDS[,DESIGN]), where
+# DESIGN, the top cell, is BLOCK unless given
 define stages
 $(2)/2_floorplan.sha256: $(2)/1_synth.v $(3) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl \
     flow/$(1)/floorplan.tcl $(4) FORCE
@@ -102,7 +117,7 @@ $(2)/6_detail_place.def: $(2)/6_detail_place.odb
 
 # GDS streamed from the DEF, with the cells', macros' and hardened blocks' own GDS merged in
 $(2)/final.gds: $(2)/final.def $(2)/10_final.odb flow/lib/stream.py $(8)
-	klayout -b -r flow/lib/stream.py -rd design=$(1) -rd def_file=$(2)/final.def -rd output=$$@ \
+	klayout -b -r flow/lib/stream.py -rd design=$(or $(9),$(1)) -rd def_file=$(2)/final.def -rd output=$$@ \
 	    -rd lefs="$(STREAM_LEFS) $(7)" -rd gds="$(STREAM_GDS) $(8)" -rd layer_map=$(STREAM_MAP) \
 	    > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; exit 1; }
 	tail -3 $(2)/stream.log
@@ -134,27 +149,27 @@ STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LANE_SETTINGS := FLOW_NETLIST=$(LANE)/1_synth.v FLOW_SDC=$(LANE_SDC)
 export FLOW_NETLIST FLOW_SDC FLOW_LANE_LEF FLOW_LANE_LIB FLOW_LANE_CHAINS
 
-$(LANE)/1_synth.sha256: $(LANE_SOURCES) $(wildcard constraints/ra_lane/*.sdc) tools/synth.tcl FORCE
+$(LANE)/1_synth.sha256: $(LANE_SOURCES) $(LANE_CONSTRAINTS) tools/synth.tcl FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(ra_lane_SYNTH_CLEAR_INPUTS))
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha256
-	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS),$(CELL_LEF) $(SRAM_LEF))
+	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS),$(CELL_LEF) $(SRAM_LEF),$(LANE))
 
 # the congestion picture shows where the upper macro channel opens into the east column
 ra_lane_CONGESTION_AREA := 400 480 822.24 720
 
 $(LANE)/%: FLOW_NETLIST = $(LANE)/1_synth.v
 $(LANE)/%: FLOW_SDC = $(LANE_SDC)
-$(eval $(call stages,ra_lane,$(LANE),$(wildcard constraints/ra_lane/*.sdc),,$(LANE_SETTINGS),0.5,))
+$(eval $(call stages,$(LANE_NAME),$(LANE),$(LANE_CONSTRAINTS),,$(LANE_SETTINGS),0.5,,,ra_lane))
 
 # The lane's abstract for the top level: its outline, pins and blockages from the routed database, and one
 # timing view for each corner, each written in a session of its own so that no view takes another's delays.
-$(LANE)/abstract.sha256: $(LANE)/10_final.odb $(LANE)/handoff/ra_lane_nom.spef $(wildcard constraints/ra_lane/*.sdc) \
-    $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/abstract_lef.tcl flow/ra_lane/setup.tcl FORCE
+$(LANE)/abstract.sha256: $(LANE)/10_final.odb $(LANE)/handoff/ra_lane_nom.spef $(LANE_CONSTRAINTS) \
+    $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/abstract_lef.tcl flow/$(LANE_NAME)/setup.tcl FORCE
 	$(call digest)
 $(LANE)/ra_lane.lef: $(LANE)/abstract.sha256
-	FLOW_CORNER=slow $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_slow.log)
-	FLOW_CORNER=typ $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_typ.log)
-	FLOW_CORNER=fast $(call layout,ra_lane,flow/lib/abstract.tcl,$(LANE)/abstract_fast.log)
+	FLOW_CORNER=slow $(call layout,$(LANE_NAME),flow/lib/abstract.tcl,$(LANE)/abstract_slow.log)
+	FLOW_CORNER=typ $(call layout,$(LANE_NAME),flow/lib/abstract.tcl,$(LANE)/abstract_typ.log)
+	FLOW_CORNER=fast $(call layout,$(LANE_NAME),flow/lib/abstract.tcl,$(LANE)/abstract_fast.log)
 $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_typ.lib $(LANE)/ra_lane_fast.lib: $(LANE)/ra_lane.lef
 $(LANE)/scan_chains.txt: $(LANE)/5_global_place.odb
 $(LANE)/final.clock.rpt: $(LANE)/10_final.odb
@@ -177,19 +192,19 @@ TOP_LANE_VIEWS := $(LANE)/ra_lane.lef $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_f
     $(LANE)/final.clock.rpt
 TOP_SETTINGS := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC)
 
-$(TOP)/1_synth.sha256: $(TOP_SOURCES) $(wildcard constraints/lewes_ra/*.sdc) tools/synth.tcl \
+$(TOP)/1_synth.sha256: $(TOP_SOURCES) $(TOP_CONSTRAINTS) tools/synth.tcl \
     $(LANE)/ra_lane_slow.lib FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(lewes_ra_SYNTH_CLEAR_INPUTS))
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256
 	$(call synthesize,lewes_ra,$(TOP_SOURCES),$(TOP_SDC),$(SLOW_LIBS) $(LANE)/ra_lane_slow.lib,$(CELL_LEF) \
-	    $(SRAM_LEF) $(LANE)/ra_lane.lef)
+	    $(SRAM_LEF) $(LANE)/ra_lane.lef,$(TOP))
 
 $(TOP)/%: FLOW_NETLIST = $(TOP)/1_synth.v
 $(TOP)/%: FLOW_SDC = $(TOP_SDC)
 $(TOP)/%: FLOW_LANE_LEF = $(LANE)/ra_lane.lef
 $(TOP)/%: FLOW_LANE_LIB = $(LANE)/ra_lane_slow.lib
 $(TOP)/%: FLOW_LANE_CHAINS = $(LANE)/scan_chains.txt
-$(eval $(call stages,lewes_ra,$(TOP),$(wildcard constraints/lewes_ra/*.sdc),$(TOP_LANE_VIEWS),$(TOP_SETTINGS),1.0,$(LANE)/ra_lane.lef,$(LANE)/final.gds))
+$(eval $(call stages,$(TOP_NAME),$(TOP),$(TOP_CONSTRAINTS),$(TOP_LANE_VIEWS),$(TOP_SETTINGS),1.0,$(LANE)/ra_lane.lef,$(LANE)/final.gds,lewes_ra))
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -204,11 +219,11 @@ top-final: $(TOP)/10_final.odb $(TOP)/final.png
 top-gds: $(TOP)/final.gds
 
 # continuous integration: the lane through global placement, held to its constraints, macros and supplies
-$(LANE)/ci.sha256: $(LANE)/5_global_place.odb $(wildcard constraints/ra_lane/*.sdc) $(FLOW_LIB) flow/lib/check.tcl \
-    flow/ra_lane/setup.tcl FORCE
+$(LANE)/ci.sha256: $(LANE)/5_global_place.odb $(LANE_CONSTRAINTS) $(FLOW_LIB) flow/lib/check.tcl \
+    flow/$(LANE_NAME)/setup.tcl FORCE
 	$(call digest)
 $(LANE)/ci.pass: $(LANE)/ci.sha256
-	$(call layout,ra_lane,flow/lib/check.tcl,$(LANE)/ci.log)
+	$(call layout,$(LANE_NAME),flow/lib/check.tcl,$(LANE)/ci.log)
 	tail -4 $(LANE)/ci.log
 	touch $@
 
@@ -225,6 +240,7 @@ clean-top:
 	rm -rf $(TOP)/*
 
 include eco.mk
+include grade.mk
 include checks.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures

@@ -1,7 +1,5 @@
 # release 1.1: the killed-device count in the END word, as an ECO on the released top
 
-ECO := $(BUILD)/lewes_ra_eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests design.json
 
@@ -19,7 +17,6 @@ $(ECO)/design.json: $(ECO)/src.sha256
 
 eco-sources: $(ECO)/design.json
 
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 $(ECO_RTL): $(ECO)/design.json
 
 # synthesis of the patched RTL, with the lane as the released block

@@ -1,0 +1,13 @@
+# functional periods of the 150 MHz grade, memory test at speed on clk
+set core_period 6.666
+set host_period 10.0
+set tap_period 50.0
+
+# scan_en and test_mode are static test pins, held low in operation
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low keeps the reset synchronizers in the reset paths
+set_case_analysis 0 [get_ports test_mode]
+# a run holds the fail buffer's bist_en high from before its first access to after its last
+set_case_analysis 1 [get_pins {u_buffer.u_mbist.bist_en*/Q}]
+
+source constraints/lewes_ra/common.sdc

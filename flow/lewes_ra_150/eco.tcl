@@ -1,0 +1,21 @@
+# setup, hold and electrical limits on the extracted routes
+# The repairs read the routed layout's parasitics as sign-off scales them at each corner. The fillers make way
+# for the new cells, the nets that change are routed again, and the fillers return.
+read_corner_parasitics $results/9_detail_route.spef
+remove_fillers
+global_route -start_incremental
+restore_port_buffers $port_buffer_cell
+
+# Sign-off holds every net to its slew and load limits, also the nets that the test controls hold constant in
+# every mode, which the timer leaves without a slew. The electrical repair therefore runs with the controls
+# released, and with the same allowance for the extracted capacitance as the setup repair.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/10_final.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect

@@ -1,0 +1,1 @@
+source flow/lewes_ra/floorplan.tcl
