@@ -46,16 +46,18 @@ EQUIVALENCE_BUDGET_S := 3600
 
 # The stitched scan outputs differ from the RTL, which drives them low, so they leave the reference and become
 # plain wires in the copy of the netlist.
-# $(call prove,BLOCK,SOURCES,NETLIST,LIBRARIES)
+# $(call prove,BLOCK,SOURCES,NETLIST,LIBRARIES[,FOLDER]) in FOLDER/eqcheck, by default the block's build folder,
+# with the hints of FOLDER/synth
+prove_folder = $(or $(5),$(BUILD)/$(1))
 define prove
-	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	rm -rf $(prove_folder)/eqcheck
+	mkdir -p $(prove_folder)/eqcheck/in
 	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --threads $(THREADS) --remove-port scan_out \
-	    --findings $(BUILD)/$(1)/eqcheck/in/findings.txt -o $(BUILD)/$(1)/eqcheck/in/ref.v $(2) \
-	    > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/$(1)/eqcheck/reference.log; exit 1; }
+	    --findings $(prove_folder)/eqcheck/in/findings.txt -o $(prove_folder)/eqcheck/in/ref.v $(2) \
+	    > $(prove_folder)/eqcheck/reference.log 2>&1 || { tail -20 $(prove_folder)/eqcheck/reference.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput (\[[^\]]*\]) scan_out;/wire $$1 scan_out;/' $(3) \
-	    > $(BUILD)/$(1)/eqcheck/in/net.v
-	cp -r $(BUILD)/$(1)/synth/hints $(BUILD)/$(1)/eqcheck/in/hints
+	    > $(prove_folder)/eqcheck/in/net.v
+	cp -r $(prove_folder)/synth/hints $(prove_folder)/eqcheck/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -73,10 +75,10 @@ define prove
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
 	  echo "report_json: 'result.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+	  echo "log_file: 'eqcheck.log'"; } > $(prove_folder)/eqcheck/job.yaml
+	cd $(realpath $(prove_folder))/eqcheck && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
 	    || { tail -30 run.log; exit 1; }
-	tail -5 $(BUILD)/$(1)/eqcheck/run.log
+	tail -5 $(prove_folder)/eqcheck/run.log
 endef
 
 comma := ,
