@@ -231,7 +231,7 @@ ci-flow: $(LANE)/ci.pass
 
 # equivalence of the last netlist of the integration flow with the RTL
 lane-equivalence: $(LANE)/5_global_place.odb
-	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS))
+	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS),$(LANE))
 
 clean-lane:
 	rm -rf $(LANE)/*
@@ -242,6 +242,7 @@ clean-top:
 include eco.mk
 include grade.mk
 include checks.mk
+include spares.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures

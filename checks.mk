@@ -22,7 +22,8 @@ ECO_LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' signoff/lewes_ra_eco.
 ECO_TOP_CHECKS = TOP_FINAL=$(ECO)/final TOP_SYNTH=$(ECO)/1_synth.v TOP_CHAINS=$(ECO)/scan_chains.txt \
     TOP_PLACED_DEF=$(ECO)/final.def TOP_FAULT_LAYOUT=$(ECO)/final.def TOP_SIGNOFF=$(SIGNOFF_OUT)/lewes_ra_eco \
     SIM_SOURCES=$(ECO_SRC) POWER_RUN="$(ECO_POWER_RUN)" TOP_LIMITS=$(ECO_LIMITS) CHECKS=$(ECO)/scripts \
-    SIM_CHECKS=$(ECO)/sim-checks WORST_PATHS=$(ECO)/worst-paths ANTENNA_STRICT=$(ECO)/antenna-strict
+    SIM_CHECKS=$(ECO)/sim-checks WORST_PATHS=$(ECO)/worst-paths ANTENNA_STRICT=$(ECO)/antenna-strict \
+    DESIGN_DESCRIPTION=$(ECO)/design.json
 
 # $(call floorplan_session,BLOCK,STAGE,LAYOUT,SETUP): one session of the floorplan check, which prints its items
 # or the end of its log, and leaves a mark when it fails
@@ -37,10 +38,10 @@ endef
 check-floorplan: $(LANE)/5_global_place.odb
 	rm -rf $(CHECKS)/floorplan
 	mkdir -p $(CHECKS)/floorplan
-	$(call floorplan_session,ra_lane,scan,$(LANE)/3_scan.odb,$(LANE_SETUP))
-	$(call floorplan_session,ra_lane,global,$(LANE)/5_global_place.odb,$(LANE_SETUP))
+	$(call floorplan_session,$(LANE_NAME),scan,$(LANE)/3_scan.odb,$(LANE_SETUP))
+	$(call floorplan_session,$(LANE_NAME),global,$(LANE)/5_global_place.odb,$(LANE_SETUP))
 ifneq ($(TOP_PLACED_DEF),)
-	$(call floorplan_session,lewes_ra,legal,$(TOP_PLACED_DEF),$(TOP_SETUP))
+	$(call floorplan_session,$(TOP_NAME),legal,$(TOP_PLACED_DEF),$(TOP_SETUP))
 else
 	@echo "not run: the top's floorplan items, since no placed top DEF is given (TOP_PLACED_DEF)"
 endif
@@ -67,15 +68,15 @@ define floorplan_faults
 endef
 
 check-floorplan-fault: $(LANE)/5_global_place.odb
-	$(call floorplan_faults,ra_lane,global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
+	$(call floorplan_faults,$(LANE_NAME),global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
 
 check-floorplan-fault-top: $(TOP_FAULT_LAYOUT)
-	$(call floorplan_faults,lewes_ra,legal,$<,$(TOP_SETUP),chain_clock:chain_clocks)
+	$(call floorplan_faults,$(TOP_NAME),legal,$<,$(TOP_SETUP),chain_clock:chain_clocks)
 
 # flat timing of the four lanes and the top at every mode and corner, one corner a session, on the netlists and
 # parasitics of the sign-off runs
-LANE_SIGNOFF ?= $(SIGNOFF_OUT)/ra_lane
-TOP_SIGNOFF ?= $(SIGNOFF_OUT)/lewes_ra
+LANE_SIGNOFF ?= $(SIGNOFF_OUT)/$(LANE_NAME)
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_NAME)
 
 check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing
@@ -84,7 +85,7 @@ check-flat-timing:
 	    for mode in func shift mbist; do \
 	        run=$(CHECKS)/flat_timing/$${mode}_$$corner; \
 	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
-	        FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
+	        FLAT_CONSTRAINTS=$(patsubst %/,%,$(dir $(TOP_SDC))) FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
 	            || touch $(CHECKS)/flat_timing/failed; \
 	        grep '^PASS\|^FAIL\|^INFO' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
 	            touch $(CHECKS)/flat_timing/failed; }; \
@@ -138,6 +139,17 @@ SIM_SOURCES ?=
 SIM_PREFIX := $(if $(SIM_SOURCES),$(SIM_SOURCES)/)
 SIM_RTL := $(addprefix $(SIM_PREFIX),$(RTL))
 
+# The benches run clk at the core period of the design description, the grade's one when GRADE is set, and the
+# power check holds the workload runs to the core period of the top's functional constraints.
+DESIGN_DESCRIPTION ?= $(if $(GRADE),$(TOP)/design.json,design.json)
+CORE_PERIOD_SCRIPT := import json, sys; clock = json.load(open(sys.argv[1]))["clocks"][0]; \
+    print(clock["period_ns"] if clock["port"] == "clk" else "")
+CORE_PERIOD_NS = $(or $(shell python3 -c '$(CORE_PERIOD_SCRIPT)' $(DESIGN_DESCRIPTION)),$(error \
+    $(DESIGN_DESCRIPTION) gives no period for clk as its first clock))
+sdc_core_period = $(or $(shell sed -n 's/^set core_period \([0-9][0-9.]*\)$$/\1/p' $(1)),$(error \
+    $(1) sets no core_period))
+CONSTRAINED_PERIOD_NS = $(call sdc_core_period,$(TOP_SDC))
+
 # the netlists hold no package, and the bench takes a constant of the design's
 TOP_BENCH := $(addprefix $(SIM_PREFIX)tb/,ra_model_pkg.sv lewes_ra_tb_pkg.sv lewes_ra_tb.sv)
 BENCH := $(SIM_PREFIX)rtl/ra_pkg.sv $(TOP_BENCH)
@@ -151,17 +163,18 @@ POWER_DUMPS := $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).vcd)
 sim-checks: scan-shift reset-unknowns power-workloads
 
 # scan shift through every chain
+# The chains shift at the 40 ns of shift mode, which no grade changes, so these runs take no core period.
 scan-shift: $(SIM_CHECKS)/scan/ra_lane.pass $(SIM_CHECKS)/scan/lewes_ra.pass
 
 $(SIM_CHECKS)/scan/ra_lane.pass: $(LANE_FINAL).v $(LANE_CHAINS) $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv
 	$(call simulate,ra_lane_scan_tb,$(LANE_FINAL).v $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv,+chain_file=$(LANE_CHAINS),$(@:.pass=.log))
-	grep "^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
+	grep "^scan: clk\|^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
 	grep -q "^SCAN PASS" $(@:.pass=.log)
 	touch $@
 
 $(SIM_CHECKS)/scan/lewes_ra.pass: $(NETLISTS) $(TOP_CHAINS) $(SCAN_CHECK) tests/scan/lewes_ra_scan_tb.sv
 	$(call simulate,lewes_ra_scan_tb,$(NETLISTS) $(SCAN_CHECK) tests/scan/lewes_ra_scan_tb.sv,+chain_file=$(TOP_CHAINS),$(@:.pass=.log))
-	grep "^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
+	grep "^scan: clk\|^scan: chain [0-9]* [pF]\|^SCAN" $(@:.pass=.log)
 	grep -q "^SCAN PASS" $(@:.pass=.log)
 	touch $@
 
@@ -169,7 +182,7 @@ $(SIM_CHECKS)/scan/lewes_ra.pass: $(NETLISTS) $(TOP_CHAINS) $(SCAN_CHECK) tests/
 # $(call reset_run,BLOCK,VIEW,FILES)
 define reset_run
 $(SIM_CHECKS)/reset/$(1)_$(2).pass: $(3) tests/reset/$(1)_reset_x_tb.sv
-	$$(call simulate,$(1)_reset_x_tb,$(3) tests/reset/$(1)_reset_x_tb.sv,,$$(@:.pass=.log))
+	$$(call simulate,$(1)_reset_x_tb,$(3) tests/reset/$(1)_reset_x_tb.sv,+period_ns=$$(CORE_PERIOD_NS),$$(@:.pass=.log))
 	grep "^xcheck\|^XCHECK" $$(@:.pass=.log)
 	grep -q "^XCHECK PASS" $$(@:.pass=.log)
 	touch $$@
@@ -187,11 +200,11 @@ $(eval $(call reset_run,lewes_ra,final,$(NETLISTS)))
 power-workloads: $(POWER)/power.pass
 
 $(POWER)/%.window.log: $(NETLISTS) $(BENCH)
-	$(call simulate,lewes_ra_tb,$(NETLISTS) $(BENCH),+test=$*,$@)
+	$(call simulate,lewes_ra_tb,$(NETLISTS) $(BENCH),+test=$* +period_ns=$(CORE_PERIOD_NS),$@)
 
 # The power analysis takes a code that starts with '#' for a time, so such codes are renamed in the dump.
 $(POWER)/%.vcd: $(POWER)/%.window.log tests/power/power_window.sv scripts/vcd_ids.py
-	$(call simulate,lewes_ra_tb power_window,$(NETLISTS) $(BENCH) tests/power/power_window.sv,+test=$* +window_log=$< +power_vcd=$@.raw,$(POWER)/$*.sim.log)
+	$(call simulate,lewes_ra_tb power_window,$(NETLISTS) $(BENCH) tests/power/power_window.sv,+test=$* +period_ns=$(CORE_PERIOD_NS) +window_log=$< +power_vcd=$@.raw,$(POWER)/$*.sim.log)
 	python3 scripts/vcd_ids.py $@.raw $@
 	rm $@.raw
 
@@ -211,18 +224,19 @@ $(POWER)/ra_lane.done: $(POWER_DUMPS) $(LANE_FINAL).def $(if $(filter extracted,
 	$(call power_report,ra_lane,$(LANE_FINAL),$(LANE_PARASITICS),$(LANE_SDC),,,$(foreach workload,$(POWER_WORKLOADS),$(foreach lane,0 1 2 3,lane$(lane)_$(workload) lewes_ra_tb/dut/u_lane$(lane) $(POWER)/$(workload).vcd)))
 	touch $@
 
-$(POWER)/power.pass: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_check.py
+$(POWER)/power.pass: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done $(TOP_SDC) scripts/power_check.py
 	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(POWER)/power.rpt > /dev/null \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --result $(POWER)/power.rpt > /dev/null \
 	    || { grep -v "^idle: lewes\|^partial: lewes" $(POWER)/power.rpt | tail -25; exit 1; }
 	tail -8 $(POWER)/power.rpt
 	touch $@
 
 # Each check is seen to fail on its bad input: scan chains left unstitched, a control register without its
-# reset, and the full-load reports given as the idle ones.
+# reset, the full-load reports given as the idle ones, and runs at a core period that the constraints do not give.
 BAD := $(SIM_CHECKS)/bad-inputs
 
-sim-checks-bad-inputs: $(BAD)/scan.failed $(BAD)/reset.failed $(BAD)/power.failed
+sim-checks-bad-inputs: $(BAD)/scan.failed $(BAD)/reset.failed $(BAD)/power.failed power-period-bad-input
 
 $(BAD)/scan.failed: $(NETLISTS) $(LANE_CHAINS) $(TOP_CHAINS) tests/cases/scan_unstitch.py $(SCAN_CHECK) tests/scan/ra_lane_scan_tb.sv tests/scan/lewes_ra_scan_tb.sv
 	@mkdir -p $(BAD)
@@ -239,8 +253,8 @@ $(BAD)/reset.failed: $(SIM_RTL) tests/cases/reset_kill_count.patch tests/reset/l
 	mkdir -p $(BAD)
 	cp -r $(SIM_PREFIX)rtl $(BAD)/rtl
 	patch -s -p1 -d $(BAD) < tests/cases/reset_kill_count.patch
-	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/ra_lane_reset_x_tb.sv,,$(BAD)/reset_ra_lane.log)
-	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/lewes_ra_reset_x_tb.sv,,$(BAD)/reset_lewes_ra.log)
+	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/ra_lane_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_ra_lane.log)
+	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/lewes_ra_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_lewes_ra.log)
 	grep "^XCHECK FAIL" $(BAD)/reset_ra_lane.log
 	grep "^XCHECK FAIL" $(BAD)/reset_lewes_ra.log
 	touch $@
@@ -254,8 +268,36 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 	    done; \
 	done
 	! python3 scripts/power_check.py --runs $(POWER) --reports $(BAD)/reports --idle-vcd $(POWER)/workload.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(BAD)/power.rpt > /dev/null
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) --result $(BAD)/power.rpt \
+	    > /dev/null
 	grep "^idle .*FAIL" $(BAD)/power.rpt
+	touch $@
+
+# The period check must fail on the window and dump runs when it is given the core period of another grade's
+# constraints (release 1.2's for the releases, release 1.1's for the grade), and on a copy of the runs whose idle
+# dump log has lost the bench's clock line.
+POWER_PERIOD_BAD := $(BAD)/power-period
+POWER_PERIOD_BAD_SDC ?= constraints/$(if $(GRADE),lewes_ra,lewes_ra_150)/func.sdc
+POWER_LOGS := $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).window.log $(POWER)/$(workload).sim.log)
+
+.PHONY: power-period-bad-input
+
+power-period-bad-input: $(BAD)/power-period.failed
+
+$(BAD)/power-period.failed: $(POWER_DUMPS) $(TOP_SDC) $(POWER_PERIOD_BAD_SDC) scripts/power_check.py
+	rm -rf $(POWER_PERIOD_BAD)
+	mkdir -p $(POWER_PERIOD_BAD)
+	! python3 scripts/power_check.py --runs $(POWER) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(call sdc_core_period,$(POWER_PERIOD_BAD_SDC)) \
+	    --result $(POWER_PERIOD_BAD)/other_grade.rpt > /dev/null
+	grep "^FAIL period idle.window.log: the bench ran clk at [0-9.]* ns, the constraints give" \
+	    $(POWER_PERIOD_BAD)/other_grade.rpt
+	cp $(POWER_LOGS) $(POWER_PERIOD_BAD)/
+	sed -i '/^run /d' $(POWER_PERIOD_BAD)/idle.sim.log
+	! python3 scripts/power_check.py --runs $(POWER_PERIOD_BAD) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --result $(POWER_PERIOD_BAD)/no_period.rpt > /dev/null
+	grep "^FAIL period idle.sim.log: the bench gives its clock 0 times" $(POWER_PERIOD_BAD)/no_period.rpt
 	touch $@
 
 # power and IR report on the sign-off runs' layouts and typical-corner parasitics, with the workloads' dumps:
@@ -265,12 +307,15 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 POWER_REPORT := $(POWER)/signoff
 POWER_REPORT_BAD := $(POWER_REPORT)/bad-input
 POWER_RUN ?= run $(lastword $(shell awk -F, '$$3 ~ /^sign-off/ {print $$1}' runs/runs.csv))
+# the IR maps under doc/, named by level and rail
+IR_PICTURE ?= ir_{block}_{rail}.png
 TOP_LIMITS ?= signoff/lewes_ra.limits.toml
 SIGNOFF_PARASITICS := parasitics/typ_1p20V_25C.spef
 TYPICAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TABLE = python3 scripts/power_table.py --run "$(POWER_RUN)" --reports $(POWER_REPORT)/reports \
+    --period-ns $(CONSTRAINED_PERIOD_NS) \
     --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib) \
-    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/ra_lane.limits.toml --top-limits $(TOP_LIMITS)
+    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/$(LANE_NAME).limits.toml --top-limits $(TOP_LIMITS)
 
 .PHONY: power-report power-report-bad-input
 
@@ -297,14 +342,15 @@ power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
 	status=0; \
 	[[ "$(POWER_RUN)" =~ [0-9] ]] || { echo "FAIL power table: POWER_RUN ($(POWER_RUN)) names no run"; status=1; }; \
 	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER_REPORT)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --result $(POWER_REPORT)/power.rpt > /dev/null \
+	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --result $(POWER_REPORT)/power.rpt > /dev/null \
 	    || { tail -8 $(POWER_REPORT)/power.rpt; status=1; }; \
 	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
 	    --liberty $(GATED_LIBERTY) > $(POWER_REPORT)/gated_flops.txt || status=1; \
 	$(POWER_TABLE) --lane-signoff $(LANE_SIGNOFF) --out $(POWER_REPORT)/table.rst || status=1; \
 	for run in $(LANE_SIGNOFF):ra_lane $(TOP_SIGNOFF):lewes_ra; do \
 	    python3 scripts/ir_maps.py --block $${run#*:} --run $${run%%:*} --liberty $(TYPICAL_LIBERTY) --out doc \
-	        --picture 'ir_{block}_{rail}.png' --scale worst || status=1; \
+	        --picture '$(IR_PICTURE)' --scale worst || status=1; \
 	done; \
 	exit $$status
 
@@ -326,10 +372,11 @@ power-report-bad-input: power-report
 
 signoff-scripts: power-report power-report-bad-input
 
-# landing checks, about 10 minutes
+# landing checks, about 20 minutes
 # The bench, the design descriptions, the lock and the mutants at both levels and on the ECO's patched sources,
 # the lane's flow through global placement with its equivalence and floorplan checks, and the constraints of each
-# level before routing.
+# level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
+# equivalence, floorplan checks and constraints in the same way.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
@@ -348,17 +395,29 @@ ci:
 	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --early $(LANE)/5_global_place.def \
 	    --out $(CI_OUT)/ra_lane.early
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out $(CI_OUT)/lewes_ra.early
+	$(MAKE) grade-designs
+	signoff run signoff/ra_lane_150.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/ra_lane_150
+	signoff run signoff/lewes_ra_150.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/lewes_ra_150
+	$(MAKE) GRADE=150 CHECKS=$(BUILD)/lewes_ra_150/scripts ci-flow lane-equivalence check-floorplan \
+	    check-floorplan-fault top-synth
+	signoff run signoff/ra_lane_150.toml -j $(SIGNOFF_CORES) --early $(BUILD)/ra_lane_150/5_global_place.def \
+	    --out $(CI_OUT)/ra_lane_150.early
+	signoff run signoff/lewes_ra_150.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lewes_ra_150/1_synth.v \
+	    --out $(CI_OUT)/lewes_ra_150.early
 
-# full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, the
-# command on the lane, the released top and the changed top, then the project's own scripts with the changed top
-# as the release's top
+# full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top and
+# both levels of the 150 MHz grade, the command on the five configurations, then the project's own scripts on
+# release 1.1's top and on the grade
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) all
 	$(MAKE) eco
+	$(MAKE) grade
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) signoff-grade-levels || status=1; \
 	$(MAKE) signoff-scripts-eco || status=1; \
+	$(MAKE) signoff-scripts-grade || status=1; \
 	exit $$status
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
@@ -392,29 +451,30 @@ HANDOFF_MODES := func shift mbist
 
 .PHONY: handoff check-handoff-fault
 
-# $(call handoff_views,BLOCK,RESULTS,BLOCK VIEWS): the netlists and parasitics in one session, then the
-# constraints of each mode in a session of its own
+# $(call handoff_views,DESIGN,RESULTS,BLOCK VIEWS,BLOCK,CONSTRAINTS): the netlists and parasitics in one session,
+# then the constraints of each mode in a session of its own; BLOCK names the flow's settings and CONSTRAINTS the
+# folder of the level's constraints
 define handoff_views
-$(2)/handoff/views.sha256: $(2)/final.def $(wildcard constraints/$(1)/*.sdc) $(FLOW_LIB) flow/lib/handoff.tcl \
-    flow/lib/handoff_constraints.tcl flow/$(1)/setup.tcl $(3) FORCE
+$(2)/handoff/views.sha256: $(2)/final.def $(wildcard constraints/$(5)/*.sdc) $(FLOW_LIB) flow/lib/handoff.tcl \
+    flow/lib/handoff_constraints.tcl flow/$(4)/setup.tcl $(3) FORCE
 	$$(call digest)
 $(2)/handoff/$(1)_nom.spef: $(2)/handoff/views.sha256
-	$$(call layout,$(1),flow/lib/handoff.tcl,$(2)/handoff/parasitics.log)
+	$$(call layout,$(4),flow/lib/handoff.tcl,$(2)/handoff/parasitics.log)
 $(2)/handoff/$(1).v $(2)/handoff/$(1).pg.v: $(2)/handoff/$(1)_nom.spef
 $(2)/handoff/$(1)_%.sdc: $(2)/handoff/$(1)_nom.spef
-	FLOW_SDC=constraints/$(1)/$$*.sdc $$(call layout,$(1),flow/lib/handoff_constraints.tcl,$(2)/handoff/$$*.log)
+	FLOW_SDC=constraints/$(5)/$$*.sdc $$(call layout,$(4),flow/lib/handoff_constraints.tcl,$(2)/handoff/$$*.log)
 endef
-$(eval $(call handoff_views,ra_lane,$(LANE)))
-$(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib))
+$(eval $(call handoff_views,ra_lane,$(LANE),,$(LANE_NAME),$(LANE_NAME)))
+$(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib,$(TOP_NAME),$(TOP_NAME)))
 
 # the top's plain abstract and its timing view at each corner, each in a session of its own
-$(TOP)/abstract.sha256: $(TOP)/10_final.odb $(TOP)/handoff/lewes_ra_nom.spef $(wildcard constraints/lewes_ra/*.sdc) \
-    $(FLOW_LIB) flow/lib/abstract.tcl flow/lewes_ra/setup.tcl $(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib FORCE
+$(TOP)/abstract.sha256: $(TOP)/10_final.odb $(TOP)/handoff/lewes_ra_nom.spef $(wildcard constraints/$(TOP_NAME)/*.sdc) \
+    $(FLOW_LIB) flow/lib/abstract.tcl flow/$(TOP_NAME)/setup.tcl $(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib FORCE
 	$(call digest)
 $(TOP)/lewes_ra.lef: $(TOP)/abstract.sha256
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_slow.log)
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=typ $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_typ.log)
-	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,lewes_ra,flow/lib/abstract.tcl,$(TOP)/abstract_fast.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,$(TOP_NAME),flow/lib/abstract.tcl,$(TOP)/abstract_slow.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=typ $(call layout,$(TOP_NAME),flow/lib/abstract.tcl,$(TOP)/abstract_typ.log)
+	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,$(TOP_NAME),flow/lib/abstract.tcl,$(TOP)/abstract_fast.log)
 $(TOP)/lewes_ra_slow.lib $(TOP)/lewes_ra_typ.lib $(TOP)/lewes_ra_fast.lib: $(TOP)/lewes_ra.lef
 
 # $(call handoff_files,BLOCK,RESULTS) lists a level's views as the flow leaves them
@@ -445,8 +505,9 @@ define collect_views
 	$(call handoff_load,$(1),$(HANDOFF)/$(1),$(mode),$(corner),$(HANDOFF_LIBERTY_$(corner)) $(3:%=%_$(corner).lib))))
 endef
 
-# The views of release 1.1 take the top from the ECO; handoff-1.0 writes release 1.0's into a folder of their own.
-.PHONY: handoff-1.0
+# The views of release 1.2 are the grade's (handoff, in grade.mk); handoff-1.1 and handoff-1.0 write those of the
+# earlier releases into folders of their own, and handoff-levels those of the two levels that GRADE chooses.
+.PHONY: handoff-1.0 handoff-1.1 handoff-levels
 
 # $(call collect_release,TOP RESULTS) collects the lane's views and those of the top in TOP RESULTS
 define collect_release
@@ -456,12 +517,15 @@ define collect_release
 	ls -l $(HANDOFF)/*
 endef
 
-handoff: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(ECO)) scripts/check_handoff.tcl
+handoff-1.1: HANDOFF = $(BUILD)/handoff-1.1
+handoff-1.1: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(ECO)) scripts/check_handoff.tcl
 	$(call collect_release,$(ECO))
 
-handoff-1.0: HANDOFF = $(BUILD)/handoff-1.0
-handoff-1.0: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
+handoff-levels: $(call handoff_files,ra_lane,$(LANE)) $(call handoff_files,lewes_ra,$(TOP)) scripts/check_handoff.tcl
 	$(call collect_release,$(TOP))
+
+handoff-1.0: HANDOFF = $(BUILD)/handoff-1.0
+handoff-1.0: handoff-levels
 
 # The load check must fail on the lane's source constraints, which take the mean clock arrival from a file that
 # they source.
@@ -534,7 +598,7 @@ $(ANTENNA_STRICT)/bad-input.failed: $(ANTENNA_STRICT)/strict.drc tests/cases/ant
 
 antenna-strict-bad-input: $(ANTENNA_STRICT)/bad-input.failed
 
-# memory BIST on the final netlists, through the TAP
+# memory BIST at speed on the final netlists, through the TAP
 # One run has no fault and each other run one stuck-at pin fault from the list. Every macro takes a fault model
 # of its own library around the kit's model, which the bench's configuration binds. A run that fails to start,
 # crashes or reads a wrong status still leaves its time file, and the summary fails on it.
@@ -555,7 +619,7 @@ define mbist_run
 	@mkdir -p $(2)
 	@echo "mbist run $(1) $(3)"
 	@start=$$(date +%s.%N); status=0; \
-	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) $(3),$(2)/$(1).log) \
+	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) +period_ns=$(CORE_PERIOD_NS) $(3),$(2)/$(1).log) \
 	    || status=$$?; \
 	echo "$$status $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')" \
 	    > $(2)/$(1).time
@@ -605,6 +669,8 @@ worst-paths:
 	            session=$(WORST_PATHS)/$$level/$${mode}_$$corner; \
 	            WORST_LEVEL=$$level WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SESSION=$$session \
 	            WORST_LANE_RUN=$(LANE_SIGNOFF) WORST_TOP_RUN=$(TOP_SIGNOFF) WORST_LANE_VIEWS=$(LANE) \
+	            WORST_LANE_CONSTRAINTS=$(patsubst %/,%,$(dir $(LANE_SDC))) \
+	            WORST_TOP_CONSTRAINTS=$(patsubst %/,%,$(dir $(TOP_SDC))) \
 	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) sta -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
 	                > $$session.log 2>&1 || { echo "worst paths: $$level $$mode $$corner stopped"; \
 	                grep -m1 '^Error' $$session.log; status=1; }; \
@@ -640,7 +706,7 @@ signoff-scripts: worst-paths-bad-input
 # unit's gate in a bench run, which passes on the RTL as written.
 UNIT_CLOCKS := $(BAD)/unit-clocks
 UNIT_CLOCK_BENCH := $(TOP_BENCH)
-UNIT_CLOCK_RUN := +test=rules
+UNIT_CLOCK_RUN = +test=rules +period_ns=$(CORE_PERIOD_NS)
 mutant_18_ASSERTION := dut.u_distributor.g_lane[2].queue_rests
 mutant_21_ASSERTION := dut.mbist_clock_rests
 

@@ -32,3 +32,41 @@ grade: grade-designs
 
 grade-lane: grade-designs
 	$(MAKE) GRADE=150 lane-gds lane-abstract
+
+# sign-off of the grade's levels, the lane first, with the bars and record of signoff-levels
+.PHONY: signoff-grade signoff-grade-levels signoff-scripts-grade handoff-1.1
+
+signoff-grade-levels:
+	status=0; \
+	signoff run signoff/ra_lane_150.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    --out $(SIGNOFF_OUT)/ra_lane_150 || status=1; \
+	signoff run signoff/lewes_ra_150.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    --out $(SIGNOFF_OUT)/lewes_ra_150 || status=1; \
+	exit $$status
+
+# The project's own scripts on the grade: its two levels and sign-off runs, release 1.1's patched RTL and
+# bench at the grade's core period, and result folders of its own. The power table names the grade's last
+# sign-off run in runs/runs.csv unless GRADE_POWER_RUN names another, and the IR maps under doc/ carry the
+# grade in their names.
+GRADE_POWER_RUN ?= run $(lastword $(shell awk -F, '$$2 == "lewes_ra_150" && $$3 ~ /sign-off/ {print $$1}' \
+    runs/runs.csv))
+GRADE_CHECKS = GRADE=150 SIM_SOURCES=$(ECO_SRC) DESIGN_DESCRIPTION=$(GRADE_TOP)/design.json \
+    CHECKS=$(GRADE_TOP)/scripts SIM_CHECKS=$(GRADE_TOP)/sim-checks WORST_PATHS=$(GRADE_TOP)/worst-paths \
+    ANTENNA_STRICT=$(GRADE_TOP)/antenna-strict POWER_RUN="$(GRADE_POWER_RUN)" \
+    TOP_LIMITS=signoff/lewes_ra_150.limits.toml IR_PICTURE='ir_{block}_150_{rail}.png'
+
+signoff-scripts-grade: eco-sources grade-designs
+	$(MAKE) -k signoff-scripts check-spares check-spares-bad-inputs spares-pictures $(GRADE_CHECKS)
+
+# the grade alone: both levels to GDS, the command on each, and the project's scripts
+signoff-grade:
+	$(MAKE) grade
+	status=0; \
+	$(MAKE) signoff-grade-levels || status=1; \
+	$(MAKE) signoff-scripts-grade || status=1; \
+	exit $$status
+
+# hand-off views of release 1.2, the grade's lane and top
+.PHONY: handoff
+handoff: grade-designs
+	$(MAKE) GRADE=150 handoff-levels HANDOFF=$(HANDOFF)

@@ -1,4 +1,6 @@
 set block_name $::env(FLOORPLAN_BLOCK)
+# a grade's settings (ra_lane_150) belong to the level that its name starts with
+set level [regsub {_[0-9]+$} $block_name ""]
 set stage $::env(FLOORPLAN_STAGE)
 set layout $::env(FLOORPLAN_LAYOUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -186,7 +188,7 @@ item settings {
     if {$stage ni {scan global legal}} {
         error "unknown stage $stage"
     }
-    if {$stage eq "scan" && $block_name ne "ra_lane"} {
+    if {$stage eq "scan" && $level ne "ra_lane"} {
         error "the starting utilization is a target of the lane alone"
     }
 }
@@ -248,8 +250,15 @@ if {$stage eq "scan"} {
     # stand on legal sites, which global placement does not give them.
     item keep-outs {
         set stream [open flow/$block_name/floorplan.tcl]
-        set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} [read $stream]]
+        set text [read $stream]
         close $stream
+        # a grade's floorplan may be the level's own script, sourced
+        if {[regexp -line {^source (flow/[a-z_]+/floorplan\.tcl)$} $text -> sourced]} {
+            set stream [open $sourced]
+            append text [read $stream]
+            close $stream
+        }
+        set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} $text]
         if {[llength $settings] != 2} {
             error "flow/$block_name/floorplan.tcl sets the halo [expr {[llength $settings] / 2}] times"
         }
@@ -295,7 +304,7 @@ if {$stage eq "scan"} {
 
     # pin sides
     item pins {
-        if {$block_name eq "ra_lane"} {
+        if {$level eq "ra_lane"} {
             set rules {* south}
         } else {
             set rules {
@@ -329,7 +338,7 @@ if {$stage eq "scan"} {
                     lappend wrong "$name on $edge, which the plan gives no edge"
                 } elseif {$edge ne $wanted} {
                     lappend wrong "$name on $edge, not $wanted"
-                } elseif {$block_name ne "ra_lane" && $name in {clk rst_n}} {
+                } elseif {$level ne "ra_lane" && $name in {clk rst_n}} {
                     set reach [microns [expr {hypot([$box xMin] - [$die xMin], [$box yMin] - [$die yMin])}]]
                     lappend corner_reach [format "%s %.1f um" $name $reach]
                     if {$reach > $clock_corner_reach} {
@@ -339,7 +348,7 @@ if {$stage eq "scan"} {
             }
             incr checked
         }
-        if {$block_name eq "ra_lane"} {
+        if {$level eq "ra_lane"} {
             set text "every signal pin on the south edge"
         } else {
             set text [format "link, kill, result and host pins east, test pins west, clk and rst_n within %.0f um\
@@ -362,7 +371,7 @@ if {$stage eq "scan"} {
                 lappend wrong "[$inst getName] turned [$inst getOrient]"
             }
         }
-        if {$block_name eq "ra_lane"} {
+        if {$level eq "ra_lane"} {
             # Each pair has an R0 macro over an MX one, both pin edges on the channel between them.
             set pairs {}
             foreach upper $macros {
@@ -495,15 +504,21 @@ if {$stage eq "scan"} {
     }]
 
     # scan flops
-    # Every flop on a scanned clock is a scan flop whose enable comes from the scan enable port.
+    # Every flop on a scanned clock is a scan flop whose enable comes from the scan enable port. Spare flops,
+    # named spare_*, have their clock tied and serve no function, and the spare check judges them.
     item "scan flops" {
         set flops 0
         set plain {}
         set enable_off {}
         set unclocked {}
+        set spares 0
         foreach cell [all_registers -edge_triggered -cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[string match spare_* [$inst getName]]} {
+                incr spares
                 continue
             }
             if {![dict exists $clock_of $inst]} {
@@ -522,7 +537,7 @@ if {$stage eq "scan"} {
                 lappend enable_off [$inst getName]
             }
         }
-        set text [format "%d flops on %s" $flops [join $scan_clocks_here " and "]]
+        set text [format "%d flops on %s, %d spare flops aside" $flops [join $scan_clocks_here " and "] $spares]
         if {[llength $plain] + [llength $enable_off] + [llength $unclocked] == 0} {
             report PASS "scan flops" "$text, every one a scan flop enabled by $scan_enable"
         } else {
@@ -615,11 +630,11 @@ if {$stage eq "scan"} {
 
         # chain count and lane segments
         # At the top chains 0 to 7 pass chain k % 2 of lane k / 2, and chain 8 passes no lane.
-        set expected [expr {$block_name eq "ra_lane" ? $lane_chains : $top_chains}]
+        set expected [expr {$level eq "ra_lane" ? $lane_chains : $top_chains}]
         if {[llength $inputs] != $expected} {
             lappend broken "[llength $inputs] chains, planned $expected"
         }
-        if {$block_name ne "ra_lane"} {
+        if {$level ne "ra_lane"} {
             dict for {index chain} $chains {
                 set lanes [lmap element [lindex $chain 1] {
                     if {[lindex $element 0] ne "lane"} continue

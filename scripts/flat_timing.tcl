@@ -3,6 +3,8 @@ set mode $::env(FLAT_MODE)
 set lane_run $::env(FLAT_LANE_RUN)
 set top_run $::env(FLAT_TOP_RUN)
 set report_file $::env(FLAT_REPORT)
+# the top's constraints by mode, of the grade that the runs build
+set constraints $::env(FLAT_CONSTRAINTS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # the specification's clock tree limits, measured flat from the clk pin
@@ -64,7 +66,7 @@ if {[catch {
     }
     read_spef $top_spef
     set clock_tree_built 1
-    read_sdc constraints/lewes_ra/$mode.sdc
+    read_sdc $constraints/$mode.sdc
     read_spef $top_spef
 
     # every loaded net annotated

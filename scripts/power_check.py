@@ -9,6 +9,7 @@ LANES = 4
 STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 ENABLE_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN")
 MINIMUM_ANNOTATION = 0.95
+RUN_LINE = re.compile(r"^run \S+, seed \d+, clk (\d+(?:\.\d+)?) ns$", re.MULTILINE)
 
 # limits of the specification (Power workloads), as a share of full load
 LIMITS = {"idle": 0.15, "partial": 0.40}
@@ -138,6 +139,35 @@ def check_enables(workload, path, expected_macros, quiet, lines):
     return failures == 0
 
 
+def period_problem(path, period):
+    try:
+        with open(path) as stream:
+            clocks = RUN_LINE.findall(stream.read())
+    except OSError as error:
+        return f"cannot read it: {error}"
+    if len(clocks) != 1:
+        return f"the bench gives its clock {len(clocks)} times, expected once"
+    if abs(float(clocks[0]) - period) > 0.0005:
+        return f"the bench ran clk at {clocks[0]} ns, the constraints give {period:.3f} ns"
+    return None
+
+
+# Every window and dump run must take clk at the constraints' core period, or the activity belongs to another
+# clock.
+def check_periods(directory, period, lines):
+    failures = 0
+    for workload in WORKLOADS:
+        for kind in ("window", "sim"):
+            name = f"{workload}.{kind}.log"
+            problem = period_problem(f"{directory}/{name}", period)
+            if problem:
+                lines.append(f"FAIL period {name}: {problem}")
+                failures += 1
+    if failures:
+        raise CheckError(f"{failures} of {2 * len(WORKLOADS)} runs not at the core period of the constraints")
+    lines.append(f"period: every window and dump run took clk at {period:.3f} ns, as the constraints give")
+
+
 # the dumped run must repeat the window of the run that the bench judged
 def check_runs(directory, workload, lines):
     figures = {}
@@ -168,6 +198,7 @@ def main():
     parser.add_argument("--idle-vcd", required=True)
     parser.add_argument("--partial-vcd", required=True)
     parser.add_argument("--macros", type=int, required=True, help="macros in the whole design")
+    parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the constraints")
     parser.add_argument("--result", required=True, help="report to write")
     arguments = parser.parse_args()
 
@@ -175,6 +206,7 @@ def main():
     passed = True
     parasitics = set()
     try:
+        check_periods(arguments.runs, arguments.period_ns, lines)
         for workload in WORKLOADS:
             check_runs(arguments.runs, workload, lines)
         standard_cell = {}

@@ -184,6 +184,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="the run that made the figures, as the documents name it")
     parser.add_argument("--reports", required=True, help="folder of the workload power reports")
+    parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the workload runs")
     parser.add_argument("--gated", required=True, help="output of the gated-flop check")
     parser.add_argument("--sram-liberty", required=True, nargs="+", help="the SRAM's Liberty at every corner")
     parser.add_argument("--lane-signoff", required=True)
@@ -234,8 +235,8 @@ def main():
             row = rows[workload][level]
             table.append([label if level == "top" else "", name] +
                          [f"{row[key] * 1e3:.3f}" for key in ("logic", "clock", "macro", "leakage", "total")])
-    text += list_table(f"Power at the typical corner{mark} ({options.run})", header, table,
-                       [12, 16, 16, 12, 12, 12, 12])
+    text += list_table(f"Power at the typical corner, clk {options.period_ns:.3f} ns{mark} ({options.run})", header,
+                       table, [12, 16, 16, 12, 12, 12, 12])
     if mark:
         text += [f"These figures are estimates: {'; '.join(sorted(estimated) + ([sram_note] if sram_note else []))}.", ""]
 

@@ -169,15 +169,18 @@ switch $level {
     ra_lane {
         set design ra_lane
         set runs [list $lane_run]
+        set constraints $::env(WORST_LANE_CONSTRAINTS)
     }
     lewes_ra {
         set design lewes_ra
         set runs [list $top_run]
+        set constraints $::env(WORST_TOP_CONSTRAINTS)
         lappend libraries $::env(WORST_LANE_VIEWS)/ra_lane_$view_corner.lib
     }
     flat {
         set design lewes_ra
         set runs [list $lane_run $top_run]
+        set constraints $::env(WORST_TOP_CONSTRAINTS)
     }
     default {
         error "unknown level $level"
@@ -212,7 +215,7 @@ if {$level eq "flat"} {
 }
 read_spef [lindex $parasitics end]
 set clock_tree_built 1
-read_sdc constraints/$design/$mode.sdc
+read_sdc $constraints/$mode.sdc
 read_spef [lindex $parasitics end]
 
 # worst paths each way

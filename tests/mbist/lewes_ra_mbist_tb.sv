@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 module lewes_ra_mbist_tb;
 
-  localparam real CLK_PERIOD = 7.518;
   localparam real HOST_PERIOD = 10.0;
   localparam real TCK_PERIOD = 50.0;
   localparam int RESET_CYCLES = 10;
@@ -56,15 +55,20 @@ module lewes_ra_mbist_tb;
     .scan_out(scan_out)
   );
 
-  // clocks at unrelated phases
+  // clocks at unrelated phases, clk at speed
+  real clk_period;
+
   initial begin
     clk = 1'b0;
+    clk_period = 7.518;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("mbist: clk %0.3f ns, host_clk %0.3f ns, tck %0.3f ns", clk_period, HOST_PERIOD, TCK_PERIOD);
     #(2.21);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = 1'b0;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
     end
   end
 

@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 module lewes_ra_reset_x_tb;
 
-  localparam real CLK_PERIOD = 7.518;
   localparam real HOST_PERIOD = 10.0;
   localparam real TCK_PERIOD = 50.0;
   localparam int RESET_CYCLES = 8;
@@ -61,14 +60,19 @@ module lewes_ra_reset_x_tb;
   wire [3:0] lane_idle = {dut.u_lane3.idle, dut.u_lane2.idle, dut.u_lane1.idle, dut.u_lane0.idle};
 
   // clocks at unrelated phases
+  real clk_period;
+
   initial begin
     clk = 1'b0;
+    clk_period = 7.518;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("xcheck: clk %0.3f ns, host_clk %0.3f ns, tck %0.3f ns", clk_period, HOST_PERIOD, TCK_PERIOD);
     #(1.37);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = 1'b0;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
     end
   end
 
@@ -191,10 +195,11 @@ module lewes_ra_reset_x_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    // each reset at its minimum length, released between clock edges
+    // Each reset is held for its minimum length and released between clock edges. The core and host resets
+    // last eight cycles of the slower of clk and host_clk.
     fork
       begin
-        #(RESET_CYCLES * HOST_PERIOD);
+        #(RESET_CYCLES * (clk_period > HOST_PERIOD ? clk_period : HOST_PERIOD));
         rst_n = 1'b1;
         host_rst_n = 1'b1;
         core_checked = 1'b1;

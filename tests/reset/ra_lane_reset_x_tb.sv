@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 module ra_lane_reset_x_tb;
 
-  localparam real CLK_PERIOD = 7.518;
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 400;
 
@@ -52,14 +51,19 @@ module ra_lane_reset_x_tb;
   wire [5:0] controls = {mbist_fail, mbist_done, idle, res_valid, kill_valid, in_credit};
   localparam string NAMES [6] = '{"in_credit", "kill_valid", "res_valid", "idle", "mbist_done", "mbist_fail"};
 
+  real clk_period;
+
   initial begin
     clk = 1'b0;
+    clk_period = 7.518;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("xcheck: clk %0.3f ns", clk_period);
     #(1.37);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = 1'b0;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
     end
   end
 
@@ -121,7 +125,7 @@ module ra_lane_reset_x_tb;
     scan_in = '0;
 
     // the reset at its minimum length, released between clock edges
-    #(RESET_CYCLES * CLK_PERIOD + 1.0);
+    #(RESET_CYCLES * clk_period + 1.0);
     rst_n = 1'b1;
     checked = 1'b1;
     $display("xcheck: rst_n released at %0.3f ns after %0d clk edges", $realtime, reset_edges);

@@ -71,6 +71,7 @@ module scan_shift_check #(
     if (!$value$plusargs("chain_file=%s", path)) $fatal(1, "scan: no +chain_file given");
     read_chains(path);
     make_patterns();
+    $display("scan: clk %0.3f ns in shift mode", PERIOD_NS);
     longest = 0;
     for (int index = 0; index < CHAINS; index++) begin
       $display("scan: chain %0d on %s, %0d elements, %0d bits shifted", index, clocks[index], lengths[index], patterns[index].size());
