@@ -50,3 +50,20 @@ ra_lane,setup_slack_ns,0.725538
 ra_lane,synth_cells,4787
 ra_lane,timed_endpoints,10496
 ra_lane,wire_length_um,687631
+ra_lane_150,bench_fails_per_kcycle,2000
+ra_lane_150,bench_kill_latency_cycles,11
+ra_lane_150,bench_window_from_ns,17833
+ra_lane_150,bench_window_to_ns,44497
+ra_lane_150,cell_area_um2,162017
+ra_lane_150,core_area_um2,625311
+ra_lane_150,die_area_um2,646478
+ra_lane_150,excepted_endpoints,210
+ra_lane_150,exceptions,9
+ra_lane_150,hold_slack_ns,0.089309
+ra_lane_150,max_delays_ns,40.666
+ra_lane_150,period_ns,6.666
+ra_lane_150,power_mw,29.586
+ra_lane_150,setup_slack_ns,0.275983
+ra_lane_150,synth_cells,4816
+ra_lane_150,timed_endpoints,10498
+ra_lane_150,wire_length_um,678884
