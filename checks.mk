@@ -729,3 +729,43 @@ $(BAD)/mutant_%.failed: tests/cases/mutant_%.patch $(UNIT_CLOCKS)/rtl.pass
 	! $(call simulation_command,lewes_ra_tb,$(addprefix $(UNIT_CLOCKS)/mutant_$*/,$(RTL)) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(UNIT_CLOCKS)/mutant_$*.log)
 	grep -m 1 -F "$(mutant_$*_ASSERTION)" $(UNIT_CLOCKS)/mutant_$*.log
 	touch $@
+
+# the worst read of each SRAM at both levels, in func and mbist at the slow corner, from the sign-off runs'
+# netlists and parasitics and the cell library that sign-off reads, with the macro's and the capture register's
+# clock arrivals; a read with negative slack or a macro without a timed read fails
+SRAM_READS := $(CHECKS)/sram-reads
+
+.PHONY: sram-reads sram-reads-bad-input
+
+# $(call sram_read_session,LEVEL,MODE,RUN,CONSTRAINTS,LOG)
+sram_read_session = SRAM_LEVEL=$(1) SRAM_MODE=$(2) SRAM_RUN=$(3) SRAM_CONSTRAINTS=$(4) \
+    SRAM_CELL_LIBS=$(WORST_CELL_LIBS) SRAM_LANE_VIEWS=$(LANE) sta -no_init -exit scripts/sram_reads.tcl > $(5) 2>&1
+
+sram-reads:
+	rm -rf $(SRAM_READS)
+	mkdir -p $(SRAM_READS)
+	status=0; \
+	for mode in func mbist; do \
+	    for level in ra_lane:$(LANE_SIGNOFF):$(patsubst %/,%,$(dir $(LANE_SDC))) \
+	        lewes_ra:$(TOP_SIGNOFF):$(patsubst %/,%,$(dir $(TOP_SDC))); do \
+	        IFS=: read name run constraints <<< "$$level"; \
+	        $(call sram_read_session,$$name,$$mode,$$run,$$constraints,$(SRAM_READS)/$${name}_$$mode.log) \
+	            || status=1; \
+	        grep -A4 "^$$name, $$mode" $(SRAM_READS)/$${name}_$$mode.log || tail -3 $(SRAM_READS)/$${name}_$$mode.log; \
+	        grep '^FAIL' $(SRAM_READS)/$${name}_$$mode.log || true; \
+	    done; \
+	done; \
+	exit $$status
+
+# The check must fail on the lane's constraints with the core period cut to 5.5 ns, which no read meets.
+sram-reads-bad-input:
+	rm -rf $(SRAM_READS)/bad-input
+	mkdir -p $(SRAM_READS)/bad-input/constraints
+	for file in $(dir $(LANE_SDC))*.sdc; do \
+	    sed 's/^set core_period .*/set core_period 5.5/' $$file > $(SRAM_READS)/bad-input/constraints/$$(basename $$file); \
+	done
+	grep -q '^set core_period 5.5$$' $(SRAM_READS)/bad-input/constraints/func.sdc
+	! $(call sram_read_session,ra_lane,func,$(LANE_SIGNOFF),$(SRAM_READS)/bad-input/constraints,$(SRAM_READS)/bad-input/ra_lane.log)
+	grep -m1 '^ *-[0-9.]* *g_memory' $(SRAM_READS)/bad-input/ra_lane.log
+
+signoff-scripts: sram-reads sram-reads-bad-input

@@ -35,47 +35,39 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Ports on which the flat timing of the placed top measured more than 3.0 ns for the top's register and spine
-# wire: each budget is that share plus 0.3 ns.
+# Ports on which the flat timing of the grade's placed top measured more than 3.0 ns for the top's register and
+# spine wire: each budget is that share plus 0.3 ns, rounded up to 0.1 ns.
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.0, 4.7]
+input_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = "in_data*"
-input_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "res_credit"
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = "mbist_start"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 4.9]
+input_ns = [0.0, 5.2]
 
 [[timing.port]]
-name = "in_credit"
-output_ns = [0.0, 3.9]
+name = "kill_valid"
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "res_valid"
-output_ns = [0.0, 4.7]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = "res_data*"
-output_ns = [0.0, 4.7]
-
-[[timing.port]]
-name = "mbist_done"
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "mbist_fail"
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.4]
 
 # The top-level bench sees the lane only through the top, which drops the lane's end-of-sweep count and leaves
 # its idle output open. This bench drives the lane's own ports.

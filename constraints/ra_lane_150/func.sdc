@@ -6,4 +6,4 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode low keeps the reset synchronizer in the reset path
 set_case_analysis 0 [get_ports test_mode]
 
-source constraints/ra_lane/common.sdc
+source constraints/ra_lane_150/common.sdc

@@ -9,4 +9,4 @@ set_case_analysis 0 [get_ports test_mode]
 # issuing reads and keeps the lane clock on, so this mode times the engine's paths into the macros.
 set_case_analysis 1 [get_pins {u_mbist.bist_en*/Q}]
 
-source constraints/ra_lane/common.sdc
+source constraints/ra_lane_150/common.sdc
