@@ -16,6 +16,23 @@ lewes_ra,setup_slack_ns,0.807464
 lewes_ra,synth_cells,18007
 lewes_ra,timed_endpoints,43344
 lewes_ra,wire_length_um,2.70052e+06
+lewes_ra_150,bench_fails_per_kcycle,2000
+lewes_ra_150,bench_kill_latency_cycles,11
+lewes_ra_150,bench_window_from_ns,17833
+lewes_ra_150,bench_window_to_ns,44497
+lewes_ra_150,cell_area_um2,597482
+lewes_ra_150,core_area_um2,4.84581e+06
+lewes_ra_150,die_area_um2,4.89829e+06
+lewes_ra_150,excepted_endpoints,3404
+lewes_ra_150,exceptions,21
+lewes_ra_150,hold_slack_ns,0.071013
+lewes_ra_150,max_delays_ns,106.666
+lewes_ra_150,period_ns,6.666
+lewes_ra_150,power_mw,144.584
+lewes_ra_150,setup_slack_ns,0.296732
+lewes_ra_150,synth_cells,18042
+lewes_ra_150,timed_endpoints,43449
+lewes_ra_150,wire_length_um,2.6597e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
@@ -54,16 +71,16 @@ ra_lane_150,bench_fails_per_kcycle,2000
 ra_lane_150,bench_kill_latency_cycles,11
 ra_lane_150,bench_window_from_ns,17833
 ra_lane_150,bench_window_to_ns,44497
-ra_lane_150,cell_area_um2,162017
+ra_lane_150,cell_area_um2,163004
 ra_lane_150,core_area_um2,625311
 ra_lane_150,die_area_um2,646478
 ra_lane_150,excepted_endpoints,210
 ra_lane_150,exceptions,9
-ra_lane_150,hold_slack_ns,0.089309
+ra_lane_150,hold_slack_ns,0.095466
 ra_lane_150,max_delays_ns,40.666
 ra_lane_150,period_ns,6.666
-ra_lane_150,power_mw,29.586
-ra_lane_150,setup_slack_ns,0.275983
-ra_lane_150,synth_cells,4816
-ra_lane_150,timed_endpoints,10498
-ra_lane_150,wire_length_um,678884
+ra_lane_150,power_mw,29.9213
+ra_lane_150,setup_slack_ns,0.182282
+ra_lane_150,synth_cells,4799
+ra_lane_150,timed_endpoints,10500
+ra_lane_150,wire_length_um,696504
