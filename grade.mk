@@ -70,3 +70,11 @@ signoff-grade:
 .PHONY: handoff
 handoff: grade-designs
 	$(MAKE) GRADE=150 handoff-levels HANDOFF=$(HANDOFF)
+
+# the grade's layout pictures of the documents, with the spare cells marked, scaled down from the spare pictures
+.PHONY: grade-pictures
+grade-pictures: doc/layout_150.png doc/ra_lane_150.png
+doc/layout_150.png: $(GRADE_TOP)/final_spares.png
+	convert $< -resize 892x $@
+doc/ra_lane_150.png: $(GRADE_LANE)/final_spares.png
+	convert $< -resize 450x $@
