@@ -154,3 +154,75 @@ reviewed. The first full sign-off run measured 2.5% on the spine with the
 trunks alone. With the top's TopMetal1 straps joined to the lanes' straps the
 drop at the full-load workload, fed at the ten supply taps, is 0.233% on
 ``VDD`` and 0.213% on ``VSS`` (run 007).
+
+The 150 MHz grade
+-----------------
+
+The plan of release 1.2, the 150 MHz grade, was reviewed in one pass on
+limits, budgets and mode changes, read against the released records at
+6.666 ns. Each case below names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The SRAM read against 6.666 ns. The slow Liberty gives 5.25 to
+       5.57 ns from clock to output, which leaves about 0.6 ns for the
+       capture register, its wire and the clock difference between the macro
+       and the register. A reading of five paths a level also missed the
+       paths below +0.95 ns that fail at the new period, such as release
+       1.1's count into the ``END`` word (about -0.62 ns flat).
+     - high
+     - Every endpoint of run 009 below +0.95 ns was listed by cause and fixed
+       at its cause (run 010). The read-data registers stay at the macro pins
+       with no logic between, and ``make sram-reads`` lists the worst read of
+       each of the 19 macros with the macro's and the register's clock
+       arrival.
+     - ``make sram-reads``, the grade's worst-path table, run 011
+   * - G2
+     - A gate of 5% of the period at placement lets -0.33 ns through, while
+       runs 002 and 007 lost 0.54 ns (lane) and 0.22 ns (top) between
+       placement and sign-off, and ideal clocks hide the macro-to-register
+       clock difference and the early gate clock.
+     - high
+     - Ideas were judged after the trial tree with propagated clocks, and the
+       grade's last repair reads the routed parasitics as sign-off scales
+       them, which took the lane's sign-off slack from +0.037 ns to +0.253 ns
+       on one layout (run 010).
+     - placed, routed and sign-off slack of each level in run 011
+   * - G3
+     - The project's own power runs took the bench's default of 7.518 ns, so
+       the grade's power and its drop at 1.25 times full load would come from
+       133 MHz activity, about 11% low.
+     - medium
+     - Every own run takes ``+period_ns`` from the design description in use,
+       and the power check fails when a bench log gives another period than
+       the top's constraints.
+     - ``make power-period-bad-input``, seen to fail on release 1.1's bench
+       runs at 7.518 ns against the grade's constraints, and on the grade's
+       runs against the 133 MHz constraints
+   * - G4
+     - With the bench locked, no survivor can get a better test, and the top
+       meets its mutant bar (26 of 30) with nothing in hand, so an RTL change
+       for timing could leave a survivor that nothing can answer.
+     - medium
+     - The grade closed in the layout with release 1.1's RTL unchanged, and
+       both levels' mutant checks ran on the grade's RTL.
+     - mutant figures of ``ra_lane_150`` and ``lewes_ra_150``, run 011
+   * - G5
+     - Spare cells spread evenly put about two fifths of the lane's groups in
+       the macro channels, where the read and write registers have about
+       0.4 ns and the upper channel carries 340 nets on 368 tracks.
+     - medium
+     - Spares stand in the lane's south band and side column and in the
+       spine only, outside the buffer macros' pin strip and the bands under
+       the lanes. The spare check fails on a count under 1.5%, a group that
+       lacks a kind and an empty window of 200 um.
+     - ``make check-spares`` and its eight bad copies, the layout picture,
+       run 011

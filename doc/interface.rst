@@ -20,7 +20,7 @@ Clocks and resets
      - Reset
      - Relation
    * - ``clk``
-     - 7.518 ns (133 MHz)
+     - 7.518 ns (133 MHz), 6.666 ns (150 MHz) in the 150 MHz grade
      - ``rst_n``
      - core clock
    * - ``host_clk``

@@ -21,3 +21,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 009,lewes_ra,release sign-off of release 1.0's top (routed; slow corner setup / fast hold),0.808,0.000,0.070,0,0,26943,4898292,009_release_1.1.rst
 009,lewes_ra_eco,release sign-off of release 1.1's top (routed; slow corner setup / fast hold),0.473,0.000,0.070,0,0,27061,4898292,009_release_1.1.rst
 009,flat,flat timing of release 1.1's top with four lanes (kit library),0.232,0.000,0.067,,,58441,4898292,009_release_1.1.rst
+010,ra_lane_150,slack at sign-off only (first build; nominal parasitics in the last repair),0.037,0.000,0.113,0,,,,010_grade_150_first_builds.rst
+010,ra_lane_150,slack at sign-off only (scaled parasitics in the last repair),0.253,0.000,0.113,0,,,,010_grade_150_first_builds.rst
+010,lewes_ra_150,slack at sign-off only (first build),0.165,0.000,0.072,0,,,,010_grade_150_first_builds.rst
+011,ra_lane_150,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.182,0.000,0.095,0,0,8178,646478,011_grade_150_signoff.rst
+011,lewes_ra_150,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.297,0.000,0.071,0,0,27528,4898292,011_grade_150_signoff.rst
