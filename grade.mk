@@ -58,8 +58,10 @@ GRADE_CHECKS = GRADE=150 SIM_SOURCES=$(ECO_SRC) DESIGN_DESCRIPTION=$(GRADE_TOP)/
 signoff-scripts-grade: eco-sources grade-designs
 	$(MAKE) -k signoff-scripts check-spares check-spares-bad-inputs spares-pictures $(GRADE_CHECKS)
 
-# the grade alone: both levels to GDS, the command on each, and the project's scripts
+# the grade alone: both levels to GDS, the command on each, and the project's scripts; release 1.0's top is built
+# too, since the grade's top is held to its outline, ports and pins
 signoff-grade:
+	$(MAKE) all
 	$(MAKE) grade
 	status=0; \
 	$(MAKE) signoff-grade-levels || status=1; \

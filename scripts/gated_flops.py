@@ -264,11 +264,15 @@ def port_bits(module, port):
     return [port] if width is None else [f"{port}[{bit}]" for bit in width]
 
 
-def flops_of(module, cells):
-    """(instance, clock net) of every flop instantiated in the module."""
+# Spare flops for metal-only changes have their clock tied and serve no function; the spare check judges them.
+SPARE_PREFIX = "spare_"
+
+
+def flops_of(module, cells, spares=False):
+    """(instance, clock net) of every flop instantiated in the module, the spare flops or the others."""
     found = []
     for cell, name, connections in module["instances"]:
-        if cell in cells and cells[cell]["kind"] == "flop":
+        if cell in cells and cells[cell]["kind"] == "flop" and name.startswith(SPARE_PREFIX) == spares:
             nets = connections.get(cells[cell]["clock"], [])
             found.append((name, nets[0] if len(nets) == 1 else None))
     return found
@@ -347,6 +351,10 @@ def main():
             elif kind != "port":
                 flat_unread.append(f"{lane_name}/{port}: {detail}")
 
+    for level, module in ((LANE_MODULE, lane), (TOP_MODULE, top)):
+        spare_flops = len(flops_of(module, cells, spares=True))
+        if spare_flops:
+            print(f"INFO gated {level}: {spare_flops} spare flops set aside")
     passed = share_line(LANE_MODULE, lane_gated, len(lane_flops), lane_unread)
     passed &= share_line(TOP_MODULE, top_gated, top_total, top_unread)
     passed &= share_line(f"flat ({len(lanes)} lanes)", flat_gated, flat_total, flat_unread)
