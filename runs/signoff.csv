@@ -20,7 +20,7 @@ lewes_ra_150,bench_fails_per_kcycle,2000
 lewes_ra_150,bench_kill_latency_cycles,11
 lewes_ra_150,bench_window_from_ns,17833
 lewes_ra_150,bench_window_to_ns,44497
-lewes_ra_150,cell_area_um2,597482
+lewes_ra_150,cell_area_um2,599403
 lewes_ra_150,core_area_um2,4.84581e+06
 lewes_ra_150,die_area_um2,4.89829e+06
 lewes_ra_150,excepted_endpoints,3404
@@ -28,11 +28,11 @@ lewes_ra_150,exceptions,21
 lewes_ra_150,hold_slack_ns,0.071013
 lewes_ra_150,max_delays_ns,106.666
 lewes_ra_150,period_ns,6.666
-lewes_ra_150,power_mw,144.584
-lewes_ra_150,setup_slack_ns,0.296732
+lewes_ra_150,power_mw,144.743
+lewes_ra_150,setup_slack_ns,0.294996
 lewes_ra_150,synth_cells,18042
 lewes_ra_150,timed_endpoints,43449
-lewes_ra_150,wire_length_um,2.6597e+06
+lewes_ra_150,wire_length_um,2.66282e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
