@@ -25,4 +25,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 010,ra_lane_150,slack at sign-off only (scaled parasitics in the last repair),0.253,0.000,0.113,0,,,,010_grade_150_first_builds.rst
 010,lewes_ra_150,slack at sign-off only (first build),0.165,0.000,0.072,0,,,,010_grade_150_first_builds.rst
 011,ra_lane_150,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.182,0.000,0.095,0,0,8178,646478,011_grade_150_signoff.rst
-011,lewes_ra_150,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.297,0.000,0.071,0,0,27528,4898292,011_grade_150_signoff.rst
+011,lewes_ra_150,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.295,0.000,0.071,0,0,27664,4898292,011_grade_150_signoff.rst
