@@ -12,7 +12,9 @@ The measured figures below come from run 007, the release 1.0 build at
 commit 89cc138, and each table names its run. In run 007 both levels pass
 sign-off (SIGNOFF PASS under the release bars of the sign-off command).
 Release 1.1 (run 009, commit bb2170a) passes it too; what it changes is
-given in Changes in release 1.1.
+given in Changes in release 1.1. Release 1.2 is the 150 MHz grade of the
+block, with its own layout of both levels; what changes for the integrator is
+given in Changes in release 1.2, with the grade's figures (run 011).
 
 Outline and pins
 ----------------
@@ -728,6 +730,51 @@ and place, the pin order, the supply taps and grid, the lanes and their views,
 every released cell's place and size, the clock tree's released cells, the
 port budgets and the constraints by mode, and the memory BIST procedure.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is the 150 MHz grade: ``clk`` runs at 6.666 ns in ``func`` and
+``mbist``, and both levels are laid out afresh from release 1.1's sources. It
+replaces the 133 MHz grade in the same place of the chip. The following stay
+as in release 1.1: the function, the ``END`` word with its killed count, the
+outline (3,428.16 x 1,428.84 um), every pin's shape, layer and place, the pin
+order, the supply taps and rails, the lane's outline (822.24 x 786.24 um) and
+place, the host and TAP clocks, scan shift at 40 ns, the port budgets in ns,
+the constraints of every mode apart from the core period, the reset sequence
+and the memory BIST procedure, which runs at the core clock's period. The
+top's sign-off configuration holds the ports, pins, pin order and outline
+against release 1.0's routed top.
+
+For the integrator the following changes.
+
+* The views of both levels (GDS, LEF, Liberty at three corners, netlists and
+  SPEF) are new, and their timing is that of the new layout. The grade's
+  sign-off gives +0.182 ns of setup slack in the lane and +0.295 ns at the
+  top at the slow corner, and +0.095 ns and +0.071 ns of hold at the fast
+  corner; flat, on the kit's cell library, +0.057 ns of setup and +0.068 ns
+  of hold (run 011).
+* The clock tree is new. Flat, at the slow corner, the insertion delay of
+  ``clk`` is at most 3.391 ns and the spread between late arrivals 0.655 ns
+  (release 1.1: 3.331 and 0.601 ns). Between the earliest early and the
+  latest late arrival, with both derates, it is 0.997 ns at the slow corner,
+  0.666 ns at the typical and 0.481 ns at the fast one.
+* The scan chains are stitched again. The lanes' chains hold 726 and 725
+  flops, and the top's chains 0 to 8 hold 1,436, 1,434, 1,434, 1,434, 1,434,
+  1,434, 1,434, 1,440 and 94 flops (1,500, 1,498 to 1,504 and 158 bits in
+  the scan shift simulation), each on one clock as before.
+* Each level holds spare cells for metal-only changes, named ``spare_*``:
+  groups of two flops with reset, NAND2, NOR2, AOI, OAI, inverter, buffer,
+  MUX2 and XOR2, with their inputs tied by the group's own tie cells and
+  their outputs open. Each lane has 13 groups in its south band and side
+  column, and the top 65 groups in the spine, outside the buffer macros' pin
+  strip and the bands under the lanes (1.82% and 2.53% of the levels' logic
+  cells). No spare lies in a lane's macro channels. The flops' clocks are
+  tied low, so they are in no scan chain and on no clock tree.
+* The full-load power at the typical corner is 146.6 mW against 129.2 mW
+  at 133 MHz (run 011), about the ratio of the clocks;
+  the grade's figures are in the Lewes-RA power and IR drop notes (150 MHz
+  grade).
+
 Known limits
 ------------
 
@@ -765,9 +812,10 @@ The following limits hold for release 1.0 (run 007) and release 1.1
 Views
 -----
 
-``make handoff`` writes the views of the lane and of release 1.1's top from
-their final layouts into ``build/handoff/<level>/``, where ``<level>`` is
-``lewes_ra`` or ``ra_lane`` (``make handoff-1.0`` writes release 1.0's into
+``make handoff`` writes the views of release 1.2, the grade's lane and top,
+from their final layouts into ``build/handoff/<level>/``, where ``<level>`` is
+``lewes_ra`` or ``ra_lane`` (``make handoff-1.1`` and ``make handoff-1.0``
+write those of the 133 MHz releases into ``build/handoff-1.1/`` and
 ``build/handoff-1.0/``). It then reads each level's netlist and parasitics with the
 constraints of each mode back in OpenSTA at every corner, and fails on a view
 that is missing or empty.

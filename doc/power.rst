@@ -321,6 +321,205 @@ from the sign-off runs of run 007.
 The top level's drop rises from the taps at the north edge to the spine,
 which holds the worst points of both rails.
 
+The 150 MHz grade
+-----------------
+
+The grade of release 1.2 is analysed in the same way on its own sign-off
+layouts (run 011), with the activity of the same three windows run at
+6.666 ns. Every simulation of the analysis prints its core period, and the
+power check fails when one differs from the grade's constraints. Full-load
+power is 146.6 mW against 129.2 mW at 133 MHz, about the ratio of the clocks
+(1.13), and the idle and partial ratios stay near those of release 1.0. The
+drop at 1.25 times full load is taken from the grade's own full-load power.
+The tables below are written by ``make power-report`` on the grade
+(``make signoff-scripts-grade``).
+
+.. list-table:: Power at the typical corner, clk 6.666 ns (run 011)
+   :header-rows: 1
+   :widths: 12 16 16 12 12 12 12
+
+   * - Workload
+     - Level
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - idle
+     - top level
+     - 0.331
+     - 1.686
+     - 0.000
+     - 0.008
+     - 2.025
+   * -
+     - four lanes
+     - 0.316
+     - 0.682
+     - 0.000
+     - 0.011
+     - 1.008
+   * -
+     - ``lewes_ra``
+     - 0.647
+     - 2.368
+     - 0.000
+     - 0.019
+     - 3.033
+   * - partial
+     - top level
+     - 6.380
+     - 5.518
+     - 0.864
+     - 0.008
+     - 12.770
+   * -
+     - four lanes
+     - 8.291
+     - 5.002
+     - 18.875
+     - 0.011
+     - 32.179
+   * -
+     - ``lewes_ra``
+     - 14.671
+     - 10.520
+     - 19.739
+     - 0.019
+     - 44.949
+   * - full load
+     - top level
+     - 17.453
+     - 6.611
+     - 1.323
+     - 0.008
+     - 25.394
+   * -
+     - four lanes
+     - 30.305
+     - 17.494
+     - 73.400
+     - 0.011
+     - 121.210
+   * -
+     - ``lewes_ra``
+     - 47.758
+     - 24.105
+     - 74.723
+     - 0.019
+     - 146.604
+
+.. list-table:: Standard-cell power against full load (run 011)
+   :header-rows: 1
+   :widths: 24 28 14 14 10
+
+   * - Workload
+     - Standard-cell power
+     - Share
+     - Limit
+     - Met
+   * - idle
+     - 3.030 of 71.879 mW
+     - 4.2%
+     - 15%
+     - yes
+   * - partial
+     - 25.207 of 71.879 mW
+     - 35.1%
+     - 40%
+     - yes
+
+.. list-table:: Flops behind clock gates (run 011)
+   :header-rows: 1
+   :widths: 24 28 14 14 10
+
+   * - Level
+     - Gated flops
+     - Share
+     - Limit
+     - Met
+   * - ra_lane
+     - 1,439 of 1,451
+     - 99.2%
+     - 92%
+     - yes
+   * - lewes_ra
+     - 5,725 of 5,831
+     - 98.2%
+     - 92%
+     - yes
+   * - flat (4 lanes)
+     - 11,481 of 11,635
+     - 98.7%
+     - 92%
+     - yes
+
+.. list-table:: Static IR drop, scaled to 1.25 times full load as an estimate (run 011)
+   :header-rows: 1
+   :widths: 14 8 14 20 10 22 12
+
+   * - Level
+     - Rail
+     - Analysed at (mW)
+     - Worst drop (mV)
+     - Scale
+     - At 1.25 x full load (mV)
+     - Limit
+   * - ``ra_lane``
+     - VDD
+     - 29.92
+     - 1.961 (0.163%)
+     - 1.28
+     - 2.506 (0.209%)
+     - 0.50%
+   * -
+     - VSS
+     - 29.92
+     - 1.771 (0.148%)
+     - 1.28
+     - 2.263 (0.189%)
+     - 0.50%
+   * - top level
+     - VDD
+     - 144.74
+     - 2.885 (0.240%)
+     - 1.28
+     - 3.687 (0.307%)
+     - 1.50%
+   * -
+     - VSS
+     - 144.74
+     - 2.865 (0.239%)
+     - 1.28
+     - 3.661 (0.305%)
+     - 1.50%
+   * - both levels
+     - VDD
+     -
+     -
+     -
+     - 6.193 (0.516%)
+     - 2%
+   * -
+     - VSS
+     -
+     -
+     -
+     - 5.925 (0.494%)
+     - 2%
+
+.. figure:: ir_ra_lane_150_vdd.png
+   :width: 320
+   :alt: static drop of VDD in the grade's ra_lane
+
+   ``VDD`` of the grade's lane
+
+.. figure:: ir_lewes_ra_150_vdd.png
+   :width: 640
+   :alt: static drop of VDD in the grade's lewes_ra
+
+   ``VDD`` of the grade's top level
+
 What the figures leave out
 --------------------------
 

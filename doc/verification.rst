@@ -310,7 +310,7 @@ Mutants 18 and 21 are caught by assertions, as described above.
      - Acts only when ``start`` rises in the cycle after it falls. ``start``
        comes from the TAP through a synchronizer and a register, and two
        updates of ``MBIST_CTRL`` are at least four ``tck`` cycles (26 ``clk``
-       cycles) apart.
+       cycles, 30 in the 150 MHz grade) apart.
    * - ``lewes_ra``
      - 17
      - ``ra_sync.sv`` line 11, first stage of bit 3 of the write pointer
@@ -430,6 +430,49 @@ without its reset is caught only by ``+test=resets`` and ``+test=random
 +seed=2``, not by the ``killed`` sweeps, since the sweeps of ``rules``
 before them have already cleared the count. These planted faults are not
 part of any make target.
+
+Release 1.2, the 150 MHz grade
+------------------------------
+
+The grade has release 1.1's RTL and bench, which are locked from this
+release on, and the sign-off command runs the bench at the grade's period
+(``+period_ns=6.666``). The bench counts its windows, latencies and rates in
+cycles, so only the times in ns change: the full-load window runs from 17,833
+to 44,497 ns. Both levels of the grade pass the bench, gate simulation,
+coverage and mutant checks on the grade's netlists (run 011), with the same
+draw as release 1.1 since the RTL is the same.
+
+.. list-table:: Mutants and coverage of the grade (run 011)
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Level
+     - All
+     - Control
+     - Coverage
+   * - ``lewes_ra_150``
+     - 26 of 30 (9, 17, 18 and 21 survive)
+     - 17 of 20 (95, 104 and 105 survive)
+     - 99.41% of lines, 99.33% of branches
+   * - ``ra_lane_150``
+     - 27 of 30 by the design's own bench, 28 with the lane's
+     - 17 of 20 by the design's own bench, 18 with the lane's
+     - 98.9% of lines, 98.6% of branches
+
+The survivors are those of release 1.1 under the same numbers, and no new
+test can answer them while the bench is locked. The grade needed no RTL
+change, so the top still meets its bar of 26 of 30 with nothing in hand.
+
+Every simulation that the project runs itself (the power windows and dumps,
+the unknowns after reset, the memory BIST runs and their bad inputs, the unit
+clock runs) takes ``+period_ns`` from the first clock of the design
+description in use, ``build/lewes_ra_150/design.json`` for the grade, and the
+benches under ``tests/`` print the period they run at. Scan shift runs at the
+40 ns of shift mode in every grade. The power check fails when a window or
+dump log gives another core period than the top's functional constraints, or
+none (``make power-period-bad-input``, which is part of
+``sim-checks-bad-inputs``). Nothing compares the period printed by the reset
+and memory BIST benches.
 
 Coverage
 --------
