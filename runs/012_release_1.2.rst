@@ -45,7 +45,17 @@ grade's (below).
 Release 1.1's scripts
 ---------------------
 
-ECO_SCRIPTS
+With the first clone's sign-off runs of ``ra_lane``, ``lewes_ra`` and
+``lewes_ra_eco`` copied into the second clone's sign-off folder, ``make
+signoff-scripts-eco`` passed (exit 0, 12 minutes at six threads, the
+simulations having run before). Its figures equal run 009's: flat setup
++0.232 ns and hold +0.067 ns on the kit's library, insertion delay 3.331 ns,
+skew 0.601 ns, idle 4.41% and partial 35.02% of full load, drop at 1.25 times
+full load 0.490% and 0.465%, no marker in the strict antenna deck, and every
+worst-path session within a picosecond of sign-off. The scripts changed for
+the grade (floorplan, flat timing, worst paths, gated flops, power period)
+therefore still give release 1.1's results, and ``make sram-reads`` passes on
+it as well.
 
 Not run or not met
 ------------------
