@@ -652,7 +652,8 @@ $(MBIST_BAD)/cut.failed: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/
 	touch $@
 
 # the five worst setup and hold paths of the lane, the top and the flat design over every mode and corner, from
-# the sign-off runs' netlists and parasitics and the cell library that sign-off reads
+# the sign-off runs' databases (netlists for the flat design) and parasitics and the cell library that sign-off
+# reads; a level's session runs in OpenROAD, which reads the database, and the flat one in OpenSTA
 # Each level's table is held to that level's sign-off figures, and a session that stops fails the target.
 WORST_PATHS := $(BUILD)/worst-paths
 WORST_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -664,6 +665,7 @@ worst-paths:
 	status=0; \
 	for level in ra_lane lewes_ra flat; do \
 	    mkdir -p $(WORST_PATHS)/$$level; \
+	    timer=$$([ $$level = flat ] && echo sta || echo openroad); \
 	    for corner in slow typ fast; do \
 	        for mode in func shift mbist; do \
 	            session=$(WORST_PATHS)/$$level/$${mode}_$$corner; \
@@ -671,7 +673,7 @@ worst-paths:
 	            WORST_LANE_RUN=$(LANE_SIGNOFF) WORST_TOP_RUN=$(TOP_SIGNOFF) WORST_LANE_VIEWS=$(LANE) \
 	            WORST_LANE_CONSTRAINTS=$(patsubst %/,%,$(dir $(LANE_SDC))) \
 	            WORST_TOP_CONSTRAINTS=$(patsubst %/,%,$(dir $(TOP_SDC))) \
-	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) sta -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
+	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) $$timer -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
 	                > $$session.log 2>&1 || { echo "worst paths: $$level $$mode $$corner stopped"; \
 	                grep -m1 '^Error' $$session.log; status=1; }; \
 	        done; \

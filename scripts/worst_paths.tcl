@@ -186,7 +186,16 @@ switch $level {
         error "unknown level $level"
     }
 }
-set netlists [lmap run $runs { file join $run layout final.v }]
+# A level is read from its sign-off run's own database, as sign-off reads it. Read from the netlist instead, the
+# grade's top gave a mean clock arrival 1.2 ps off sign-off's, and its port budgets moved with it.
+if {$level eq "flat"} {
+    set netlists [lmap run $runs { file join $run layout final.v }]
+} else {
+    set netlists [list [file join $lane_run layout final.odb]]
+    if {$level eq "lewes_ra"} {
+        set netlists [list [file join $top_run layout final.odb]]
+    }
+}
 set parasitics [lmap run $runs { file join $run parasitics $corner_name.spef }]
 foreach file [concat $libraries $netlists $parasitics] {
     if {![file exists $file]} {
@@ -197,10 +206,14 @@ foreach file [concat $libraries $netlists $parasitics] {
 foreach library $libraries {
     read_liberty $library
 }
-foreach netlist $netlists {
-    read_verilog $netlist
+if {$level eq "flat"} {
+    foreach netlist $netlists {
+        read_verilog $netlist
+    }
+    link_design $design
+} else {
+    read_db [lindex $netlists 0]
 }
-link_design $design
 
 # parasitics, constraints on the built tree, then the design's own parasitics again
 # A port load set after the SPEF is timed wrongly until the SPEF is read again.
