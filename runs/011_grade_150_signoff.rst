@@ -128,7 +128,8 @@ Own scripts
 
 ``make signoff-scripts-grade`` ran on this build in 23 minutes at four
 threads. Every target passed but the worst-path table, whose miss is given
-below, and each bad input failed as it should.
+below, and each bad input failed as it should. After the table's fix (commit
+57446da) ``make worst-paths-bad-input`` passed on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +176,12 @@ below, and each bad input failed as it should.
      - every macro met, worst +0.182 ns in the lane and +0.366 ns in the
        fail buffer (below)
    * - Worst-path table
-     - the top's func and mbist slow setup reads +0.2963 ns in the table's
-       session against +0.2950 ns at sign-off, over the table's 1 ps; every
-       other session agrees
+     - first run: the top's func and mbist slow setup read +0.2963 ns in the
+       table's session against +0.2950 ns at sign-off, over the table's 1 ps,
+       since the session read the netlist and took a mean clock arrival
+       (3.0572 ns) 1.2 ps off sign-off's (3.0584 ns), which moves the fail
+       link's budget; with the level sessions reading sign-off's own
+       database, every session agrees (+0.2950 ns), and the bad input fails
 
 Worst paths of the grade
 ------------------------

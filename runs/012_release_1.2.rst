@@ -37,7 +37,10 @@ digests equal those of run 011's build.
 The grade's own scripts gave the results of run 011, figure for figure, and
 failed in one target, the worst-path table, with the same 1.3 ps miss on the
 top's slow setup (+0.2963 ns in the table's session, +0.2950 ns at sign-off)
-that stands in the pending list. Release 1.1's own scripts could not run in
+as run 011. With the level sessions reading sign-off's database (commit
+57446da, pulled into the clone), ``make worst-paths-bad-input`` passed there
+on the grade (top slow setup +0.2950 ns in both) and on release 1.1 (+0.4733 ns
+in both), and each bad input still failed. Release 1.1's own scripts could not run in
 this clone, which held no sign-off runs of releases 1.0 and 1.1; they ran
 afterwards on the sign-off runs of the first clone, copied beside the
 grade's (below).
@@ -64,8 +67,9 @@ Not run or not met
   scripts in one run: the first clone signed off four configurations and the
   second the grade's two, and release 1.1's scripts read the first clone's
   sign-off runs.
-- The worst-path table of the grade misses its own check by 0.3 ps past its
-  1 ps tolerance (pending list).
+- The whole set of the grade's scripts did not run again after the
+  worst-path fix; only ``make worst-paths-bad-input`` did, which is the one
+  target that the fix touches.
 - The kit's extra DRC rules and its density rules did not run on the grade.
 - ``make handoff`` wrote release 1.2's views on run 011's build and read them
   back in 18 sessions, each PASS; it was not run in either clone.
