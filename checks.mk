@@ -12,12 +12,14 @@ TOP_SETUP := FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) FLOW_LANE_LEF=$(LANE)
 TOP_PLACED_DEF ?= $(wildcard $(TOP)/6_detail_place.def)
 TOP_FAULT_LAYOUT ?= $(TOP)/6_detail_place.odb
 
+# $(call last_signoff_run,LEVEL) names the last sign-off run of a level in runs/runs.csv
+last_signoff_run = run $(lastword $(shell awk -F, '$$2 == "$(1)" && $$3 ~ /sign-off/ {print $$1}' runs/runs.csv))
+
 # the ECO as the release's top: its views and sign-off run, the patched RTL and bench, and result folders of its
 # own, so that no variable of the flow changes and the lane and the released top keep their stages
 # ECO and ECO_SRC are set further on, in the ECO's own make file, hence the deferred expansion. The power table
 # names the ECO's last sign-off run in runs/runs.csv unless ECO_POWER_RUN names another.
-ECO_POWER_RUN ?= run $(lastword $(shell awk -F, '$$2 == "lewes_ra_eco" && $$3 ~ /sign-off/ {print $$1}' \
-    runs/runs.csv))
+ECO_POWER_RUN ?= $(call last_signoff_run,lewes_ra_eco)
 ECO_LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' signoff/lewes_ra_eco.toml)
 ECO_TOP_CHECKS = TOP_FINAL=$(ECO)/final TOP_SYNTH=$(ECO)/1_synth.v TOP_CHAINS=$(ECO)/scan_chains.txt \
     TOP_PLACED_DEF=$(ECO)/final.def TOP_FAULT_LAYOUT=$(ECO)/final.def TOP_SIGNOFF=$(SIGNOFF_OUT)/lewes_ra_eco \
@@ -77,6 +79,9 @@ check-floorplan-fault-top: $(TOP_FAULT_LAYOUT)
 # parasitics of the sign-off runs
 LANE_SIGNOFF ?= $(SIGNOFF_OUT)/$(LANE_NAME)
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_NAME)
+# the folders of each level's constraints by mode
+LANE_CONSTRAINT_FOLDER = $(patsubst %/,%,$(dir $(LANE_SDC)))
+TOP_CONSTRAINT_FOLDER = $(patsubst %/,%,$(dir $(TOP_SDC)))
 
 check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing
@@ -85,7 +90,7 @@ check-flat-timing:
 	    for mode in func shift mbist; do \
 	        run=$(CHECKS)/flat_timing/$${mode}_$$corner; \
 	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
-	        FLAT_CONSTRAINTS=$(patsubst %/,%,$(dir $(TOP_SDC))) FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
+	        FLAT_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
 	            || touch $(CHECKS)/flat_timing/failed; \
 	        grep '^PASS\|^FAIL\|^INFO' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
 	            touch $(CHECKS)/flat_timing/failed; }; \
@@ -671,8 +676,8 @@ worst-paths:
 	            session=$(WORST_PATHS)/$$level/$${mode}_$$corner; \
 	            WORST_LEVEL=$$level WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SESSION=$$session \
 	            WORST_LANE_RUN=$(LANE_SIGNOFF) WORST_TOP_RUN=$(TOP_SIGNOFF) WORST_LANE_VIEWS=$(LANE) \
-	            WORST_LANE_CONSTRAINTS=$(patsubst %/,%,$(dir $(LANE_SDC))) \
-	            WORST_TOP_CONSTRAINTS=$(patsubst %/,%,$(dir $(TOP_SDC))) \
+	            WORST_LANE_CONSTRAINTS=$(LANE_CONSTRAINT_FOLDER) \
+	            WORST_TOP_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) \
 	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) $$timer -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
 	                > $$session.log 2>&1 || { echo "worst paths: $$level $$mode $$corner stopped"; \
 	                grep -m1 '^Error' $$session.log; status=1; }; \
@@ -748,8 +753,8 @@ sram-reads:
 	mkdir -p $(SRAM_READS)
 	status=0; \
 	for mode in func mbist; do \
-	    for level in ra_lane:$(LANE_SIGNOFF):$(patsubst %/,%,$(dir $(LANE_SDC))) \
-	        lewes_ra:$(TOP_SIGNOFF):$(patsubst %/,%,$(dir $(TOP_SDC))); do \
+	    for level in ra_lane:$(LANE_SIGNOFF):$(LANE_CONSTRAINT_FOLDER) \
+	        lewes_ra:$(TOP_SIGNOFF):$(TOP_CONSTRAINT_FOLDER); do \
 	        IFS=: read name run constraints <<< "$$level"; \
 	        $(call sram_read_session,$$name,$$mode,$$run,$$constraints,$(SRAM_READS)/$${name}_$$mode.log) \
 	            || status=1; \

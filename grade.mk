@@ -34,7 +34,7 @@ grade-lane: grade-designs
 	$(MAKE) GRADE=150 lane-gds lane-abstract
 
 # sign-off of the grade's levels, the lane first, with the bars and record of signoff-levels
-.PHONY: signoff-grade signoff-grade-levels signoff-scripts-grade handoff-1.1
+.PHONY: signoff-grade signoff-grade-levels signoff-scripts-grade
 
 signoff-grade-levels:
 	status=0; \
@@ -48,8 +48,7 @@ signoff-grade-levels:
 # bench at the grade's core period, and result folders of its own. The power table names the grade's last
 # sign-off run in runs/runs.csv unless GRADE_POWER_RUN names another, and the IR maps under doc/ carry the
 # grade in their names.
-GRADE_POWER_RUN ?= run $(lastword $(shell awk -F, '$$2 == "lewes_ra_150" && $$3 ~ /sign-off/ {print $$1}' \
-    runs/runs.csv))
+GRADE_POWER_RUN ?= $(call last_signoff_run,lewes_ra_150)
 GRADE_CHECKS = GRADE=150 SIM_SOURCES=$(ECO_SRC) DESIGN_DESCRIPTION=$(GRADE_TOP)/design.json \
     CHECKS=$(GRADE_TOP)/scripts SIM_CHECKS=$(GRADE_TOP)/sim-checks WORST_PATHS=$(GRADE_TOP)/worst-paths \
     ANTENNA_STRICT=$(GRADE_TOP)/antenna-strict POWER_RUN="$(GRADE_POWER_RUN)" \

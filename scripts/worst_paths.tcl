@@ -188,14 +188,7 @@ switch $level {
 }
 # A level is read from its sign-off run's own database, as sign-off reads it. Read from the netlist instead, the
 # grade's top gave a mean clock arrival 1.2 ps off sign-off's, and its port budgets moved with it.
-if {$level eq "flat"} {
-    set netlists [lmap run $runs { file join $run layout final.v }]
-} else {
-    set netlists [list [file join $lane_run layout final.odb]]
-    if {$level eq "lewes_ra"} {
-        set netlists [list [file join $top_run layout final.odb]]
-    }
-}
+set netlists [lmap run $runs { file join $run layout final.[expr {$level eq "flat" ? "v" : "odb"}] }]
 set parasitics [lmap run $runs { file join $run parasitics $corner_name.spef }]
 foreach file [concat $libraries $netlists $parasitics] {
     if {![file exists $file]} {
