@@ -83,3 +83,11 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# the ECO's cone mapped onto the spare groups' kinds of cell
+# $(call spare_map,CONE,MAPPED,LIBRARY,CELLS) with the log beside MAPPED
+define spare_map
+	SPARE_LIB=$(3) SPARE_CELLS="$(4)" SPARE_TOP=eco_cone SPARE_SOURCE=$(1) SPARE_RESULT=$(2) \
+	$(SYNTHESIS_TOOL) tools/spare_map.tcl > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+	grep -h "FLOW-040" $(2:.v=.log)
+endef
