@@ -1,6 +1,7 @@
 # release 1.1: the killed-device count in the END word, as an ECO on the released top
 
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# release 1.1's own patches; the later releases' patches build on its copy (rel13.mk)
+ECO_PATCHES := eco/01_results_killed_count.patch eco/02_bench_killed_count.patch
 ECO_COPIED := rtl tb tests design.json
 
 .PHONY: eco-sources eco-synth

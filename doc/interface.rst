@@ -369,7 +369,8 @@ then see cleared contexts. The kill map is not changed by ``END_TEST``.
    * - ``END``
      - 10:0 number of ``DEVICE`` words in the sweep, 21:11 number of those
        ``DEVICE`` words whose ``killed`` bit is set (from release 1.1, zero
-       in release 1.0)
+       in release 1.0), 47 memory test flag (from release 1.3, zero in
+       releases 1.0 to 1.2; see below)
 
 Each enabled device gives one ``DEVICE`` word. A killed device gives only that
 word. Any other device's word is followed by a ``ROW`` word for each
@@ -384,6 +385,25 @@ finishes its sweep is held until all four have finished and the ``END`` word is
 sent, so a second ``END_TEST`` never mixes its words with the first sweep's.
 A sweep that a memory test run overlaps ends in the same way, but its words
 from the start of the run on are not defined (see TAP and memory BIST).
+
+From release 1.3, bit 47 of the ``END`` word, the memory test flag, is set
+when a memory test run began after the last core reset and since the
+previous ``END`` word was sent, so that the host can discard the words of a
+sweep that a run overlapped. A run that is aborted counts. The flag is kept
+on ``clk``: it is set on the edge at which a run begins (the edge after the
+one at which the ``clk`` side's start register takes a rising ``start``, the
+first at which the engines act on it; a ``start`` written through the TAP
+leaves it on the rising ``tck`` edge that ends Update-DR, the synchronizer
+and the start register take it on the next three rising ``clk`` edges, and
+the run begins on the fourth), cleared on the edge at which the
+result arbiter sends an ``END`` word towards the result FIFO, and cleared by
+``rst_n``. On an edge that does both, set wins: the ``END`` word sent on that
+edge carries the flag as it was before the edge, and the next ``END`` word
+reports the run. A run that begins before the ``END_TEST`` that opens a
+sweep and after the previous ``END`` word is therefore reported in that
+sweep's ``END`` word too. The first ``END`` word after a core reset carries
+the flag only for a run that began after the reset, and a core reset with
+``start`` still high starts no run and sets no flag.
 
 Resets
 ------
@@ -433,8 +453,9 @@ selected.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, ``32'h10A01001`` (version 1, part ``16'h0A01``, manufacturer
-       field zero until chip integration assigns it)
+     - 32 bits, ``32'h20A01001`` from release 1.3 (version 2, part
+       ``16'h0A01``, manufacturer field zero until chip integration assigns
+       it); ``32'h10A01001`` (version 1) in releases 1.0 to 1.2
    * - ``MBIST_CTRL``
      - 1000
      - 1 bit: bit 0 ``start``
