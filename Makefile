@@ -243,6 +243,8 @@ include eco.mk
 include grade.mk
 include checks.mk
 include spares.mk
+include rel13.mk
+include flag_faults.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures

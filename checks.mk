@@ -27,10 +27,15 @@ ECO_TOP_CHECKS = TOP_FINAL=$(ECO)/final TOP_SYNTH=$(ECO)/1_synth.v TOP_CHAINS=$(
     SIM_CHECKS=$(ECO)/sim-checks WORST_PATHS=$(ECO)/worst-paths ANTENNA_STRICT=$(ECO)/antenna-strict \
     DESIGN_DESCRIPTION=$(ECO)/design.json
 
+# Functional flops outside the scan chains, as NAME<tab>REASON lines (release 1.3's flag flop), which the scan
+# and gated-flop checks name instead of judging them as spares
+OUTSIDE_CHAINS ?=
+GATED_OPTIONS = $(if $(OUTSIDE_CHAINS),--used-spares $(OUTSIDE_CHAINS))
+
 # $(call floorplan_session,BLOCK,STAGE,LAYOUT,SETUP): one session of the floorplan check, which prints its items
 # or the end of its log, and leaves a mark when it fails
 define floorplan_session
-	$(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$(3) \
+	$(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$(3) FLOORPLAN_OUTSIDE_CHAINS=$(if $(filter $(TOP_NAME),$(1)),$(OUTSIDE_CHAINS)) \
 	    $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/$(1)_$(2).log) \
 	    || touch $(CHECKS)/floorplan/failed
 	grep '^PASS\|^FAIL' $(CHECKS)/floorplan/$(1)_$(2).log || tail -5 $(CHECKS)/floorplan/$(1)_$(2).log
@@ -106,14 +111,14 @@ GATED_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 check-gated-flops:
 	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
-	    --liberty $(GATED_LIBERTY)
+	    --liberty $(GATED_LIBERTY) $(GATED_OPTIONS)
 
 # the gated-flop check must fail on a lane whose flops all take the clock port past every gate
 check-gated-flops-fault:
 	mkdir -p $(CHECKS)/gated_fault
 	python3 tests/cases/ungated_lane.py $(LANE_SIGNOFF)/layout/final.v $(CHECKS)/gated_fault/ungated_lane.v
 	! python3 scripts/gated_flops.py --lane $(CHECKS)/gated_fault/ungated_lane.v \
-	    --top $(TOP_SIGNOFF)/layout/final.v --liberty $(GATED_LIBERTY) > $(CHECKS)/gated_fault/check.log
+	    --top $(TOP_SIGNOFF)/layout/final.v --liberty $(GATED_LIBERTY) $(GATED_OPTIONS) > $(CHECKS)/gated_fault/check.log
 	grep '^FAIL gated ra_lane:' $(CHECKS)/gated_fault/check.log
 
 # static IR-drop maps of both levels from the sign-off runs, at the typical corner of the power analysis
@@ -184,11 +189,17 @@ $(SIM_CHECKS)/scan/lewes_ra.pass: $(NETLISTS) $(TOP_CHAINS) $(SCAN_CHECK) tests/
 	touch $@
 
 # no control output unknown after the resets, on the RTL and the netlists
+# Where FLAG_STATE_<VIEW> names the register of release 1.3's memory test flag in a view of the top, the
+# flag probe samples it with the outputs, and the run must show that the probe was on.
 # $(call reset_run,BLOCK,VIEW,FILES)
+flag_probe = $(if $(and $(filter lewes_ra,$(1)),$(FLAG_STATE_$(2))),tests/reset/flag_probe.sv \
+    '+define+FLAG_STATE=$(FLAG_STATE_$(2))')
 define reset_run
-$(SIM_CHECKS)/reset/$(1)_$(2).pass: $(3) tests/reset/$(1)_reset_x_tb.sv
-	$$(call simulate,$(1)_reset_x_tb,$(3) tests/reset/$(1)_reset_x_tb.sv,+period_ns=$$(CORE_PERIOD_NS),$$(@:.pass=.log))
+$(SIM_CHECKS)/reset/$(1)_$(2).pass: $(3) tests/reset/$(1)_reset_x_tb.sv $(if $(call flag_probe,$(1),$(2)),tests/reset/flag_probe.sv)
+	$$(call simulate,$(1)_reset_x_tb $(if $(call flag_probe,$(1),$(2)),flag_probe),$(3) tests/reset/$(1)_reset_x_tb.sv \
+	    $(call flag_probe,$(1),$(2)),+period_ns=$$(CORE_PERIOD_NS),$$(@:.pass=.log))
 	grep "^xcheck\|^XCHECK" $$(@:.pass=.log)
+	$(if $(call flag_probe,$(1),$(2)),grep -q "^xcheck: flag probe on" $$(@:.pass=.log))
 	grep -q "^XCHECK PASS" $$(@:.pass=.log)
 	touch $$@
 reset-unknowns: $(SIM_CHECKS)/reset/$(1)_$(2).pass
@@ -351,7 +362,7 @@ power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
 	    --result $(POWER_REPORT)/power.rpt > /dev/null \
 	    || { tail -8 $(POWER_REPORT)/power.rpt; status=1; }; \
 	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
-	    --liberty $(GATED_LIBERTY) > $(POWER_REPORT)/gated_flops.txt || status=1; \
+	    --liberty $(GATED_LIBERTY) $(GATED_OPTIONS) > $(POWER_REPORT)/gated_flops.txt || status=1; \
 	$(POWER_TABLE) --lane-signoff $(LANE_SIGNOFF) --out $(POWER_REPORT)/table.rst || status=1; \
 	for run in $(LANE_SIGNOFF):ra_lane $(TOP_SIGNOFF):lewes_ra; do \
 	    python3 scripts/ir_maps.py --block $${run#*:} --run $${run%%:*} --liberty $(TYPICAL_LIBERTY) --out doc \
@@ -381,7 +392,8 @@ signoff-scripts: power-report power-report-bad-input
 # The bench, the design descriptions, the lock and the mutants at both levels and on the ECO's patched sources,
 # the lane's flow through global placement with its equivalence and floorplan checks, and the constraints of each
 # level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
-# equivalence, floorplan checks and constraints in the same way.
+# equivalence, floorplan checks and constraints in the same way; last release 1.3's design description and its
+# patched bench.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
@@ -409,21 +421,46 @@ ci:
 	    --out $(CI_OUT)/ra_lane_150.early
 	signoff run signoff/lewes_ra_150.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lewes_ra_150/1_synth.v \
 	    --out $(CI_OUT)/lewes_ra_150.early
+	$(MAKE) rel13-sources
+	signoff run signoff/lewes_ra_150_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out $(CI_OUT)/lewes_ra_150_eco
 
-# full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top and
-# both levels of the 150 MHz grade, the command on the five configurations, then the project's own scripts on
-# release 1.1's top and on the grade
+# full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
+# levels of the 150 MHz grade (release 1.2) and release 1.3's metal-only ECO of the grade's top, then the command
+# on the six configurations, the two lanes side by side and then the four tops side by side, and the project's
+# own scripts on release 1.1's top, on the grade and on release 1.3's top, also side by side.
 # Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_LANES := ra_lane ra_lane_150
+SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco
+SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13
+SIGNOFF_SIDE_CORES := 4
+
 signoff:
 	$(MAKE) all
 	$(MAKE) eco
 	$(MAKE) grade
+	$(MAKE) rel13
 	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) signoff-grade-levels || status=1; \
-	$(MAKE) signoff-scripts-eco || status=1; \
-	$(MAKE) signoff-scripts-grade || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-config-,$(SIGNOFF_LANES)) \
+	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_TOPS)) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
+	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
+
+# one configuration's run, with its log in the output folder's parent and its verdict printed
+.PHONY: $(addprefix signoff-config-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS))
+$(addprefix signoff-config-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS)): signoff-config-%:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/$* \
+	    > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$*.log || tail -5 $(SIGNOFF_OUT)/$*.log; \
+	    exit $$status
+
+# one set of the project's scripts, with its log beside the sign-off runs' logs
+$(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)): signoff-set-%:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) $* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; \
+	    echo "$* $$([ $$status = 0 ] && echo passed || echo failed), log $(SIGNOFF_OUT)/$*.log"; exit $$status
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
 # the release bars
@@ -548,7 +585,8 @@ check-handoff-fault: $(LANE)/handoff/ra_lane.v $(LANE)/handoff/ra_lane_nom.spef 
 # over 10,000 cells does; these targets run the sign-off command's DRC once with them, from a copy of the
 # configuration that differs only in that setting. The top of release 1.0 took 2 h 17 min (run 007), that of
 # release 1.1 50 minutes on six cores (run 009).
-# drc-extra-top judges release 1.0's top, drc-extra-eco release 1.1's.
+# drc-extra-top judges release 1.0's top, drc-extra-eco release 1.1's, and the targets below the grade's levels
+# and release 1.3's top.
 DRC_EXTRA := $(BUILD)/drc-extra
 
 .PHONY: drc-extra-top drc-extra-eco antenna-strict antenna-strict-bad-input
@@ -558,6 +596,7 @@ DRC_EXTRA := $(BUILD)/drc-extra
 define drc_extra
 	rm -rf $(2) $(3) && mkdir -p $(2)
 	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(1).toml > $(2)/$(1).toml
+	grep -q '^\[decks\]' $(2)/$(1).toml || printf '\n[decks]\nextra_rules = true\n' >> $(2)/$(1).toml
 	grep -q '^extra_rules = true' $(2)/$(1).toml
 	signoff run $(2)/$(1).toml -j $(SIGNOFF_CORES) --only drc --out $(3) \
 	    | tee $(2)/summary.txt
@@ -569,6 +608,43 @@ drc-extra-top: $(TOP)/final.gds
 
 drc-extra-eco: $(ECO)/final.gds
 	$(call drc_extra,lewes_ra_eco,$(ECO)/drc-extra,$(SIGNOFF_OUT)/lewes_ra_eco-drc-extra)
+
+# The kit's density rules, which count the shapes of each layer in windows and hold them to a least and a most
+# share; the layouts have no metal fill. The configuration's copy differs only in that setting.
+# $(call drc_density,CONFIGURATION NAME,FOLDER,OUTPUT FOLDER)
+define drc_density
+	rm -rf $(2) $(3) && mkdir -p $(2)
+	if grep -q '^\[decks\]' signoff/$(1).toml; then \
+	    sed 's/^\[decks\]/[decks]\ndensity = true/' signoff/$(1).toml > $(2)/$(1).toml; \
+	else \
+	    cp signoff/$(1).toml $(2)/$(1).toml; printf '\n[decks]\ndensity = true\n' >> $(2)/$(1).toml; \
+	fi
+	grep -q '^density = true' $(2)/$(1).toml
+	signoff run $(2)/$(1).toml -j $(SIGNOFF_CORES) --only drc --out $(3) \
+	    | tee $(2)/summary.txt
+	grep -q 'drc.*pass' $(2)/summary.txt
+endef
+
+# the grade's lane and top (release 1.2), and release 1.3's top
+.PHONY: drc-extra-grade-lane drc-extra-grade-top drc-extra-rel13 drc-density-grade-lane drc-density-grade-top \
+    drc-density-rel13
+drc-density-grade-lane: $(BUILD)/ra_lane_150/final.gds
+	$(call drc_density,ra_lane_150,$(BUILD)/ra_lane_150/drc-density,$(SIGNOFF_OUT)/ra_lane_150-drc-density)
+
+drc-density-grade-top: $(BUILD)/lewes_ra_150/final.gds
+	$(call drc_density,lewes_ra_150,$(BUILD)/lewes_ra_150/drc-density,$(SIGNOFF_OUT)/lewes_ra_150-drc-density)
+
+drc-density-rel13: $(BUILD)/lewes_ra_150_eco/final.gds
+	$(call drc_density,lewes_ra_150_eco,$(BUILD)/lewes_ra_150_eco/drc-density,$(SIGNOFF_OUT)/lewes_ra_150_eco-drc-density)
+
+drc-extra-grade-lane: $(BUILD)/ra_lane_150/final.gds
+	$(call drc_extra,ra_lane_150,$(BUILD)/ra_lane_150/drc-extra,$(SIGNOFF_OUT)/ra_lane_150-drc-extra)
+
+drc-extra-grade-top: $(BUILD)/lewes_ra_150/final.gds
+	$(call drc_extra,lewes_ra_150,$(BUILD)/lewes_ra_150/drc-extra,$(SIGNOFF_OUT)/lewes_ra_150-drc-extra)
+
+drc-extra-rel13: $(BUILD)/lewes_ra_150_eco/final.gds
+	$(call drc_extra,lewes_ra_150_eco,$(BUILD)/lewes_ra_150_eco/drc-extra,$(SIGNOFF_OUT)/lewes_ra_150_eco-drc-extra)
 
 # A stricter copy of the kit's antenna deck, generated into the build folder, that does not count a diode
 # which only a higher metal joins to the gate. It runs on both final GDS and fails on any marker.

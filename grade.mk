@@ -67,10 +67,10 @@ signoff-grade:
 	$(MAKE) signoff-scripts-grade || status=1; \
 	exit $$status
 
-# hand-off views of release 1.2, the grade's lane and top
-.PHONY: handoff
-handoff: grade-designs
-	$(MAKE) GRADE=150 handoff-levels HANDOFF=$(HANDOFF)
+# hand-off views of release 1.2, the grade's lane and top; make handoff writes release 1.3's (rel13.mk)
+.PHONY: handoff-1.2
+handoff-1.2: grade-designs
+	$(MAKE) GRADE=150 handoff-levels HANDOFF=$(BUILD)/handoff-1.2
 
 # the grade's layout pictures of the documents, with the spare cells marked, scaled down from the spare pictures
 .PHONY: grade-pictures

@@ -7,12 +7,14 @@ SPARES_LANE_LAYOUT ?= $(BUILD)/ra_lane_150/final.def
 SPARES_TOP_LAYOUT ?= $(BUILD)/lewes_ra_150/final.def
 SPARES_LANE_LEF ?= $(BUILD)/ra_lane_150/ra_lane.lef
 SPARES_LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+# the top's spares in use, one name a line (release 1.3), which the check sets aside and counts
+SPARES_USED ?=
 SPARES_TOP_LEFS = $(SPARES_LANE_LEFS) $(SPARES_LANE_LEF)
 
 # $(call spares_session,BLOCK,LAYOUT,LEFS,LOG): one session of the spare check, which prints the groups and
 # items or the end of its log, and leaves a mark when it fails
 define spares_session
-	SPARES_BLOCK=$(1) SPARES_LAYOUT=$(2) SPARES_LEFS="$(3)" \
+	SPARES_BLOCK=$(1) SPARES_LAYOUT=$(2) SPARES_LEFS="$(3)" SPARES_USED=$(if $(filter lewes_ra,$(1)),$(SPARES_USED)) \
 	    $(call layout_script,scripts/check_spares.tcl,$(4)) || touch $(SPARES)/check/failed
 	grep '^group\|^PASS\|^FAIL' $(4) || tail -5 $(4)
 endef

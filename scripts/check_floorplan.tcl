@@ -1,4 +1,19 @@
 set block_name $::env(FLOORPLAN_BLOCK)
+
+# Functional flops that stand outside the scan chains, one a line as NAME<tab>REASON, such as the flop that a
+# metal-only ECO makes of a spare.
+set outside_chains {}
+if {[info exists ::env(FLOORPLAN_OUTSIDE_CHAINS)] && $::env(FLOORPLAN_OUTSIDE_CHAINS) ne ""} {
+    set stream [open $::env(FLOORPLAN_OUTSIDE_CHAINS)]
+    foreach line [split [string trim [read $stream]] "\n"] {
+        lassign [split $line "\t"] name reason
+        if {$reason eq ""} {
+            error "$::env(FLOORPLAN_OUTSIDE_CHAINS): no reason for $name"
+        }
+        dict set outside_chains $name $reason
+    }
+    close $stream
+}
 # a grade's settings (ra_lane_150) belong to the level that its name starts with
 set level [regsub {_[0-9]+$} $block_name ""]
 set stage $::env(FLOORPLAN_STAGE)
@@ -512,9 +527,14 @@ if {$stage eq "scan"} {
         set enable_off {}
         set unclocked {}
         set spares 0
+        set outside_found {}
         foreach cell [all_registers -edge_triggered -cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[dict exists $outside_chains [$inst getName]]} {
+                lappend outside_found [$inst getName]
                 continue
             }
             if {[string match spare_* [$inst getName]]} {
@@ -538,6 +558,13 @@ if {$stage eq "scan"} {
             }
         }
         set text [format "%d flops on %s, %d spare flops aside" $flops [join $scan_clocks_here " and "] $spares]
+        foreach name [dict keys $outside_chains] {
+            if {$name ni $outside_found} {
+                lappend plain "$name, listed outside the chains, which the layout lacks"
+            } else {
+                append text ", $name outside the chains ([dict get $outside_chains $name])"
+            }
+        }
         if {[llength $plain] + [llength $enable_off] + [llength $unclocked] == 0} {
             report PASS "scan flops" "$text, every one a scan flop enabled by $scan_enable"
         } else {

@@ -27,6 +27,19 @@ set flop_levels {RESET_B high CLK low}
 
 set failures 0
 
+# Spares that a metal-only ECO has put to use, one name a line, are set aside from the tie and output items.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set stream [open $::env(SPARES_USED)]
+    foreach name [split [string trim [read $stream]] "\n"] {
+        dict set used $name 1
+    }
+    close $stream
+    if {[dict size $used] == 0} {
+        error "$::env(SPARES_USED) names no spare"
+    }
+}
+
 proc report {status item text} {
     puts [format "%s %s %s: %s" $status $::block_name $item $text]
     if {$status ne "PASS"} {
@@ -273,7 +286,7 @@ item inputs {
     set inputs 0
     dict for {group members} $groups {
         foreach inst $members {
-            if {[is_tie $inst]} {
+            if {[is_tie $inst] || [dict exists $used [$inst getName]]} {
                 continue
             }
             set flop [expr {[kind_of $inst] eq "flop"}]
@@ -319,7 +332,7 @@ item outputs {
     set outputs 0
     dict for {group members} $groups {
         foreach inst $members {
-            if {[is_tie $inst]} {
+            if {[is_tie $inst] || [dict exists $used [$inst getName]]} {
                 continue
             }
             foreach iterm [$inst getITerms] {
@@ -338,6 +351,37 @@ item outputs {
         report PASS outputs "$outputs spare outputs, none connected"
     } else {
         report FAIL outputs "[llength $wrong] of $outputs spare outputs connected: [join [lrange $wrong 0 4] {; }]"
+    }
+}
+
+# the spares in use and those that remain free, by kind
+if {[dict size $used] > 0} {
+    item used {
+        set taken {}
+        set free {}
+        set unknown [dict keys $used]
+        dict for {group members} $groups {
+            foreach inst $members {
+                if {[is_tie $inst]} {
+                    continue
+                }
+                set name [$inst getName]
+                if {[dict exists $used $name]} {
+                    dict incr taken [kind_of $inst]
+                    set unknown [lsearch -all -inline -not -exact $unknown $name]
+                } else {
+                    dict incr free [kind_of $inst]
+                }
+            }
+        }
+        set text [format "%d spares in use (%s), %d free (%s)" [tcl::mathop::+ 0 {*}[dict values $taken]] \
+            [join [lmap {kind count} $taken { format "%d %s" $count $kind }] ", "] \
+            [tcl::mathop::+ 0 {*}[dict values $free]] [join [lmap {kind count} $free { format "%d %s" $count $kind }] ", "]]
+        if {[llength $unknown] == 0} {
+            report PASS used $text
+        } else {
+            report FAIL used "$text; [llength $unknown] listed names are no spare of the layout: [join [lrange $unknown 0 4] {; }]"
+        }
     }
 }
 

@@ -268,11 +268,16 @@ def port_bits(module, port):
 SPARE_PREFIX = "spare_"
 
 
+# Spare flops that a metal-only ECO has put to use are functional flops like any other.
+USED_SPARES = {}
+
+
 def flops_of(module, cells, spares=False):
     """(instance, clock net) of every flop instantiated in the module, the spare flops or the others."""
     found = []
     for cell, name, connections in module["instances"]:
-        if cell in cells and cells[cell]["kind"] == "flop" and name.startswith(SPARE_PREFIX) == spares:
+        spare = name.startswith(SPARE_PREFIX) and name not in USED_SPARES
+        if cell in cells and cells[cell]["kind"] == "flop" and spare == spares:
             nets = connections.get(cells[cell]["clock"], [])
             found.append((name, nets[0] if len(nets) == 1 else None))
     return found
@@ -293,7 +298,16 @@ def main():
     parser.add_argument("--lane", required=True, help="the lane's final netlist")
     parser.add_argument("--top", required=True, help="the top level's final netlist")
     parser.add_argument("--liberty", required=True, nargs="+", help="the cells' Liberty files")
+    parser.add_argument("--used-spares", help="spare flops in use, one a line as NAME<tab>REASON")
     options = parser.parse_args()
+    if options.used_spares:
+        for line in open(options.used_spares):
+            if line.strip():
+                name, _, reason = line.rstrip("\n").partition("\t")
+                if not reason:
+                    print(f"FAIL gated: {options.used_spares} gives no reason for {name}")
+                    return 1
+                USED_SPARES[name] = reason
     try:
         cells = liberty_cells(options.liberty)
         lane = parse_netlist(options.lane).get(LANE_MODULE)
@@ -351,6 +365,11 @@ def main():
             elif kind != "port":
                 flat_unread.append(f"{lane_name}/{port}: {detail}")
 
+    for name, reason in USED_SPARES.items():
+        if not any(instance == name for instance, clock in flops_of(top, cells)):
+            print(f"FAIL gated: {name}, a spare flop listed in use, is no flop of {TOP_MODULE}")
+            return 1
+        print(f"INFO gated {TOP_MODULE}: {name} counts as a functional flop ({reason})")
     for level, module in ((LANE_MODULE, lane), (TOP_MODULE, top)):
         spare_flops = len(flops_of(module, cells, spares=True))
         if spare_flops:

@@ -17,6 +17,7 @@ from collections import defaultdict
 
 SCAN_PINS = {"SCD", "SCE"}
 PATTERNS = 4096
+MIN_ONES = None
 # liberty: pin directions and the kind of each cell
 
 def read_liberty(paths):
@@ -332,7 +333,8 @@ class Simulation:
 
 def balanced(value):
     ones = bin(value).count("1")
-    return PATTERNS // 50 < ones < PATTERNS - PATTERNS // 50
+    least = MIN_ONES if MIN_ONES is not None else PATTERNS // 50 + 1
+    return least <= ones <= PATTERNS - least
 
 
 def key_parts(key):
@@ -357,6 +359,7 @@ def common_prefix(first, second):
 
 
 def main():
+    global PATTERNS, MASK, MIN_ONES
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist of the released layout")
@@ -367,7 +370,16 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held low, as the scan enable")
+    parser.add_argument("--patterns", type=int, default=PATTERNS, help="random values of each cut point")
+    parser.add_argument("--min-ones", type=int, help="fewest ones, or zeros, of a net that may pair")
+    parser.add_argument("--avoid", help="file of layout nets that pair only where nothing else will")
+    parser.add_argument("--fanout-limit", type=int, default=0, help="nets with so many loads pair last")
+    parser.add_argument("--pairs", type=int, default=0,
+                        help="try a gate over two layout nets, among so many covering nets, before copying a cell")
     args = parser.parse_args()
+    PATTERNS = args.patterns
+    MASK = (1 << PATTERNS) - 1
+    MIN_ONES = args.min_ones
 
     liberty = read_liberty(args.liberty)
     new = Netlist(args.new, liberty, args.top, args.clocks)
@@ -385,6 +397,14 @@ def main():
     new_values = Simulation(new, draw)
     old_values = Simulation(old, draw)
 
+    # Nets named by --avoid, and nets whose loads reach the fanout limit, pair only where no other net of the same
+    # value is there.
+    avoid = set()
+    if args.avoid:
+        avoid.update(open(args.avoid).read().split())
+    if args.fanout_limit:
+        avoid.update(net for net, loads in old.loads.items() if len(loads) >= args.fanout_limit)
+
     # the layout's nets by value, data and clock apart, each at the net nearest its source
     layout_data = {}
     layout_clock = {}
@@ -395,7 +415,8 @@ def main():
         if net in old_values.clock:
             layout_clock.setdefault(value, net)
         elif balanced(value):
-            layout_data.setdefault(value, net)
+            if value not in layout_data or (layout_data[value] in avoid and net not in avoid):
+                layout_data[value] = net
 
     def partner(net):
         value = new_values.value[net]
@@ -431,6 +452,14 @@ def main():
         if net in new_nets:
             return ("eco", new_nets[net])
         found = partner(net)
+        if found is not None and found in avoid and not net in new_values.clock:
+            complement = layout_data.get(new_values.value[net] ^ MASK)
+            if complement is not None and complement not in avoid:
+                name = f"{args.prefix}{len(copies)}"
+                copies[("inverter", name)] = name
+                new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
+                order.append((name, "sg13g2_inv_1", anchor, {"A": ("layout", complement), "Y": ("eco", new_nets[net])}))
+                return ("eco", new_nets[net])
         if found is not None:
             return ("layout", found)
         if net not in new.driver:
@@ -438,7 +467,60 @@ def main():
         cell, _ = new.driver[net]
         if new.kind(cell) in ("sequential", "macro") and cell in old.cells:
             return ("layout", old.cells[cell][1][new.driver[net][1]])
+        if args.pairs and net not in new_values.clock and new.kind(cell) != "clock_gate" and not direct(cell):
+            gate = pair_partner(new_values.value[net])
+            if gate is not None:
+                return pair_gate(net, gate, anchor)
         copy(cell, anchor)
+        return ("eco", new_nets[net])
+
+    def direct(cell):
+        master, pins = new.cells[cell]
+        return all(net in new_nets or partner(net) is not None for pin, net in pins.items()
+                   if new.direction(master, pin) != "output")
+
+    # A net with no partner may still be one gate over two of the layout's nets: the literals that cover its
+    # ones are tried in pairs, the most specific first.
+    literals = []
+    if args.pairs:
+        for net, value in old_values.value.items():
+            driver = old.driver.get(net)
+            if driver is None or old.kind(driver[0]) == "buffer" or net in old_values.clock:
+                continue
+            ones = bin(value).count("1")
+            if MIN_ONES <= ones <= PATTERNS - MIN_ONES and net not in avoid:
+                literals.append((net, False, value))
+                literals.append((net, True, value ^ MASK))
+
+    def pair_partner(value):
+        for inverted_output, target in ((False, value), (True, value ^ MASK)):
+            covers = sorted((literal for literal in literals if literal[2] & target == target),
+                            key=lambda literal: (bin(literal[2]).count("1"), literal[0], literal[1]))[:args.pairs]
+            for first in range(len(covers)):
+                for second in range(first + 1, len(covers)):
+                    if covers[first][2] & covers[second][2] == target and covers[first][0] != covers[second][0]:
+                        return inverted_output, covers[first][:2], covers[second][:2]
+        return None
+
+    def pair_gate(net, gate, anchor):
+        inverted_output, first, second = gate
+        inputs = []
+        for literal_net, inverted in (first, second):
+            if inverted:
+                name = f"{args.prefix}{len(copies)}"
+                copies[("inverter", name)] = name
+                inverter_net = f"{args.prefix}net_{len(new_nets)}"
+                new_nets[(name, "Y")] = inverter_net
+                order.append((name, "sg13g2_inv_1", anchor, {"A": ("layout", literal_net), "Y": ("eco", inverter_net)}))
+                inputs.append(("eco", inverter_net))
+            else:
+                inputs.append(("layout", literal_net))
+        name = f"{args.prefix}{len(copies)}"
+        copies[("pair", name)] = name
+        new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
+        master = "sg13g2_nand2_1" if inverted_output else "sg13g2_and2_1"
+        order.append((name, master, anchor, {"A": inputs[0], "B": inputs[1], "Y" if inverted_output else "X":
+                                             ("eco", new_nets[net])}))
         return ("eco", new_nets[net])
 
     def copy(cell, anchor):

@@ -16,15 +16,20 @@ foreach name $names {
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-# The picture frames the cells between the tenth and ninetieth place in each direction; buffers that repair put
-# beside far drivers fall outside it and are counted.
+# The picture frames the cells between the tenth and ninetieth place in each direction, or between the places
+# that PICTURE_RANK gives; buffers that repair put beside far drivers fall outside it and are counted.
 proc rank {values share} {
     set sorted [lsort -real $values]
     lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
 }
 set margin $::env(PICTURE_MARGIN)
-set area [list [expr {[rank $xs 0.1] - $margin}] [expr {[rank $ys 0.1] - $margin}] \
-    [expr {[rank $xs 0.9] + $margin}] [expr {[rank $ys 0.9] + $margin}]]
+set low 0.1
+if {[info exists ::env(PICTURE_RANK)]} {
+    set low $::env(PICTURE_RANK)
+}
+set high [expr {1.0 - $low}]
+set area [list [expr {[rank $xs $low] - $margin}] [expr {[rank $ys $low] - $margin}] \
+    [expr {[rank $xs $high] + $margin}] [expr {[rank $ys $high] + $margin}]]
 set outside 0
 foreach x $xs y $ys {
     if {$x < [lindex $area 0] || $x > [lindex $area 2] || $y < [lindex $area 1] || $y > [lindex $area 3]} {
