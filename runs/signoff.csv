@@ -33,6 +33,23 @@ lewes_ra_150,setup_slack_ns,0.294996
 lewes_ra_150,synth_cells,18042
 lewes_ra_150,timed_endpoints,43449
 lewes_ra_150,wire_length_um,2.66282e+06
+lewes_ra_150_eco,bench_fails_per_kcycle,2000
+lewes_ra_150_eco,bench_kill_latency_cycles,11
+lewes_ra_150_eco,bench_window_from_ns,17833
+lewes_ra_150_eco,bench_window_to_ns,44497
+lewes_ra_150_eco,cell_area_um2,599403
+lewes_ra_150_eco,core_area_um2,4.84581e+06
+lewes_ra_150_eco,die_area_um2,4.89829e+06
+lewes_ra_150_eco,excepted_endpoints,3406
+lewes_ra_150_eco,exceptions,21
+lewes_ra_150_eco,hold_slack_ns,0.070861
+lewes_ra_150_eco,max_delays_ns,106.666
+lewes_ra_150_eco,period_ns,6.666
+lewes_ra_150_eco,power_mw,144.754
+lewes_ra_150_eco,setup_slack_ns,0.294874
+lewes_ra_150_eco,synth_cells,18118
+lewes_ra_150_eco,timed_endpoints,43455
+lewes_ra_150_eco,wire_length_um,2.66881e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
