@@ -690,6 +690,8 @@ MBIST_FILES := $(call simulation_library,fault) tests/mbist/sram_fault_model.sv 
     $(NETLISTS) tests/mbist/lewes_ra_mbist_tb.sv
 MBIST_RUNS := $(shell awk '!/^\#/ && NF { print $$1 }' $(MBIST_FAULTS))
 MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS)
+# the IDCODE that the release reports, which the bench reads at the start of each run
+MBIST_IDCODE ?= 10A01001
 
 .PHONY: mbist-faults mbist-faults-bad-input
 
@@ -700,7 +702,7 @@ define mbist_run
 	@mkdir -p $(2)
 	@echo "mbist run $(1) $(3)"
 	@start=$$(date +%s.%N); status=0; \
-	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) +period_ns=$(CORE_PERIOD_NS) $(3),$(2)/$(1).log) \
+	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) +period_ns=$(CORE_PERIOD_NS) +idcode=$(MBIST_IDCODE) $(3),$(2)/$(1).log) \
 	    || status=$$?; \
 	echo "$$status $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')" \
 	    > $(2)/$(1).time

@@ -7,9 +7,7 @@ ECO_COPIED := rtl tb tests design.json
 .PHONY: eco-sources eco-synth
 
 # patched copy of the sources, with a design description that names the copy
-# The planted faults of release 1.3's flag (flag_faults.mk) and its reset probe are left out of the digest,
-# since they touch nothing that release 1.1 builds.
-$(ECO)/src.sha256: $(ECO_PATCHES) $(filter-out tests/cases/flag_fault_% tests/reset/flag_probe.sv,$(shell git ls-files $(ECO_COPIED) 2>/dev/null)) FORCE
+$(ECO)/src.sha256: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null) FORCE
 	$(call digest)
 $(ECO)/design.json: $(ECO)/src.sha256
 	rm -rf $(ECO_SRC)

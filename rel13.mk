@@ -153,7 +153,8 @@ REL13_CHECKS = GRADE=150 TOP_FINAL=$(REL13)/final TOP_SYNTH=$(REL13)/1_synth.v T
     CHECKS=$(REL13)/scripts SIM_CHECKS=$(REL13)/sim-checks WORST_PATHS=$(REL13)/worst-paths \
     ANTENNA_STRICT=$(REL13)/antenna-strict POWER_RUN="$(REL13_POWER_RUN)" TOP_LIMITS=signoff/lewes_ra_150.limits.toml \
     IR_PICTURE='ir_{block}_13_{rail}.png' SPARES_TOP_LAYOUT=$(REL13)/final.def SPARES_USED=$(REL13)/eco_cells.txt \
-    OUTSIDE_CHAINS=$(REL13)/spare_flops.txt FLAG_STATE_rtl=$(REL13_FLAG_RTL) FLAG_STATE_final=$(REL13_FLAG_FINAL)
+    OUTSIDE_CHAINS=$(REL13)/spare_flops.txt FLAG_STATE_rtl=$(REL13_FLAG_RTL) FLAG_STATE_final=$(REL13_FLAG_FINAL) \
+    MBIST_IDCODE=20A01001
 
 # the flag register in the RTL and the final netlist, for the four-state reset check; the synthesized netlist
 # names it by an escaped name that no define carries, and its run checks the outputs alone

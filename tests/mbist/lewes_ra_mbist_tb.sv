@@ -12,7 +12,9 @@ module lewes_ra_mbist_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h10A01001;
+  // the release's IDCODE, version 1 unless +idcode gives another
+  logic [31:0] idcode = 32'h10A01001;
+  initial void'($value$plusargs("idcode=%h", idcode));
 
   logic        clk;
   logic        rst_n;
@@ -300,7 +302,7 @@ module lewes_ra_mbist_tb;
     // TAP reset and IDCODE while the lanes clear their contexts
     tap_reset();
     tap_scan(1'b0, 32, 32'h0, captured);
-    if (captured !== IDCODE) error($sformatf("IDCODE %08h, expected %08h", captured, IDCODE));
+    if (captured !== idcode) error($sformatf("IDCODE %08h, expected %08h", captured, idcode));
     load_instruction(IR_MBIST_STATUS);
     read_status(status);
     if (status !== 8'h00) error($sformatf("MBIST_STATUS %02h before the run", status));
