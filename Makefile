@@ -50,10 +50,12 @@ all: lane-gds lane-abstract top-gds
 
 # A stage's digest covers its inputs and settings; it is rewritten only when that content changes, so make
 # reruns the stage only then.
+# The new digest is written under a name of its own process, so that makes running side by side can take the same
+# digest at once.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # $(call stages,BLOCK,RESULTS,CONSTRAINTS,VIEWS,SETTINGS,PICTURE RESOLUTION,BLOCK LEFS,BLOCK GDS[,DESIGN]), where

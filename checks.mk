@@ -428,7 +428,8 @@ ci:
 # full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
 # levels of the 150 MHz grade (release 1.2) and release 1.3's metal-only ECO of the grade's top, then the command
 # on the six configurations, the two lanes side by side and then the four tops side by side, and the project's
-# own scripts on release 1.1's top, on the grade and on release 1.3's top, also side by side.
+# own scripts on release 1.1's top, on the grade and on release 1.3's top, also side by side, once the sources that
+# they share are written.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_LANES := ra_lane ra_lane_150
 SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco
@@ -445,6 +446,7 @@ signoff:
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_TOPS)) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
+	$(MAKE) eco-sources grade-designs rel13-sources || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
 
