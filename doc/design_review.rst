@@ -226,3 +226,72 @@ limits, budgets and mode changes, read against the released records at
        lacks a kind and an empty window of 200 um.
      - ``make check-spares`` and its eight bad copies, the layout picture,
        run 011
+
+Release 1.3
+-----------
+
+Release 1.3 changes the grade's top in metal alone, from its spare cells.
+Each case below names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The bench takes the new ``IDCODE`` and bit 47 as a patch on the
+       locked bench. A patch that only relaxes a check would pass on any
+       RTL.
+     - high
+     - The patched bench expects ``32'h20A01001`` in every ``IDCODE`` read and
+       the flag, set or clear, in every ``END`` word. On release 1.2's RTL it
+       fails in four runs (``resets``, ``mbist,flag`` and both ``random``
+       seeds).
+     - ``eco/04_bench_end_flag.patch``, ``make rel13-flag-faults``, run 014
+   * - M2
+     - A run that begins on the edge that sends an ``END`` word. Set must
+       win, the word must carry the flag as it was, and the next word must
+       report the run. No output shows that edge.
+     - high
+     - The bench repeats one sweep with the run's start moved a cycle at a
+       time across the window that holds the edge. Each run must be reported
+       in exactly one of the two words, and the report must move once.
+       Planted faults with clear winning, and with the word taking the new
+       flag, are caught. A flag set one cycle late is not caught.
+     - ``+test=mbist,flag``, ``make rel13-flag-faults`` (10 of 11 caught)
+   * - M3
+     - The flag flop's clock. On the trunk or a unit clock gate's input it
+       arrives about 0.4 ns early against the spine's flops. On the fail
+       link registers' leaf it shares their hold margin (+0.068 ns flat).
+       Flat skew is 0.655 of 0.7 ns.
+     - high
+     - The flop joins a leaf that drives flops alone, none of the fail
+       link's, with an arrival within 0.05 ns of the median over the top's
+       flops: ``clknet_leaf_28_clk``, 3.058 ns against 3.090 ns at the slow
+       corner. Flat skew, insertion delay and hold are unchanged.
+     - clock leaf report, ``make check-flat-timing``, runs 013 and 014
+   * - M4
+     - The flag flop is a spare, which the scan, gated-flop and spare checks
+       set aside by name. It would pass as a spare while it serves a
+       function.
+     - medium
+     - The ECO's list of the spare flops in use names the flop, with its
+       reason, as the one functional flop outside the chains. The spare
+       check sets the spares in use aside by the ECO's list and counts the
+       free ones.
+     - ``make check-floorplan``, ``check-gated-flops``, ``check-spares``,
+       run 014
+   * - M5
+     - The router routes every net whose pins change again, and moves nets
+       off their guides' layers, so a metal-only change could touch Metal5
+       and the top metals through a changed net with wire there, or through a
+       new net.
+     - high
+     - Nets with wire on the held layers are kept out of the patch where
+       another net of the same value, a complement, or a tie on the driving
+       gate serves. The route runs with the held layers' tracks taken away.
+     - sign-off ``frozen`` (layers), ``make rel13-masks``, runs 013 and 014

@@ -520,6 +520,18 @@ The tables below are written by ``make power-report`` on the grade
 
    ``VDD`` of the grade's top level
 
+Release 1.3
+-----------
+
+Release 1.3's top is analysed in the same way on its own sign-off layout,
+with the activity of its patched bench at 6.666 ns. The twenty spare cells in
+use add little: idle 4.23% and partial 35.08% of full load, and full load
+146.9 mW at the typical corner (146.6 mW in release 1.2), with 144.75 mW in
+the sign-off command's own analysis. The drop at 1.25 times full load, lane
+and top added, is 0.516% on ``VDD`` and 0.494% on ``VSS`` (run 014, ``make
+signoff-scripts-rel13``). The top's maps are ``doc/ir_lewes_ra_13_vdd.png``
+and ``doc/ir_lewes_ra_13_vss.png``.
+
 What the figures leave out
 --------------------------
 

@@ -474,6 +474,85 @@ none (``make power-period-bad-input``, which is part of
 ``sim-checks-bad-inputs``). Nothing compares the period printed by the reset
 and memory BIST benches.
 
+Release 1.3
+-----------
+
+Release 1.3's bench is the locked bench with ``eco/04_bench_end_flag.patch``
+applied in the copy that ``make rel13-sources`` writes. The patch changes the
+expected ``IDCODE`` to ``32'h20A01001`` and gives the model a memory test
+flag, which each ``END`` word must match. A run is counted from the fourth
+rising ``clk`` edge after the tck edge that ends Update-DR of a write that
+sets ``start``. A core reset clears the flag, and a core reset with ``start``
+still high starts no run. The ``mbist`` run becomes ``+test=mbist,flag``, so
+the bench keeps twelve runs. The new part of it covers a sweep with no run, a
+completed run after an ``END`` word with no core reset before the next sweep,
+a core reset after a run, an aborted run, and runs that begin on the cycles
+around the edge that sends an ``END`` word.
+
+No output shows that edge. The bench knows only that the ``END`` word
+follows the ``END_TEST`` by at least 256 cycles, one sweep read a cycle, and
+leaves before the word reaches the host. It therefore repeats one sweep of
+four devices with the run's start moved, first by halving and then a cycle at
+a time. In each trial the run must be reported in exactly one of that sweep's
+``END`` word and the next, and across the trials the report must move from
+the one to the other exactly once. On release 1.3's RTL a run that begins
+270 or more cycles after the ``END_TEST`` goes to the next word. The sweep
+must take the same number of cycles in every trial, which the bench does not
+check.
+
+On release 1.2's RTL the patched bench fails in four runs: ``resets`` and both
+``random`` seeds on ``IDCODE``, and ``mbist,flag`` on ``IDCODE``, on the flag
+missing after every run, and on every window trial. The other eight runs
+pass there, since their ``END`` words expect the flag clear.
+
+The sign-off draw of ``lewes_ra_150_eco`` gives 26 of 30 over all modules and
+17 of 20 in control logic (one more proved equivalent), with the survivors of
+release 1.2, and coverage of 99.42% of lines (857 of 862) and 99.34% of
+branches (452 of 455), in runs 013 and 014. No drawn mutant falls in the
+patched lines, so ``make rel13-flag-faults`` plants eleven faults of its own
+in copies of release 1.3's sources, one at a time. A fault is caught when the
+design check passes and a bench run fails. The unpatched copy must pass
+first.
+
+.. list-table:: Planted faults of release 1.3 (``tests/cases/flag_fault_*.patch``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Caught by
+   * - ``never_set``, the run's pulse stuck at 0
+     - ``mbist,flag``
+   * - ``never_cleared``
+     - ``mbist,flag``
+   * - ``clear_wins``, clear over set on the same edge
+     - ``mbist,flag``, in one window trial (270 cycles)
+   * - ``no_reset``
+     - every run
+   * - ``next_value``, the ``END`` word takes the flag's next value
+     - ``mbist,flag``
+   * - ``bit46``
+     - ``mbist,flag``
+   * - ``start_level``, the flag set while ``start`` is high
+     - every run, since ``start`` comes out of reset high
+   * - ``start_seen_rise``, the flag set one cycle late
+     - missed
+   * - ``old_idcode``
+     - ``resets``, ``mbist,flag`` and both ``random`` seeds
+   * - ``unit_clock``, the flag on the gated results clock
+     - ``mbist,flag``
+   * - ``clear_any_word``, every word clears the flag
+     - ``mbist,flag``
+
+The flag set one cycle late moves the window's boundary by one cycle. The
+bench cannot tell that from an ``END`` word that leaves one cycle
+later, since it cannot see the edge that sends the word. The miss is listed,
+and the target fails on it.
+
+The four-state reset check samples the flag register with the control
+outputs on the RTL and the final netlist (``tests/reset/flag_probe.sv``), and
+fails when the flag has no reset (``make flag-probe-bad-input``). On the
+synthesized netlist it checks the outputs alone.
+
 Coverage
 --------
 

@@ -31,3 +31,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 012,lewes_ra_150,release sign-off of release 1.2's top (routed; slow corner setup / fast hold),0.295,0.000,0.071,0,0,27664,4898292,012_release_1.2.rst
 013,lewes_ra_150_eco,recorded sign-off of release 1.3's metal-only ECO on a working build (routed; slow corner setup / fast hold),0.295,0.000,0.071,0,0,27664,4898292,013_release_1.3_eco.rst
 013,flat,flat timing of release 1.3's top with four lanes (kit library),0.057,0.000,0.068,,,60376,4898292,013_release_1.3_eco.rst
+014,lewes_ra_150_eco,release sign-off of release 1.3's top (routed; slow corner setup / fast hold),0.295,0.000,0.071,0,0,27664,4898292,014_release_1.3.rst
+014,flat,flat timing of release 1.3's top with four lanes (kit library),0.057,0.000,0.068,,,60376,4898292,014_release_1.3.rst
