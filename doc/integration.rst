@@ -15,6 +15,8 @@ Release 1.1 (run 009, commit bb2170a) passes it too; what it changes is
 given in Changes in release 1.1. Release 1.2 is the 150 MHz grade of the
 block, with its own layout of both levels; what changes for the integrator is
 given in Changes in release 1.2, with the grade's figures (run 011).
+Release 1.3 changes the grade's top in metal alone (Changes in release 1.3,
+run 014).
 
 Outline and pins
 ----------------
@@ -775,6 +777,34 @@ For the integrator the following changes.
   the grade's figures are in the Lewes-RA power and IR drop notes (150 MHz
   grade).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only change of release 1.2's top, made after the
+grade's base masks from the top's spare cells, and signed off in run 014 (its
+trial is run 013). For the integrator the following changes.
+
+* Bit 47 of the ``END`` word is the memory test flag: set when a memory test
+  run began after the last core reset and since the previous ``END`` word
+  was sent (Lewes-RA interface, Results). Releases 1.0 to 1.2 drive it low.
+* ``IDCODE`` reads ``32'h20A01001`` (version 2).
+* The masks of Via1, Metal2, Via2, Metal3, Via3 and Metal4 change. Every
+  other layer of the top's GDS is release 1.2's, Metal1, Metal5 and the top
+  metals included. The lanes' GDS is release 1.2's.
+* The views of the top (GDS, LEF, Liberty, netlists, SPEF and constraints)
+  are written again from the changed layout. Twenty spare cells are in use,
+  among them the flag's flop ``spare_25_flop_2``, and 630 remain free.
+  The top's worst setup and hold slack are those of release 1.2 (+0.295 ns
+  and +0.071 ns), and the flag's own paths have +0.966 ns of setup and
+  +0.544 ns of hold (run 013).
+
+The following stay as in release 1.2: the ports, every pin's shape, layer and
+place, the pin order, the outline, the supply taps and grid, the lanes and
+their views, every cell's master, place and orientation, the clock tree's
+cells, the scan chains (the flag's flop is in none), the flat insertion
+delay (3.391 ns) and skew (0.655 ns), the port budgets and the constraints by
+mode.
+
 Known limits
 ------------
 
@@ -789,6 +819,17 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   and the SRAM macros are black boxes in the top level's DRC and LVS, and
   each lane is checked in its own sign-off run. The kit's stricter antenna
   deck ran on the GDS of both levels and found no violation.
+* On the grade the kit's extra rules ran once, in runs of their own on each
+  level's GDS, with no marker on the lane (6 minutes at three cores) and the
+  top (54 minutes at three cores). On release 1.3's top their run had not
+  ended, so they have no verdict yet (run 014). The kit's density rules fail,
+  since the block carries no metal fill. On the grade's lane they give one
+  marker each for the global minimum density of Metal1 to Metal5 (35%),
+  TopMetal1 and TopMetal2 (25%). On the grade's top and on release 1.3's top
+  they give the same 73 markers: the global minimum density of Activ,
+  Metal1 to Metal5 and TopMetal1, and the 25% coverage of Metal1 to Metal5 in
+  800 um windows. The chip's fill must bring each layer of the block's area
+  up to these minimums.
 * The spread of 0.501 ns in Clocks (0.601 ns in release 1.1) is taken between
   late arrivals. The spread between the earliest early arrival and the latest
   late arrival, with the 5% derates in both, is above the 0.7 ns limit at the
@@ -812,10 +853,11 @@ The following limits hold for release 1.0 (run 007) and release 1.1
 Views
 -----
 
-``make handoff`` writes the views of release 1.2, the grade's lane and top,
-from their final layouts into ``build/handoff/<level>/``, where ``<level>`` is
-``lewes_ra`` or ``ra_lane`` (``make handoff-1.1`` and ``make handoff-1.0``
-write those of the 133 MHz releases into ``build/handoff-1.1/`` and
+``make handoff`` writes the views of release 1.3, the grade's lane and the
+changed top, from their final layouts into ``build/handoff/<level>/``, where
+``<level>`` is ``lewes_ra`` or ``ra_lane`` (``make handoff-1.2``,
+``make handoff-1.1`` and ``make handoff-1.0`` write those of the earlier
+releases into ``build/handoff-1.2/``, ``build/handoff-1.1/`` and
 ``build/handoff-1.0/``). It then reads each level's netlist and parasitics with the
 constraints of each mode back in OpenSTA at every corner, and fails on a view
 that is missing or empty.
