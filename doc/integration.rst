@@ -819,10 +819,10 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   and the SRAM macros are black boxes in the top level's DRC and LVS, and
   each lane is checked in its own sign-off run. The kit's stricter antenna
   deck ran on the GDS of both levels and found no violation.
-* On the grade the kit's extra rules ran once, in runs of their own on each
-  level's GDS, with no marker on the lane (6 minutes at three cores) and the
-  top (54 minutes at three cores). On release 1.3's top their run had not
-  ended, so they have no verdict yet (run 014). The kit's density rules fail,
+* On the grade and on release 1.3 the kit's extra rules ran once, in runs of
+  their own on each level's GDS, with no marker on the grade's lane (6 minutes at three cores) and the
+  top (54 minutes at three cores), and on release 1.3's top (104 minutes at
+  four cores, run 014). The kit's density rules fail,
   since the block carries no metal fill. On the grade's lane they give one
   marker each for the global minimum density of Metal1 to Metal5 (35%),
   TopMetal1 and TopMetal2 (25%). On the grade's top and on release 1.3's top

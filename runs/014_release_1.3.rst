@@ -120,8 +120,8 @@ where it is a black box.
      - none
      - 54 minutes at three cores
    * - Extra rules, release 1.3's top
-     - no verdict: the run had not ended when this record was written
-     - started 06:36, two of the six extra decks still running at 08:05
+     - none
+     - 104 minutes at four cores, the first 30 beside the two density runs
    * - Density, grade lane
      - 7: the global minimum density of Metal1 to Metal5 (35%), TopMetal1
        and TopMetal2 (25%), one marker each
@@ -140,8 +140,6 @@ to the chip. A first run of the grade top's density rules and of release
 1.3's extra rules, while the release run's four tops shared the machine,
 ended when the kernel ran out of memory and killed the kit's deck (exit -9),
 after 71 and 143 minutes. Both ran again once the release run had ended.
-The second run of release 1.3's extra rules still had not ended when this
-record was written, and it remains open.
 
 Hand-off
 --------
