@@ -809,7 +809,7 @@ Known limits
 ------------
 
 The following limits hold for release 1.0 (run 007) and release 1.1
-(run 009).
+(run 009), and where a limit names them, for the grade and release 1.3.
 
 * The top level's DRC in sign-off ran the kit's main deck. The kit's extra
   rules are left out of it, as the release bars allow for a design of over
@@ -820,10 +820,10 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   each lane is checked in its own sign-off run. The kit's stricter antenna
   deck ran on the GDS of both levels and found no violation.
 * On the grade and on release 1.3 the kit's extra rules ran once, in runs of
-  their own on each level's GDS, with no marker on the grade's lane (6 minutes at three cores) and the
-  top (54 minutes at three cores), and on release 1.3's top (104 minutes at
-  four cores, run 014). The kit's density rules fail,
-  since the block carries no metal fill. On the grade's lane they give one
+  their own on each level's GDS, with no marker on the grade's lane
+  (6 minutes at three cores) and top (54 minutes at three cores) and on
+  release 1.3's top (104 minutes at four cores, run 014). The kit's density
+  rules fail, since the block carries no metal fill. On the grade's lane they give one
   marker each for the global minimum density of Metal1 to Metal5 (35%),
   TopMetal1 and TopMetal2 (25%). On the grade's top and on release 1.3's top
   they give the same 73 markers: the global minimum density of Activ,
