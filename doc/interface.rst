@@ -405,6 +405,16 @@ sweep's ``END`` word too. The first ``END`` word after a core reset carries
 the flag only for a run that began after the reset, and a core reset with
 ``start`` still high starts no run and sets no flag.
 
+The edge that sends an ``END`` word follows from the sweep's timing. With no
+other traffic in the block, ``res_ready`` high and the result FIFO never full,
+and with every lane's device words out before the lane's last sweep read, the
+results unit sends the ``END`` word on the 270th rising ``clk`` edge after the
+edge at which ``fail_ready`` and ``fail_valid`` accept the beat that carries
+``END_TEST``. A run that begins on an earlier edge is then reported in that
+``END`` word, and a run that begins on that edge or later in the next one. The
+time from that acceptance to the ``END`` word on ``res_data`` is then the same
+for every such sweep, within the one ``host_clk`` cycle of the crossing.
+
 Resets
 ------
 
@@ -453,9 +463,10 @@ selected.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, ``32'h20A01001`` from release 1.3 (version 2, part
+     - 32 bits, ``32'h30A01001`` from release 1.4 (version 3, part
        ``16'h0A01``, manufacturer field zero until chip integration assigns
-       it); ``32'h10A01001`` (version 1) in releases 1.0 to 1.2
+       it); ``32'h20A01001`` (version 2) in release 1.3 and
+       ``32'h10A01001`` (version 1) in releases 1.0 to 1.2
    * - ``MBIST_CTRL``
      - 1000
      - 1 bit: bit 0 ``start``
