@@ -392,8 +392,9 @@ signoff-scripts: power-report power-report-bad-input
 # The bench, the design descriptions, the lock and the mutants at both levels and on the ECO's patched sources,
 # the lane's flow through global placement with its equivalence and floorplan checks, and the constraints of each
 # level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
-# equivalence, floorplan checks and constraints in the same way; last release 1.3's design description and its
-# patched bench.
+# equivalence, floorplan checks and constraints in the same way; then release 1.3's design description and its
+# patched bench; last release 1.4's design descriptions and bench, and its lane's flow, equivalence, floorplan
+# checks and constraints as the grade's.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
@@ -424,29 +425,40 @@ ci:
 	$(MAKE) rel13-sources
 	signoff run signoff/lewes_ra_150_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	    --out $(CI_OUT)/lewes_ra_150_eco
+	$(MAKE) rel14-designs
+	signoff run signoff/ra_lane_150b.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/ra_lane_150b
+	signoff run signoff/lewes_ra_150b.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/lewes_ra_150b
+	$(MAKE) GRADE=150b CHECKS=$(REL14)/scripts ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
+	signoff run signoff/ra_lane_150b.toml -j $(SIGNOFF_CORES) --early $(REL14_LANE)/5_global_place.def \
+	    --out $(CI_OUT)/ra_lane_150b.early
+	signoff run signoff/lewes_ra_150b.toml -j $(SIGNOFF_CORES) --early $(REL14)/1_synth.v \
+	    --out $(CI_OUT)/lewes_ra_150b.early
 
 # full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
-# levels of the 150 MHz grade (release 1.2) and release 1.3's metal-only ECO of the grade's top, then the command
-# on the six configurations, the two lanes side by side and then the four tops side by side, and the project's
-# own scripts on release 1.1's top, on the grade and on release 1.3's top, also side by side, once the sources that
-# they share are written.
-# Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_LANES := ra_lane ra_lane_150
-SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco
-SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13
+# levels of the 150 MHz grade (release 1.2), release 1.3's metal-only ECO of the grade's top and both levels of
+# release 1.4, then the command on the eight configurations, the three lanes side by side and then the five tops
+# side by side, and the project's own scripts on release 1.1's top, on the grade, on release 1.3's top and on
+# release 1.4, also side by side, once the sources that they share are written.
+# Every step runs even when an earlier one fails, and the target fails if any did. At most four tops run at once,
+# as in run 014, since each top's DRC and LVS take several GB and a fifth beside them risks the machine's memory.
+SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b
+SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b
+SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13 signoff-scripts-rel14
 SIGNOFF_SIDE_CORES := 4
+SIGNOFF_TOP_JOBS := 4
 
 signoff:
 	$(MAKE) all
 	$(MAKE) eco
 	$(MAKE) grade
 	$(MAKE) rel13
+	$(MAKE) rel14
 	status=0; \
 	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-config-,$(SIGNOFF_LANES)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) -k -j $(words $(SIGNOFF_TOPS)) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
+	$(MAKE) -k -j $(SIGNOFF_TOP_JOBS) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) eco-sources grade-designs rel13-sources || status=1; \
+	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
 
@@ -508,12 +520,15 @@ $(2)/handoff/$(1).v $(2)/handoff/$(1).pg.v: $(2)/handoff/$(1)_nom.spef
 $(2)/handoff/$(1)_%.sdc: $(2)/handoff/$(1)_nom.spef
 	FLOW_SDC=constraints/$(5)/$$*.sdc $$(call layout,$(4),flow/lib/handoff_constraints.tcl,$(2)/handoff/$$*.log)
 endef
-$(eval $(call handoff_views,ra_lane,$(LANE),,$(LANE_NAME),$(LANE_NAME)))
-$(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib,$(TOP_NAME),$(TOP_NAME)))
+# A revision's constraints source those of the grade that it revises, which its digests take too.
+$(eval $(call handoff_views,ra_lane,$(LANE),$(if $(GRADE_BASE),$(LANE_CONSTRAINTS)),$(LANE_NAME),$(LANE_NAME)))
+$(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib \
+    $(if $(GRADE_BASE),$(TOP_CONSTRAINTS)),$(TOP_NAME),$(TOP_NAME)))
 
 # the top's plain abstract and its timing view at each corner, each in a session of its own
 $(TOP)/abstract.sha256: $(TOP)/10_final.odb $(TOP)/handoff/lewes_ra_nom.spef $(wildcard constraints/$(TOP_NAME)/*.sdc) \
-    $(FLOW_LIB) flow/lib/abstract.tcl flow/$(TOP_NAME)/setup.tcl $(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib FORCE
+    $(FLOW_LIB) flow/lib/abstract.tcl flow/$(TOP_NAME)/setup.tcl $(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib \
+    $(if $(GRADE_BASE),$(TOP_CONSTRAINTS)) FORCE
 	$(call digest)
 $(TOP)/lewes_ra.lef: $(TOP)/abstract.sha256
 	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=slow $(call layout,$(TOP_NAME),flow/lib/abstract.tcl,$(TOP)/abstract_slow.log)

@@ -1,4 +1,8 @@
 # planted faults in release 1.3's flag and IDCODE
+# The faults run on release 1.3's sources with release 1.4's bench patch for the sweep timing, which predicts the
+# edge that sends the END word, so that a flag set one cycle late fails too. Release 1.3's own sign-off bench
+# stays as released.
+FLAG_FAULT_BENCH := eco/06_bench_sweep_timing.patch
 FLAG_FAULTS := $(REL13)/flag-faults
 FLAG_FAULT_PATCHES := $(sort $(wildcard tests/cases/flag_fault_*.patch))
 FLAG_FAULT_NAMES := $(patsubst tests/cases/flag_fault_%.patch,%,$(FLAG_FAULT_PATCHES))
@@ -13,6 +17,8 @@ define flag_fault_copy
 	mkdir -p $(FLAG_FAULTS)/$(1)
 	echo "$(1): error, no sign-off run" > $(FLAG_FAULTS)/$(1)/result
 	cp -r $(REL13_SRC) $(FLAG_FAULTS)/$(1)/src
+	patch -s -p1 -d $(FLAG_FAULTS)/$(1)/src < $(FLAG_FAULT_BENCH) \
+	    || { echo "$(1): error, $(FLAG_FAULT_BENCH) does not apply" > $(FLAG_FAULTS)/$(1)/result; exit 1; }
 endef
 
 # $(call flag_fault_run,NAME): the copy's design description and sign-off configuration, and the run's exit status
@@ -29,10 +35,11 @@ define flag_fault_run
 	echo $$status > $(FLAG_FAULTS)/$(1)/status
 endef
 
-# Each patch tests/cases/flag_fault_NAME.patch is applied to its own copy of release 1.3's sources, and the bench
-# must fail on that copy in one of its runs while the design check passes, so a patch that does not apply, build or
-# run counts as no catch. The unpatched copy must pass the bench first, through the same steps.
-rel13-flag-faults: $(REL13)/design.json $(FLAG_FAULT_PATCHES)
+# Each patch tests/cases/flag_fault_NAME.patch is applied to its own copy of release 1.3's sources and the bench
+# patch above, and the bench must fail on that copy in one of its runs while the design check passes, so a patch
+# that does not apply, build or run counts as no catch. The unpatched copy must pass the bench first, through the
+# same steps.
+rel13-flag-faults: $(REL13)/design.json $(FLAG_FAULT_BENCH) $(FLAG_FAULT_PATCHES)
 	test -n "$(FLAG_FAULT_NAMES)"
 	rm -rf $(FLAG_FAULTS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flag-fault-unpatched
@@ -46,7 +53,7 @@ rel13-flag-faults: $(REL13)/design.json $(FLAG_FAULT_PATCHES)
 	exit $$status
 
 # good input: the bench passes on the unpatched copy
-flag-fault-unpatched:
+flag-fault-unpatched: $(FLAG_FAULT_BENCH)
 	$(call flag_fault_copy,unpatched)
 	$(call flag_fault_run,unpatched)
 	log=$(FLAG_FAULTS)/unpatched/signoff.log; \
@@ -62,7 +69,7 @@ flag-fault-unpatched:
 
 # A fault is caught when the run ends in FAIL, not ERROR, with the design check passing and at least one bench run
 # reporting BENCH FAIL. Failed items of any other kind are listed beside the verdict.
-$(FLAG_FAULT_TARGETS): flag-fault-%: tests/cases/flag_fault_%.patch
+$(FLAG_FAULT_TARGETS): flag-fault-%: tests/cases/flag_fault_%.patch $(FLAG_FAULT_BENCH)
 	$(call flag_fault_copy,$*)
 	patch -s -p1 -d $(FLAG_FAULTS)/$*/src < $< \
 	    || { echo "$*: error, the patch does not apply" > $(FLAG_FAULTS)/$*/result; exit 1; }

@@ -153,18 +153,19 @@ REL13_CHECKS = GRADE=150 TOP_FINAL=$(REL13)/final TOP_SYNTH=$(REL13)/1_synth.v T
     CHECKS=$(REL13)/scripts SIM_CHECKS=$(REL13)/sim-checks WORST_PATHS=$(REL13)/worst-paths \
     ANTENNA_STRICT=$(REL13)/antenna-strict POWER_RUN="$(REL13_POWER_RUN)" TOP_LIMITS=signoff/lewes_ra_150.limits.toml \
     IR_PICTURE='ir_{block}_13_{rail}.png' SPARES_TOP_LAYOUT=$(REL13)/final.def SPARES_USED=$(REL13)/eco_cells.txt \
-    OUTSIDE_CHAINS=$(REL13)/spare_flops.txt FLAG_STATE_rtl=$(REL13_FLAG_RTL) FLAG_STATE_final=$(REL13_FLAG_FINAL) \
-    MBIST_IDCODE=20A01001
+    OUTSIDE_CHAINS=$(REL13)/spare_flops.txt FLAG_STATE_rtl=$(REL13_FLAG_RTL) 'FLAG_STATE_synth=$(REL13_FLAG_SYNTH)' \
+    FLAG_STATE_final=$(REL13_FLAG_FINAL) MBIST_IDCODE=20A01001
 
-# the flag register in the RTL and the final netlist, for the four-state reset check; the synthesized netlist
-# names it by an escaped name that no define carries, and its run checks the outputs alone
+# the flag register in each view, for the four-state reset check: the synthesized netlist names it by an escaped
+# name, and the final netlist by the spare flop that the ECO takes
 REL13_FLAG_RTL := lewes_ra_reset_x_tb.dut.u_results.test_ran
+REL13_FLAG_SYNTH := lewes_ra_reset_x_tb.dut.\u_results.test_ran
 REL13_FLAG_FINAL = lewes_ra_reset_x_tb.dut.$(shell cut -f1 $(REL13)/spare_flops.txt 2>/dev/null).Q
 
 .PHONY: signoff-scripts-rel13
 signoff-scripts-rel13: rel13-sources grade-designs
-	$(MAKE) -k signoff-scripts check-spares rel13-endpoints flag-probe-bad-input rel13-masks rel13-masks-bad-input \
-	    $(REL13_CHECKS)
+	$(MAKE) -k signoff-scripts check-spares rel13-endpoints flag-probe-bad-input flag-probe-bad-synth rel13-masks \
+	    rel13-masks-bad-input $(REL13_CHECKS)
 
 # hand-off views of release 1.3's top, written as the grade top's, from the ECO's final database; the lane's views
 # are the grade's
@@ -188,13 +189,14 @@ $(REL13)/lewes_ra.lef: $(REL13)/abstract.sha256
 	FLOW_PLAIN_ABSTRACT=1 FLOW_CORNER=fast $(call layout,lewes_ra_150_eco,flow/lib/abstract.tcl,$(REL13)/abstract_fast.log)
 $(REL13)/lewes_ra_slow.lib $(REL13)/lewes_ra_typ.lib $(REL13)/lewes_ra_fast.lib: $(REL13)/lewes_ra.lef
 
-# release 1.3's views, the hand-off of make handoff: the grade's lane and the changed top, each copied, held to be
-# there and read back; the lane's views need the grade's settings
-.PHONY: handoff handoff-1.3
-handoff: rel13-sources grade-designs
-	$(MAKE) GRADE=150 handoff-1.3
+# release 1.3's views, the grade's lane and the changed top, each copied, held to be there and read back, in
+# build/handoff-1.3; the lane's views need the grade's settings. make handoff writes release 1.4's (rel14.mk).
+.PHONY: handoff-1.3 handoff-1.3-views
+handoff-1.3: rel13-sources grade-designs
+	$(MAKE) GRADE=150 handoff-1.3-views HANDOFF=$(BUILD)/handoff-1.3
 
-handoff-1.3: $(call handoff_files,ra_lane,$(GRADE_LANE)) $(call handoff_files,lewes_ra,$(REL13)) scripts/check_handoff.tcl
+handoff-1.3-views: $(call handoff_files,ra_lane,$(GRADE_LANE)) $(call handoff_files,lewes_ra,$(REL13)) \
+    scripts/check_handoff.tcl
 	rm -rf $(HANDOFF)
 	$(call collect_views,ra_lane,$(GRADE_LANE))
 	$(call collect_views,lewes_ra,$(REL13),$(HANDOFF)/ra_lane/ra_lane)
@@ -237,20 +239,42 @@ rel13-endpoints: $(REL13)/spare_flops.txt
 	done > $(REL13)/scripts/endpoints.tsv; \
 	cat $(REL13)/scripts/endpoints.tsv; exit $$status
 
-# The flag probe must report the flag unknown after reset on a copy of the RTL whose flag has no reset.
-REL13_PROBE_BAD := $(REL13)/sim-checks/flag-probe-bad-input
-.PHONY: flag-probe-bad-input
-flag-probe-bad-input: $(REL13)/design.json tests/cases/flag_fault_no_reset.patch tests/reset/flag_probe.sv \
+# The flag probe must report the flag unknown after reset on a copy of the RTL whose flag has no reset, and on a
+# copy of the synthesized netlist whose flag register has its reset tied off. The sources, netlists and names are
+# release 1.3's unless release 1.4's scripts give their own.
+FLAG_PROBE_SOURCES ?= $(REL13_SRC)
+FLAG_PROBE_DESIGN ?= $(REL13)/design.json
+FLAG_PROBE_RTL ?= $(REL13_FLAG_RTL)
+FLAG_PROBE_LANE_SYNTH ?= $(GRADE_LANE)/1_synth.v
+FLAG_PROBE_TOP_SYNTH ?= $(REL13)/1_synth.v
+FLAG_PROBE_SYNTH ?= $(REL13_FLAG_SYNTH)
+FLAG_PROBE_FOLDER ?= $(REL13)/sim-checks
+FLAG_PROBE_BAD_RTL = $(FLAG_PROBE_FOLDER)/flag-probe-bad-input
+FLAG_PROBE_BAD_SYNTH = $(FLAG_PROBE_FOLDER)/flag-probe-bad-synth
+.PHONY: flag-probe-bad-input flag-probe-bad-synth
+flag-probe-bad-input: $(FLAG_PROBE_DESIGN) tests/cases/flag_fault_no_reset.patch tests/reset/flag_probe.sv \
     tests/reset/lewes_ra_reset_x_tb.sv
-	rm -rf $(REL13_PROBE_BAD)
-	mkdir -p $(REL13_PROBE_BAD)
-	cp -r $(REL13_SRC)/rtl $(REL13_PROBE_BAD)/
-	patch -s -p1 -d $(REL13_PROBE_BAD) < tests/cases/flag_fault_no_reset.patch
-	! $(call simulation_command,lewes_ra_reset_x_tb flag_probe,$(addprefix $(REL13_PROBE_BAD)/,$(RTL)) \
-	    tests/reset/lewes_ra_reset_x_tb.sv tests/reset/flag_probe.sv '+define+FLAG_STATE=$(REL13_FLAG_RTL)', \
-	    +period_ns=$(GRADE_PERIOD),$(REL13_PROBE_BAD)/reset.log)
-	grep '^xcheck: memory test flag = ' $(REL13_PROBE_BAD)/reset.log
-	grep '^XCHECK FAIL' $(REL13_PROBE_BAD)/reset.log
+	rm -rf $(FLAG_PROBE_BAD_RTL)
+	mkdir -p $(FLAG_PROBE_BAD_RTL)
+	cp -r $(FLAG_PROBE_SOURCES)/rtl $(FLAG_PROBE_BAD_RTL)/
+	patch -s -p1 -d $(FLAG_PROBE_BAD_RTL) < tests/cases/flag_fault_no_reset.patch
+	! $(call simulation_command,lewes_ra_reset_x_tb flag_probe,$(addprefix $(FLAG_PROBE_BAD_RTL)/,$(RTL)) \
+	    tests/reset/lewes_ra_reset_x_tb.sv tests/reset/flag_probe.sv '+define+FLAG_STATE=$(FLAG_PROBE_RTL)', \
+	    +period_ns=$(GRADE_PERIOD),$(FLAG_PROBE_BAD_RTL)/reset.log)
+	grep '^xcheck: memory test flag = ' $(FLAG_PROBE_BAD_RTL)/reset.log
+	grep '^XCHECK FAIL' $(FLAG_PROBE_BAD_RTL)/reset.log
+
+flag-probe-bad-synth: $(FLAG_PROBE_LANE_SYNTH) $(FLAG_PROBE_TOP_SYNTH) tests/cases/flag_unreset_netlist.py \
+    tests/reset/flag_probe.sv tests/reset/lewes_ra_reset_x_tb.sv
+	rm -rf $(FLAG_PROBE_BAD_SYNTH)
+	mkdir -p $(FLAG_PROBE_BAD_SYNTH)
+	python3 tests/cases/flag_unreset_netlist.py $(FLAG_PROBE_TOP_SYNTH) \
+	    '$(patsubst lewes_ra_reset_x_tb.dut.%,%,$(FLAG_PROBE_SYNTH))' $(FLAG_PROBE_BAD_SYNTH)/lewes_ra.v
+	! $(call simulation_command,lewes_ra_reset_x_tb flag_probe,$(FLAG_PROBE_LANE_SYNTH) \
+	    $(FLAG_PROBE_BAD_SYNTH)/lewes_ra.v tests/reset/lewes_ra_reset_x_tb.sv tests/reset/flag_probe.sv \
+	    '+define+FLAG_STATE=$(FLAG_PROBE_SYNTH)',+period_ns=$(GRADE_PERIOD),$(FLAG_PROBE_BAD_SYNTH)/reset.log)
+	grep '^xcheck: memory test flag = ' $(FLAG_PROBE_BAD_SYNTH)/reset.log
+	grep '^XCHECK FAIL' $(FLAG_PROBE_BAD_SYNTH)/reset.log
 
 # The layers whose shapes differ from release 1.2's GDS, which are the masks that release 1.3 needs: Metal1 to
 # Metal4 and the vias between them may differ, and any other layer fails. A bad input, a box on Activ added to a

@@ -14,8 +14,8 @@ if {[info exists ::env(FLOORPLAN_OUTSIDE_CHAINS)] && $::env(FLOORPLAN_OUTSIDE_CH
     }
     close $stream
 }
-# a grade's settings (ra_lane_150) belong to the level that its name starts with
-set level [regsub {_[0-9]+$} $block_name ""]
+# a grade's settings (ra_lane_150) and its revision's (ra_lane_150b) belong to the level that the name starts with
+set level [regsub {_[0-9]+[a-z]?$} $block_name ""]
 set stage $::env(FLOORPLAN_STAGE)
 set layout $::env(FLOORPLAN_LAYOUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -264,14 +264,16 @@ if {$stage eq "scan"} {
     # The halo is the floorplan's own setting. Rows must stay clear of it at every stage, and cells once they
     # stand on legal sites, which global placement does not give them.
     item keep-outs {
-        set stream [open flow/$block_name/floorplan.tcl]
-        set text [read $stream]
-        close $stream
-        # a grade's floorplan may be the level's own script, sourced
-        if {[regexp -line {^source (flow/[a-z_]+/floorplan\.tcl)$} $text -> sourced]} {
-            set stream [open $sourced]
-            append text [read $stream]
+        # a grade's floorplan may be the level's own script, sourced, and a revision's the grade's
+        set text ""
+        set script flow/$block_name/floorplan.tcl
+        while {$script ne ""} {
+            set stream [open $script]
+            set part [read $stream]
             close $stream
+            append text $part
+            set script ""
+            regexp -line {^source (flow/[a-z0-9_]+/floorplan\.tcl)$} $part -> script
         }
         set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} $text]
         if {[llength $settings] != 2} {
@@ -744,11 +746,18 @@ if {$stage eq "scan"} {
     # The top signal layer of the flow's settings is the one that the sign-off limits give, and no signal pin
     # lies above it.
     item "routing layers" {
-        set stream [open signoff/$block_name.limits.toml]
+        # the limits that the level's configuration includes, which a revision shares with its grade
+        set stream [open signoff/$block_name.toml]
+        set configuration [read $stream]
+        close $stream
+        if {![regexp -line {^include = "([^"]+)"$} $configuration -> limits_file]} {
+            error "signoff/$block_name.toml includes no limits"
+        }
+        set stream [open $limits_file]
         set limits [read $stream]
         close $stream
         if {![regexp {\[routing\][^\[]*?top_layer\s*=\s*"([^"]+)"} $limits -> target]} {
-            error "signoff/$block_name.limits.toml gives no routing top_layer"
+            error "$limits_file gives no routing top_layer"
         }
         set top [lindex [split $signal_layers -] end]
         set top_level [[$tech findLayer $top] getRoutingLevel]

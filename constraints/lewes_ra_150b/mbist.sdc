@@ -1,0 +1,2 @@
+# memory test mode of the 150 MHz grade, unchanged in release 1.4
+source constraints/lewes_ra_150/mbist.sdc

@@ -1,0 +1,2 @@
+# scan shift of the 150 MHz grade, unchanged in release 1.4
+source constraints/ra_lane_150/shift.sdc
