@@ -73,6 +73,9 @@ define digest
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# $(call stage_script,BLOCK,STAGE) is the block's own copy of a stage's script where it has one
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/lib/$(2).tcl)
+
 # $(call stages,BLOCK,RESULTS,CONSTRAINTS,VIEWS,SETTINGS,PICTURE RESOLUTION,BLOCK LEFS,BLOCK GDS[,DESIGN]), where
 # DESIGN, the top cell, is BLOCK unless given
 define stages
@@ -111,11 +114,11 @@ $(2)/7_clock.sha256: $(2)/6_detail_place.odb $(3) $(FLOW_LIB) flow/lib/clock.tcl
 $(2)/7_clock.odb: $(2)/7_clock.sha256
 	$$(call layout,$(1),flow/lib/clock.tcl,$(2)/7_clock.log)
 
-$(2)/8_global_route.sha256: $(2)/7_clock.odb $(3) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/route.tcl $(4) FORCE
+$(2)/8_global_route.sha256: $(2)/7_clock.odb $(3) $(FLOW_LIB) $(call stage_script,$(1),global_route) \
+    flow/$(1)/setup.tcl flow/$(1)/route.tcl $(4) FORCE
 	$$(call digest,$(5))
 $(2)/8_global_route.odb: $(2)/8_global_route.sha256
-	$$(call layout,$(1),flow/lib/global_route.tcl,$(2)/8_global_route.log)
+	$$(call layout,$(1),$(call stage_script,$(1),global_route),$(2)/8_global_route.log)
 
 $(2)/9_detail_route.sha256: $(2)/8_global_route.odb $(3) $(FLOW_LIB) flow/lib/detail_route.tcl \
     flow/$(1)/setup.tcl $(4) FORCE

@@ -1,8 +1,10 @@
 source flow/ra_lane_150/floorplan.tcl
 
-# write-data registers
+# write registers
 # The registers that drive the macros' data pins are the merge loop's last stage (context_4). They leave the
-# strips and stand with the merge logic, since their wires to the data pins have most of a period to spare.
+# strips and stand with the merge logic, since their wires to the data pins have most of a period to spare. So do
+# the write-address registers (index_4), which drive all four macros and the bypass compare, but which the last
+# macro's strip alone held, in the south channel.
 set block [ord::get_db_block]
 foreach macro $macros {
     set group [$block findGroup "[$macro getName]_pins"]
@@ -13,7 +15,7 @@ foreach macro $macros {
                 continue
             }
             foreach load [[$iterm getNet] getITerms] {
-                if {[$load getInst] eq $macro && [string match B_DIN* [[$load getMTerm] getName]]} {
+                if {[$load getInst] eq $macro && [regexp {^B_(DIN|ADDR)} [[$load getMTerm] getName]]} {
                     $group removeInst $cell
                     incr freed
                     break
@@ -21,5 +23,5 @@ foreach macro $macros {
             }
         }
     }
-    puts "[$macro getName]: $freed write-data registers left free"
+    puts "[$macro getName]: $freed write registers left free"
 }
