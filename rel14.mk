@@ -87,3 +87,11 @@ handoff: rel14-designs
 
 handoff-1.4: rel14-designs
 	$(MAKE) GRADE=150b handoff-levels HANDOFF=$(BUILD)/handoff-1.4
+
+# release 1.4's layout pictures of the documents, with the spare cells marked
+.PHONY: rel14-pictures
+rel14-pictures: doc/layout_150b.png doc/ra_lane_150b.png
+doc/layout_150b.png: $(REL14)/final_spares.png
+	convert $< -resize 892x $@
+doc/ra_lane_150b.png: $(REL14_LANE)/final_spares.png
+	convert $< -resize 450x $@
