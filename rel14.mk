@@ -95,3 +95,17 @@ doc/layout_150b.png: $(REL14)/final_spares.png
 	convert $< -resize 892x $@
 doc/ra_lane_150b.png: $(REL14_LANE)/final_spares.png
 	convert $< -resize 450x $@
+
+# the kit's extra and density DRC rules on release 1.4's levels, each in a sign-off run of its own
+.PHONY: drc-extra-rel14-lane drc-extra-rel14-top drc-density-rel14-lane drc-density-rel14-top
+drc-extra-rel14-lane: $(REL14_LANE)/final.gds
+	$(call drc_extra,ra_lane_150b,$(REL14_LANE)/drc-extra,$(SIGNOFF_OUT)/ra_lane_150b-drc-extra)
+
+drc-extra-rel14-top: $(REL14)/final.gds
+	$(call drc_extra,lewes_ra_150b,$(REL14)/drc-extra,$(SIGNOFF_OUT)/lewes_ra_150b-drc-extra)
+
+drc-density-rel14-lane: $(REL14_LANE)/final.gds
+	$(call drc_density,ra_lane_150b,$(REL14_LANE)/drc-density,$(SIGNOFF_OUT)/ra_lane_150b-drc-density)
+
+drc-density-rel14-top: $(REL14)/final.gds
+	$(call drc_density,lewes_ra_150b,$(REL14)/drc-density,$(SIGNOFF_OUT)/lewes_ra_150b-drc-density)
