@@ -295,3 +295,71 @@ Each case below names the run or test that covers it.
        another net of the same value, a complement, or a tie on the driving
        gate serves. The route runs with the held layers' tracks taken away.
      - sign-off ``frozen`` (layers), ``make rel13-masks``, runs 013 and 014
+
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels of the grade afresh, with each lane macro
+written only where its word changes. Its plan was reviewed in one pass on
+ordinary operation, mode changes and budgets, read against the released RTL,
+specification, power records and the SRAM's typical Liberty. Each case below
+names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The top's ``power_mw`` is its own cells (about 25.1 mW) and four times
+       the lane's own run. With the lane 10% below release 1.3 (26.9 mW) the
+       top comes to 132.7 mW, 8.3% below, and misses 130.2 mW. A fresh sparse
+       cell changes three or four of the four words, so the saving rests on
+       covered fails and fails for killed devices.
+     - high
+     - The lane's goal is derived from the top's, at most 26.2 mW, and both
+       configurations hold ``power_mw`` as a goal. The words changed per fail
+       over the full-load window are counted by the model before layout.
+     - sign-off ``goals`` of ``ra_lane_150b`` and ``lewes_ra_150b``, the
+       window counts of ``+test=workload``, run 015
+   * - B2
+     - A device with one spare row and no spare column. Its first fail on
+       row 5 promotes the row and allocates a record in macro 0, and the
+       retest step that follows changes nothing. Enables taken from the last
+       step alone write no word, the promotion is lost, and a later fail on
+       row 6 promotes again instead of killing.
+     - high
+     - The compare reads ``before_4``, the operand of the fail's own step,
+       which the retest steps leave alone, so the words written are those
+       changed over all the steps.
+     - the macro checker in ``+test=rules,killed`` (a promotion followed by
+       its kill), ``make rel14-write-faults`` (``last_retest_step``)
+   * - B3
+     - ``CFG_DEVICE`` and the clear of the initialization load no operand. A
+       compare after L4 then meets another device's stale context, and a
+       device configured again after a must-repair column keeps the column,
+       since the fresh context's zero words equal the stale zeros.
+     - high
+     - Both always write all four words. Only fails and the sweep's clears
+       may skip a word, compared with the operand that the bypass selects.
+     - ``+test=config`` (a must-repair column configured again and failed on
+       that column), ``+test=resets`` and ``+test=mbist,flag`` (sweeps after
+       a core reset in mid-traffic and after an aborted memory test),
+       ``make rel14-write-faults`` (``config_word_skipped``,
+       ``clear_word_skipped``, ``stale_operand``)
+   * - B4
+     - A mutant that forces a write enable to the commit, or removes a read
+       suppression, changes nothing at the ports, so it survives the locked
+       bench, and the lane stands one above its bar.
+     - medium
+     - Release 1.4's bench patch checks each lane macro's read and write
+       enables and write data, cycle by cycle, against the model's
+       operations. The bench may not reach inside the design, so the
+       configurations name a model of the macro that reports its pins to the
+       bench.
+     - sign-off ``bench`` and ``mutants`` of both levels, ``make
+       rel14-write-faults``, run 015

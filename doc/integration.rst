@@ -805,6 +805,45 @@ cells, the scan chains (the flag's flop is in none), the flat insertion
 delay (3.391 ns) and skew (0.655 ns), the port budgets and the constraints by
 mode.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a rev B of the 150 MHz grade: both levels are laid out
+afresh on new base layers, with release 1.3's function in the RTL. It
+replaces releases 1.2 and 1.3 in the same place of the chip and is signed off
+in run 015 on a working build. For the integrator the following changes.
+
+* ``IDCODE`` reads ``32'h30A01001`` (version 3).
+* Each lane macro is written only when its own word of a context changes, so
+  a fail that changes nothing writes no macro. At full load the block draws
+  116.4 mW at the typical corner against 146.9 mW in release 1.3 (own power
+  table of run 015), and the sign-off figure of the top is 114.42 mW against
+  144.754 mW.
+* The memory test flag of ``END`` bit 47 is an ordinary register of the
+  results unit, ``u_results.test_ran``, on the free-running ``clk`` and in
+  scan chain 3. No functional flop stands outside the chains.
+* The views of both levels (GDS, LEF, Liberty at three corners, netlists,
+  SPEF and constraints) are new. At sign-off the lane has +0.181 ns of setup
+  slack and +0.074 ns of hold, and the top +0.326 ns and +0.069 ns; flat, on
+  the kit's cell library, +0.097 ns of setup and +0.066 ns of hold (run 015).
+* The clock trees are new. Each lane macro is clocked ahead of its read-data
+  registers, and the top buffers each lane's clock pin so that the lanes'
+  flops meet the spine's. Flat, at the slow corner, the insertion delay is at
+  most 3.371 ns and the spread between late arrivals 0.415 ns (release 1.3:
+  3.391 and 0.655 ns). Between the earliest early and the latest late
+  arrival, with both derates, it is 0.764 ns at the slow corner, 0.504 ns at
+  the typical and 0.371 ns at the fast one.
+* The scan chains are stitched again. Each lane's two chains hold 784 flops,
+  and the top's own segments of chains 0 to 8 hold 709, 709, 708, 710, 709,
+  708, 709, 715 and 94 flops, with the lane segments as before.
+* Spare groups stand as in release 1.2: 13 in each lane (1.74% of its logic
+  cells) and 65 in the spine (2.50%).
+
+The following stay as in release 1.3: the function at the ports, the ``END``
+word, the ports, every pin's shape, layer and place, the pin order, the
+outline, the supply taps and rails, the lanes' outline and place, the port
+budgets and the constraints by mode.
+
 Known limits
 ------------
 

@@ -553,6 +553,119 @@ outputs on the RTL and the final netlist (``tests/reset/flag_probe.sv``), and
 fails when the flag has no reset (``make flag-probe-bad-input``). On the
 synthesized netlist it checks the outputs alone.
 
+Release 1.4
+-----------
+
+Release 1.4's bench is the locked bench with ``eco/02`` and ``eco/04``, as in
+release 1.3, and two patches of its own, which ``make rel14-sources`` applies
+in the release's copy. It keeps twelve runs.
+
+``eco/06_bench_sweep_timing.patch`` replaces the search of the memory test
+flag's window. The interface specification gives the edge that sends the
+``END`` word, the 270th after the edge that accepts ``END_TEST`` when the
+block is otherwise quiet. The bench repeats one sweep with its run beginning
+266 to 273 cycles after ``END_TEST``. A run that begins before the 270th
+edge must be reported in the sweep's own ``END`` word, and any later run in
+the next one. The ``END`` word must also reach the host equally late in every
+trial and in a sweep with no run, within one ``host_clk`` cycle. Every sweep
+of release 1.3's and release 1.4's RTL took 186 ``host_clk`` cycles. The
+patch is applied to release 1.3's copies in ``make rel13-flag-faults`` too,
+which now catches all eleven planted faults, the flag set one cycle late
+included ("an ``END`` word sent 270 cycles after ``END_TEST`` puts it in the
+sweep's"). Release 1.3's sign-off bench stays as released.
+
+``eco/07_bench_revb.patch`` expects ``IDCODE`` ``32'h30A01001`` and checks
+every lane macro's accesses against the model. A bench may not reach inside
+the design (the sign-off design check fails with ``bench/inside``), so the
+patch adds a model of the macro, ``tb/ra_sram_access_model.sv``. It wraps the
+kit's behavioral core and reports each lane macro's port A enable and
+address, port B enable, address and data, and BIST enable at every clock
+edge to the bench's package. Both sign-off configurations of release 1.4
+name it as the macro's model, so the bench, coverage and mutant runs of the
+sign-off command all use it. The design description defines
+``LANE_MACRO_CHECKS``, and with it a run fails unless all sixteen lane macros
+report. The project's own simulations use the kit's model and leave the
+check out.
+
+The model logs every lane operation in order: each fail, ``CFG_DEVICE``,
+sweep read and clear, with the context before and after it in the
+specification's layout. The checks are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Access
+     - Rule checked
+   * - write
+     - belongs to the next operation that must write, at its address, on
+       exactly the macros whose word changes (all four for ``CFG_DEVICE``
+       and a clear), with the new words; an operation that changes nothing
+       writes nothing, and every expected write appears by the end of the
+       run
+   * - read
+     - all four macros at once, at an address with a fail or sweep read
+       outstanding, never at an address written on the same edge, and
+       missing only where an operation for the same context is at most four
+       ahead
+   * - memory test
+     - a lane is not checked from the edge at which its engine takes the
+       macros until the next core reset
+
+A killing fail shows only the state and spares at the ports. The checker
+therefore compares only those bits on a killing fail, requires a write of
+macro 0, and then follows what the lane wrote. Each power window prints
+every lane macro's writes and reads and the model's words changed per fail.
+
+The patch adds four cases inside existing runs: in ``rules,killed`` two
+devices that promote a line (one with a retest step that promotes) and are
+then killed, and a row record freed by a column's promotion that is
+allocated again one address bit away, which changes only bit 31 of macro 1;
+in ``config`` a device with a must-repair column configured again and failed
+on that column, before and after a kill; in ``resets`` a core reset in the
+middle of traffic followed by a sweep; and in ``mbist,flag`` an aborted
+memory test, a core reset and a sweep.
+
+``make rel14-write-faults`` plants seven faults of the write rule in copies of
+release 1.4's sources (``tests/cases/write_fault_*.patch``) and runs the
+bench of both levels through the sign-off command on each. The unpatched copy
+must pass first.
+
+.. list-table:: Planted faults of release 1.4
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Caught by
+   * - ``changed_word_not_written``, each compare reads bits 30:0
+     - ``rules,killed``, at both levels
+   * - ``unchanged_word_written``, macro 0 written at every commit
+     - every run
+   * - ``wrong_macro``, the enables of macros 0 and 1 swapped
+     - every run
+   * - ``config_word_skipped``, ``CFG_DEVICE`` compared
+     - every run
+   * - ``clear_word_skipped``, the clear of the initialization compared
+     - every run
+   * - ``last_retest_step``, the compare against the last retest step
+     - every run but ``idle`` and ``latency``
+   * - ``stale_operand``, the compare against the operand before the bypass
+     - every run but ``idle`` and ``latency``
+
+The first fault survived the bench at first, because no run changed bit 31 of
+a word alone. The case of the freed row record was added for it. A compare
+that ignored another single bit would still pass where no traffic changes
+that bit alone in its word, which the known weaknesses list.
+
+At sign-off (run 015) the lane's draw gives 28 of 30 over all modules (27
+with the top-level bench alone, which binds at a release) and 18 of 20 in
+control logic, and the top's 26 of 30 and 17 of 20, one more proved
+equivalent at each level. Two drawn mutants fall in the lines that release
+1.4 adds, bit 70 of ``before_4`` inverted and its load enable stuck at 1, and
+the bench catches both at each level. Coverage is
+98.93% of lines and 98.62% of branches in the lane, and 99.42% and 99.34% at
+the top.
+
 Coverage
 --------
 
@@ -644,3 +757,11 @@ The bench has the following known weaknesses.
   overlapped.
 * The lane's bench compares the lane's outputs in order but does not measure
   the lane's latency, and it checks ``idle`` with two edges of lag.
+* Release 1.4's macro checker matches reads to operations by address, not in
+  the exact pipeline slot, so a missing read passes wherever an operation for
+  the same context is up to four ahead. It does not check which words a
+  killing fail writes beyond macro 0, nor the distance from a read to its
+  write.
+* A compare of the write rule that ignored one bit other than bit 31 would
+  pass where no traffic changes that bit alone in its word. Only bit 31 of
+  macro 1 has a directed case, and one run catches that fault.

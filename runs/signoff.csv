@@ -50,6 +50,23 @@ lewes_ra_150_eco,setup_slack_ns,0.294874
 lewes_ra_150_eco,synth_cells,18118
 lewes_ra_150_eco,timed_endpoints,43455
 lewes_ra_150_eco,wire_length_um,2.66881e+06
+lewes_ra_150b,bench_fails_per_kcycle,2000
+lewes_ra_150b,bench_kill_latency_cycles,11
+lewes_ra_150b,bench_window_from_ns,17833
+lewes_ra_150b,bench_window_to_ns,44497
+lewes_ra_150b,cell_area_um2,602355
+lewes_ra_150b,core_area_um2,4.84581e+06
+lewes_ra_150b,die_area_um2,4.89829e+06
+lewes_ra_150b,excepted_endpoints,3406
+lewes_ra_150b,exceptions,21
+lewes_ra_150b,hold_slack_ns,0.068781
+lewes_ra_150b,max_delays_ns,106.666
+lewes_ra_150b,period_ns,6.666
+lewes_ra_150b,power_mw,114.417
+lewes_ra_150b,setup_slack_ns,0.326255
+lewes_ra_150b,synth_cells,18083
+lewes_ra_150b,timed_endpoints,43458
+lewes_ra_150b,wire_length_um,2.72478e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
@@ -101,3 +118,20 @@ ra_lane_150,setup_slack_ns,0.182282
 ra_lane_150,synth_cells,4799
 ra_lane_150,timed_endpoints,10500
 ra_lane_150,wire_length_um,696504
+ra_lane_150b,bench_fails_per_kcycle,2000
+ra_lane_150b,bench_kill_latency_cycles,11
+ra_lane_150b,bench_window_from_ns,17833
+ra_lane_150b,bench_window_to_ns,44497
+ra_lane_150b,cell_area_um2,169309
+ra_lane_150b,core_area_um2,625311
+ra_lane_150b,die_area_um2,646478
+ra_lane_150b,excepted_endpoints,210
+ra_lane_150b,exceptions,9
+ra_lane_150b,hold_slack_ns,0.074095
+ra_lane_150b,max_delays_ns,40.666
+ra_lane_150b,period_ns,6.666
+ra_lane_150b,power_mw,22.3761
+ra_lane_150b,setup_slack_ns,0.180595
+ra_lane_150b,synth_cells,5132
+ra_lane_150b,timed_endpoints,11261
+ra_lane_150b,wire_length_um,729857
