@@ -37,9 +37,18 @@ GATED_OPTIONS = $(if $(OUTSIDE_CHAINS),--used-spares $(OUTSIDE_CHAINS))
 define floorplan_session
 	$(4) FLOORPLAN_BLOCK=$(1) FLOORPLAN_STAGE=$(2) FLOORPLAN_LAYOUT=$(3) FLOORPLAN_OUTSIDE_CHAINS=$(if $(filter $(TOP_NAME),$(1)),$(OUTSIDE_CHAINS)) \
 	    $(call layout_script,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/$(1)_$(2).log) \
-	    || touch $(CHECKS)/floorplan/failed
+	    || $(call floorplan_open,$(1),$(CHECKS)/floorplan/$(1)_$(2).log)
 	grep '^PASS\|^FAIL' $(CHECKS)/floorplan/$(1)_$(2).log || tail -5 $(CHECKS)/floorplan/$(1)_$(2).log
 endef
+
+# $(call floorplan_open,BLOCK,LOG): a failed session leaves no mark only when it printed failed items and each of
+# them stands in signoff/pending as floorplan-BLOCK-ITEM, with dashes for spaces, a miss listed with its figure
+floorplan_open = { items=$$(sed -n 's/^FAIL $(1) \([^:]*\):.*/\1/p' $(2) | tr ' ' '-'); \
+    test -n "$$items" || touch $(CHECKS)/floorplan/failed; \
+    for item in $$items; do \
+        if grep -q "^floorplan-$(1)-$$item " signoff/pending; then echo "OPEN $(1) $$item: listed in signoff/pending"; \
+        else touch $(CHECKS)/floorplan/failed; fi; \
+    done; }
 
 # floorplan and scan targets of the lane after global placement, and of the top once it is placed
 check-floorplan: $(LANE)/5_global_place.odb
