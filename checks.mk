@@ -335,12 +335,13 @@ POWER_RUN ?= run $(lastword $(shell awk -F, '$$3 ~ /^sign-off/ {print $$1}' runs
 # the IR maps under doc/, named by level and rail
 IR_PICTURE ?= ir_{block}_{rail}.png
 TOP_LIMITS ?= signoff/lewes_ra.limits.toml
+LANE_LIMITS ?= signoff/$(LANE_NAME).limits.toml
 SIGNOFF_PARASITICS := parasitics/typ_1p20V_25C.spef
 TYPICAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TABLE = python3 scripts/power_table.py --run "$(POWER_RUN)" --reports $(POWER_REPORT)/reports \
     --period-ns $(CONSTRAINED_PERIOD_NS) \
     --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib) \
-    --top-signoff $(TOP_SIGNOFF) --lane-limits signoff/$(LANE_NAME).limits.toml --top-limits $(TOP_LIMITS)
+    --top-signoff $(TOP_SIGNOFF) --lane-limits $(LANE_LIMITS) --top-limits $(TOP_LIMITS)
 
 .PHONY: power-report power-report-bad-input
 

@@ -7,7 +7,8 @@ REL14_CHECKS = GRADE=150b SIM_SOURCES=$(REL14_SRC) DESIGN_DESCRIPTION=$(REL14)/d
     SIM_CHECKS=$(REL14)/sim-checks WORST_PATHS=$(REL14)/worst-paths ANTENNA_STRICT=$(REL14)/antenna-strict \
     SPARES_LANE_LAYOUT=$(REL14_LANE)/final.def SPARES_TOP_LAYOUT=$(REL14)/final.def \
     SPARES_LANE_LEF=$(REL14_LANE)/ra_lane.lef POWER_RUN="$(REL14_POWER_RUN)" \
-    TOP_LIMITS=signoff/lewes_ra_150.limits.toml IR_PICTURE='ir_{block}_150b_{rail}.png' \
+    TOP_LIMITS=signoff/lewes_ra_150.limits.toml LANE_LIMITS=signoff/ra_lane_150.limits.toml \
+    IR_PICTURE='ir_{block}_150b_{rail}.png' \
     FLAG_STATE_rtl=$(REL14_FLAG_RTL) 'FLAG_STATE_synth=$(REL14_FLAG_NETLIST)' 'FLAG_STATE_final=$(REL14_FLAG_NETLIST)' \
     FLAG_PROBE_SOURCES=$(REL14_SRC) FLAG_PROBE_DESIGN=$(REL14)/design.json FLAG_PROBE_RTL=$(REL14_FLAG_RTL) \
     FLAG_PROBE_LANE_SYNTH=$(REL14_LANE)/1_synth.v FLAG_PROBE_TOP_SYNTH=$(REL14)/1_synth.v \
@@ -17,11 +18,6 @@ REL14_CHECKS = GRADE=150b SIM_SOURCES=$(REL14_SRC) DESIGN_DESCRIPTION=$(REL14)/d
 REL14_FLAG_RTL := lewes_ra_reset_x_tb.dut.u_results.test_ran
 REL14_FLAG_NETLIST := lewes_ra_reset_x_tb.dut.\u_results.test_ran
 
-# The rev B levels have no limits of their own, since their configurations include the grade's, so the power
-# table is given the lane's limits file again; it takes the last one that it is given.
-ifeq ($(GRADE),150b)
-POWER_TABLE += --lane-limits signoff/ra_lane_150.limits.toml
-endif
 
 .PHONY: signoff-scripts-rel14
 signoff-scripts-rel14: rel14-designs
