@@ -261,8 +261,12 @@ Each case below names the run or test that covers it.
        time across the window that holds the edge. Each run must be reported
        in exactly one of the two words, and the report must move once.
        Planted faults with clear winning, and with the word taking the new
-       flag, are caught. A flag set one cycle late is not caught.
-     - ``+test=mbist,flag``, ``make rel13-flag-faults`` (10 of 11 caught)
+       flag, are caught. A flag set one cycle late is caught only once
+       the bench predicts the edge from the specification's sweep timing,
+       as release 1.4's ``eco/06`` does.
+     - ``+test=mbist,flag``, ``make rel13-flag-faults`` (10 of 11 caught
+       with release 1.3's bench, 11 of 11 with release 1.4's ``eco/06``,
+       run 015)
    * - M3
      - The flag flop's clock. On the trunk or a unit clock gate's input it
        arrives about 0.4 ns early against the spine's flops. On the fail

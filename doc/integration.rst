@@ -836,8 +836,8 @@ in run 015 on a working build. For the integrator the following changes.
 * The scan chains are stitched again. Each lane's two chains hold 784 flops,
   and the top's own segments of chains 0 to 8 hold 709, 709, 708, 710, 709,
   708, 709, 715 and 94 flops, with the lane segments as before.
-* Spare groups stand as in release 1.2: 13 in each lane (1.74% of its logic
-  cells) and 65 in the spine (2.50%).
+* Spare groups stand as in release 1.2: 13 in each lane (1.78% of its logic
+  cells) and 65 in the spine (2.51%).
 
 The following stay as in release 1.3: the function at the ports, the ``END``
 word, the ports, every pin's shape, layer and place, the pin order, the

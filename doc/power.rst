@@ -532,6 +532,101 @@ and top added, is 0.516% on ``VDD`` and 0.494% on ``VSS`` (run 014, ``make
 signoff-scripts-rel13``). The top's maps are ``doc/ir_lewes_ra_13_vdd.png``
 and ``doc/ir_lewes_ra_13_vss.png``.
 
+Release 1.4
+-----------
+
+Release 1.4 writes each lane macro only where its word changes. At full load
+73% of the fails change no word, since they are covered or fall on a killed
+device, and each lane macro is written by 9 to 28% of the operations that
+read it. The lanes' macros draw 41.68 mW at full load against 73.4 mW in
+release 1.2, and the block 116.36 mW against 146.9 mW in release 1.3, at the
+typical corner. The operand register beside the merge stage and the word
+compares add about 0.4 mW a lane. The sign-off command's own analysis gives
+22.38 mW for the lane and 114.42 mW for the top (run 015).
+
+.. list-table:: Power at the typical corner, clk 6.666 ns (run 015)
+   :header-rows: 1
+   :widths: 12 16 16 12 12 12 12
+
+   * - Workload
+     - Level
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - idle
+     - top level
+     - 0.338
+     - 1.888
+     - 0.000
+     - 0.008
+     - 2.234
+   * -
+     - four lanes
+     - 0.316
+     - 0.563
+     - 0.000
+     - 0.011
+     - 0.890
+   * -
+     - ``lewes_ra``
+     - 0.653
+     - 2.452
+     - 0.000
+     - 0.019
+     - 3.124
+   * - partial
+     - top level
+     - 6.306
+     - 5.562
+     - 0.864
+     - 0.008
+     - 12.740
+   * -
+     - four lanes
+     - 8.713
+     - 4.913
+     - 11.754
+     - 0.011
+     - 25.390
+   * -
+     - ``lewes_ra``
+     - 15.019
+     - 10.474
+     - 12.618
+     - 0.019
+     - 38.130
+   * - full load
+     - top level
+     - 17.263
+     - 6.664
+     - 1.323
+     - 0.008
+     - 25.258
+   * -
+     - four lanes
+     - 31.945
+     - 17.469
+     - 41.682
+     - 0.011
+     - 91.106
+   * -
+     - ``lewes_ra``
+     - 49.208
+     - 24.133
+     - 43.004
+     - 0.019
+     - 116.364
+
+The standard-cell shares are 4.3% idle and 34.8% at partial load, against
+73.36 mW of standard cells at full load, and the gated share is 98.7% flat.
+Written by ``make signoff-scripts-rel14`` (run 015). The drop at 1.25 times
+the new full load, lane and top added, is 0.530% on ``VDD`` and 0.464% on
+``VSS``. At full load the lane's worst drop is 0.215% and the top's 0.208%.
+The maps are ``doc/ir_ra_lane_150b_vdd.png``, ``doc/ir_ra_lane_150b_vss.png``,
+``doc/ir_lewes_ra_150b_vdd.png`` and ``doc/ir_lewes_ra_150b_vss.png``.
+
 What the figures leave out
 --------------------------
 

@@ -535,7 +535,8 @@ first.
    * - ``start_level``, the flag set while ``start`` is high
      - every run, since ``start`` comes out of reset high
    * - ``start_seen_rise``, the flag set one cycle late
-     - missed
+     - missed by release 1.3's bench; ``mbist,flag`` with release 1.4's
+       ``eco/06``
    * - ``old_idcode``
      - ``resets``, ``mbist,flag`` and both ``random`` seeds
    * - ``unit_clock``, the flag on the gated results clock
@@ -543,15 +544,19 @@ first.
    * - ``clear_any_word``, every word clears the flag
      - ``mbist,flag``
 
-The flag set one cycle late moves the window's boundary by one cycle. The
-bench cannot tell that from an ``END`` word that leaves one cycle
-later, since it cannot see the edge that sends the word. The miss is listed,
-and the target fails on it.
+The flag set one cycle late moves the window's boundary by one cycle. Release
+1.3's bench cannot tell that from an ``END`` word that leaves one cycle later,
+since it cannot see the edge that sends the word. ``make rel13-flag-faults``
+now runs each copy with release 1.4's ``eco/06``, which predicts that edge
+from the specification, and catches all eleven faults (run 015). Release
+1.3's sign-off bench is unchanged.
 
 The four-state reset check samples the flag register with the control
 outputs on the RTL and the final netlist (``tests/reset/flag_probe.sv``), and
-fails when the flag has no reset (``make flag-probe-bad-input``). On the
-synthesized netlist it checks the outputs alone.
+fails when the flag has no reset (``make flag-probe-bad-input``). From run
+015 it samples the flag on the synthesized netlists too, by its escaped name,
+and fails on a copy of that netlist whose flag has its reset tied off
+(``make flag-probe-bad-synth``), for release 1.3 and release 1.4.
 
 Release 1.4
 -----------
