@@ -329,7 +329,9 @@ that stands in ``signoff/pending`` as open, and fails again when the row is
 renamed (checked on this build). CI first stopped on the same item.
 
 The kit's extra DRC rules gave no marker on the lane (9 minutes at two cores,
-``make drc-extra-rel14-lane``).
+``make drc-extra-rel14-lane``) or on the top (46 minutes at three cores, ``make
+drc-extra-rel14-top``), each through the sign-off command's DRC alone on the
+working build's GDS.
 
 Planted faults and the flag's faults
 ------------------------------------
