@@ -810,8 +810,9 @@ Changes in release 1.4
 
 Release 1.4 is a rev B of the 150 MHz grade: both levels are laid out
 afresh on new base layers, with release 1.3's function in the RTL. It
-replaces releases 1.2 and 1.3 in the same place of the chip and is signed off
-in run 015 on a working build. For the integrator the following changes.
+replaces releases 1.2 and 1.3 in the same place of the chip, and is signed
+off in run 016 from a clean checkout of a308b59 (its layout and trials are
+run 015). For the integrator the following changes.
 
 * ``IDCODE`` reads ``32'h30A01001`` (version 3).
 * Each lane macro is written only when its own word of a context changes, so
