@@ -7,15 +7,12 @@
 REL14_LANE := $(BUILD)/ra_lane_150b
 REL14_PATCHES := eco/05_lane_write_enables_idcode.patch eco/06_bench_sweep_timing.patch eco/07_bench_revb.patch
 
-# runs of the bench beyond release 1.3's, by name, each added to both design descriptions as +test=NAME
-REL14_BENCH_RUNS :=
-
 .PHONY: rel14 rel14-lane rel14-sources rel14-designs
 
 # release 1.3's patched copy with the release's own patches
 # Release 1.3's copy follows release 1.1's, so the digest takes both copies' digests.
 $(REL14)/src.sha256: $(REL14_PATCHES) $(ECO)/src.sha256 $(REL13)/src.sha256 FORCE
-	$(call digest,$(REL14_BENCH_RUNS))
+	$(call digest)
 $(REL14)/design.json: $(REL14)/src.sha256 $(REL13)/design.json
 	rm -rf $(REL14_SRC)
 	mkdir -p $(REL14_SRC)
@@ -23,8 +20,7 @@ $(REL14)/design.json: $(REL14)/src.sha256 $(REL13)/design.json
 	for patch in $(REL14_PATCHES); do patch -s -p1 -d $(REL14_SRC) < $$patch; done
 	sed -e 's|"rtl/|"$(REL14_SRC)/rtl/|; s|"tb/|"$(REL14_SRC)/tb/|' \
 	    -e 's|"period_ns": 7.518|"period_ns": $(GRADE_PERIOD)|; s|"target_ns": 7.518|"target_ns": $(GRADE_PERIOD)|' \
-	    -e 's|"constraints/lewes_ra/|"constraints/lewes_ra_150b/|' $(REL14_SRC)/design.json \
-	    | python3 -c '$(REL14_ADD_RUNS)' $(REL14_BENCH_RUNS) > $@.new
+	    -e 's|"constraints/lewes_ra/|"constraints/lewes_ra_150b/|' $(REL14_SRC)/design.json > $@.new
 	grep -q '"period_ns": $(GRADE_PERIOD)' $@.new
 	grep -q '"+test=mbist,flag"' $@.new
 	mv $@.new $@
@@ -33,10 +29,8 @@ rel14-sources: $(REL14)/design.json
 
 $(REL14_RTL): $(REL14)/design.json
 
-# The bench runs of both levels are those of the top's description, release 1.3's and the runs named above, and so
-# are its defines, which turn on the check of the lane macros' enables.
-REL14_ADD_RUNS := import json, sys; design = json.load(sys.stdin); \
-    design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[1:]]; print(json.dumps(design, indent=2))
+# The lane's bench runs are those of the top's description, and so are its defines, which turn on the check of the
+# lane macros' enables.
 REL14_TAKE_RUNS := import json, sys; design = json.load(sys.stdin); top = json.load(open(sys.argv[1]))["bench"]; \
     design["bench"]["plusargs"] = top["plusargs"]; design["bench"]["defines"] = top["defines"]; \
     print(json.dumps(design, indent=2))
@@ -72,13 +66,10 @@ signoff-rel14-levels:
 	    --out $(SIGNOFF_OUT)/lewes_ra_150b || status=1; \
 	exit $$status
 
-# the spare check on release 1.4's final layouts, with results of its own
-REL14_SPARE_SETTINGS = GRADE=150b CHECKS=$(REL14)/scripts SPARES_LANE_LAYOUT=$(REL14_LANE)/final.def \
-    SPARES_TOP_LAYOUT=$(REL14)/final.def SPARES_LANE_LEF=$(REL14_LANE)/ra_lane.lef
-
+# the spare check on release 1.4's final layouts, with the settings of its own scripts (rel14_checks.mk)
 .PHONY: check-spares-rel14
 check-spares-rel14: rel14-designs
-	$(MAKE) check-spares $(REL14_SPARE_SETTINGS)
+	$(MAKE) check-spares $(REL14_CHECKS)
 
 # hand-off views of release 1.4, both levels of rev B, which make handoff writes into build/handoff
 .PHONY: handoff handoff-1.4

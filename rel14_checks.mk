@@ -18,7 +18,6 @@ REL14_CHECKS = GRADE=150b SIM_SOURCES=$(REL14_SRC) DESIGN_DESCRIPTION=$(REL14)/d
 REL14_FLAG_RTL := lewes_ra_reset_x_tb.dut.u_results.test_ran
 REL14_FLAG_NETLIST := lewes_ra_reset_x_tb.dut.\u_results.test_ran
 
-
 .PHONY: signoff-scripts-rel14
 signoff-scripts-rel14: rel14-designs
 	$(MAKE) -k signoff-scripts check-spares check-spares-bad-inputs flag-probe-bad-input flag-probe-bad-synth \
