@@ -29,14 +29,21 @@ REL14 := $(BUILD)/lewes_ra_150b
 REL14_SRC := $(REL14)/src
 REL14_RTL := $(addprefix $(REL14_SRC)/,$(RTL))
 
+# release 1.5's sources: a copy of release 1.4's patched sources with the patches of release 1.5 applied (rel15.mk)
+REL15 := $(BUILD)/lewes_ra_150b2
+REL15_SRC := $(REL15)/src
+REL15_RTL := $(addprefix $(REL15_SRC)/,$(RTL))
+
 # The 150 MHz grade (release 1.2) builds both levels afresh from release 1.1's sources, in folders, flow settings
 # and constraints of their own: make GRADE=150 runs the targets of this file on it (grade.mk). Its rev B
 # (release 1.4) does the same from release 1.4's sources with GRADE=150b (rel14.mk), and its settings and
-# constraints take those of the grade that it revises.
+# constraints take those of the grade that it revises. Its second database (release 1.5) runs with GRADE=150b2
+# from release 1.5's sources (rel15.mk), and takes the settings of both.
 GRADE ?=
 GRADE_SOURCES_150 := $(ECO_RTL)
 GRADE_SOURCES_150b := $(REL14_RTL)
-GRADE_BASE := $(if $(filter 150b,$(GRADE)),150)
+GRADE_SOURCES_150b2 := $(REL15_RTL)
+GRADE_BASE := $(if $(filter 150b,$(GRADE)),150,$(if $(filter 150b2,$(GRADE)),150 150b))
 LANE_NAME := ra_lane$(if $(GRADE),_$(GRADE))
 TOP_NAME := lewes_ra$(if $(GRADE),_$(GRADE))
 LANE_SOURCES ?= $(if $(GRADE),$(GRADE_SOURCES_$(GRADE)),$(RTL))
@@ -44,16 +51,17 @@ TOP_SOURCES ?= $(if $(GRADE),$(GRADE_SOURCES_$(GRADE)),$(RTL))
 LANE_SDC ?= constraints/$(LANE_NAME)/func.sdc
 TOP_SDC ?= constraints/$(TOP_NAME)/func.sdc
 LANE_CONSTRAINTS := $(wildcard constraints/$(LANE_NAME)/*.sdc) \
-    $(if $(GRADE_BASE),$(wildcard constraints/ra_lane_$(GRADE_BASE)/*.sdc)) \
+    $(foreach base,$(GRADE_BASE),$(wildcard constraints/ra_lane_$(base)/*.sdc)) \
     $(if $(GRADE),$(wildcard constraints/ra_lane/*.sdc))
 TOP_CONSTRAINTS := $(wildcard constraints/$(TOP_NAME)/*.sdc) \
-    $(if $(GRADE_BASE),$(wildcard constraints/lewes_ra_$(GRADE_BASE)/*.sdc)) \
+    $(foreach base,$(GRADE_BASE),$(wildcard constraints/lewes_ra_$(base)/*.sdc)) \
     $(if $(GRADE),$(wildcard constraints/lewes_ra/*.sdc))
 LANE := $(BUILD)/$(LANE_NAME)
 TOP := $(BUILD)/$(TOP_NAME)
 FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl $(if $(GRADE),$(sort $(wildcard flow/lib/grade.tcl flow/lib/spares.tcl \
+    $(if $(filter 150b2,$(GRADE)),flow/lib/via_resistance.tcl) \
     flow/ra_lane/*.tcl flow/lewes_ra/*.tcl \
-    $(if $(GRADE_BASE),flow/ra_lane_$(GRADE_BASE)/*.tcl flow/lewes_ra_$(GRADE_BASE)/*.tcl))))
+    $(foreach base,$(GRADE_BASE),flow/ra_lane_$(base)/*.tcl flow/lewes_ra_$(base)/*.tcl))))
 
 .PHONY: all lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place lane-clock \
     lane-global-route lane-route lane-final lane-gds lane-abstract top-synth top-floorplan top-scan top-pdn \
@@ -267,6 +275,7 @@ include rel13.mk
 include flag_faults.mk
 include rel14.mk
 include rel14_checks.mk
+include rel15.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures

@@ -71,11 +71,8 @@ signoff-rel14-levels:
 check-spares-rel14: rel14-designs
 	$(MAKE) check-spares $(REL14_CHECKS)
 
-# hand-off views of release 1.4, both levels of rev B, which make handoff writes into build/handoff
-.PHONY: handoff handoff-1.4
-handoff: rel14-designs
-	$(MAKE) GRADE=150b handoff-levels
-
+# hand-off views of release 1.4, both levels of rev B; make handoff writes release 1.5's (rel15.mk)
+.PHONY: handoff-1.4
 handoff-1.4: rel14-designs
 	$(MAKE) GRADE=150b handoff-levels HANDOFF=$(BUILD)/handoff-1.4
 

@@ -55,9 +55,10 @@ check-spares-bad-inputs: $(SPARES_LANE_LAYOUT) $(SPARES_TOP_LAYOUT) $(SPARES_LAN
 	$(call spares_faults,ra_lane,$(SPARES_LANE_LAYOUT),$(SPARES_LANE_LEFS))
 	$(call spares_faults,lewes_ra,$(SPARES_TOP_LAYOUT),$(SPARES_TOP_LEFS))
 
-# the final layouts with the spare cells highlighted, of the grade and of its rev B (release 1.4)
+# the final layouts with the spare cells highlighted, of the grade and of its rev B (releases 1.4 and 1.5)
 SPARES_PICTURES := $(BUILD)/ra_lane_150/final_spares.png $(BUILD)/lewes_ra_150/final_spares.png
 REL14_SPARES_PICTURES := $(BUILD)/ra_lane_150b/final_spares.png $(BUILD)/lewes_ra_150b/final_spares.png
+REL15_SPARES_PICTURES := $(BUILD)/ra_lane_150b2/final_spares.png $(BUILD)/lewes_ra_150b2/final_spares.png
 
 spares-pictures: $(SPARES_PICTURES)
 
@@ -69,7 +70,11 @@ $(BUILD)/ra_lane_150b/final_spares.png: SPARES_PICTURE_RESOLUTION := 0.5
 $(BUILD)/lewes_ra_150b/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
 $(BUILD)/lewes_ra_150b/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150b/ra_lane.lef
 $(BUILD)/lewes_ra_150b/final_spares.png: $(BUILD)/ra_lane_150b/ra_lane.lef
-$(SPARES_PICTURES) $(REL14_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
+$(BUILD)/ra_lane_150b2/final_spares.png: SPARES_PICTURE_RESOLUTION := 0.5
+$(BUILD)/lewes_ra_150b2/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
+$(BUILD)/lewes_ra_150b2/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150b2/ra_lane.lef
+$(BUILD)/lewes_ra_150b2/final_spares.png: $(BUILD)/ra_lane_150b2/ra_lane.lef
+$(SPARES_PICTURES) $(REL14_SPARES_PICTURES) $(REL15_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
     flow/lib/spares_picture.tcl flow/lib/picture_layout.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=$(SPARES_PICTURE_RESOLUTION) \
 	PICTURE_LEFS="$(SPARES_PICTURE_LEFS)" openroad -exit -no_init -threads $(THREADS) flow/lib/spares_picture.tcl \

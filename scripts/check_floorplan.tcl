@@ -14,8 +14,9 @@ if {[info exists ::env(FLOORPLAN_OUTSIDE_CHAINS)] && $::env(FLOORPLAN_OUTSIDE_CH
     }
     close $stream
 }
-# a grade's settings (ra_lane_150) and its revision's (ra_lane_150b) belong to the level that the name starts with
-set level [regsub {_[0-9]+[a-z]?$} $block_name ""]
+# a grade's settings (ra_lane_150) and its revisions' (ra_lane_150b, ra_lane_150b2) belong to the level that the
+# name starts with
+set level [regsub {_[0-9]+([a-z][0-9]*)?$} $block_name ""]
 set stage $::env(FLOORPLAN_STAGE)
 set layout $::env(FLOORPLAN_LAYOUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,0 +1,2 @@
+# scan shift of release 1.5, as in release 1.4
+source constraints/ra_lane_150b/shift.sdc
