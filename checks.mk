@@ -707,14 +707,19 @@ $(ANTENNA_STRICT)/bad-input.failed: $(ANTENNA_STRICT)/strict.drc tests/cases/ant
 antenna-strict-bad-input: $(ANTENNA_STRICT)/bad-input.failed
 
 # memory BIST at speed on the final netlists, through the TAP
-# One run has no fault and each other run one stuck-at pin fault from the list. Every macro takes a fault model
-# of its own library around the kit's model, which the bench's configuration binds. A run that fails to start,
-# crashes or reads a wrong status still leaves its time file, and the summary fails on it.
+# One run has no fault and each other run one fault from the list, a stuck-at pin fault or, in release 1.5's
+# list, a coupling fault. Every macro takes a fault model of its own library around the kit's model, which the
+# bench's configuration binds. A run that fails to start, crashes or reads a wrong status still leaves its time
+# file, and the summary fails on it.
+# MBIST_VIEW=rtl runs the same list on the RTL of the sources in use (SIM_SOURCES) in place of the netlists, for
+# faults planted in the RTL.
 MBIST := $(SIM_CHECKS)/mbist
-MBIST_FAULTS := tests/cases/mbist_faults.txt
+MBIST_FAULTS ?= tests/cases/mbist_faults.txt
 MBIST_BENCH := tests/mbist/sram_fault_model.sv tests/mbist/lewes_ra_mbist_tb.sv
+MBIST_VIEW ?= final
+MBIST_DESIGN := $(if $(filter rtl,$(MBIST_VIEW)),$(SIM_RTL),$(NETLISTS))
 MBIST_FILES := $(call simulation_library,fault) tests/mbist/sram_fault_model.sv $(call simulation_library,work) \
-    $(NETLISTS) tests/mbist/lewes_ra_mbist_tb.sv
+    $(MBIST_DESIGN) tests/mbist/lewes_ra_mbist_tb.sv
 MBIST_RUNS := $(shell awk '!/^\#/ && NF { print $$1 }' $(MBIST_FAULTS))
 MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS)
 # the IDCODE that the release reports, which the bench reads at the start of each run
@@ -737,7 +742,7 @@ endef
 
 mbist-faults: $(MBIST)/mbist.pass
 
-$(MBIST)/runs/%.time: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS)
+$(MBIST)/runs/%.time: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_FAULTS)
 	$(call mbist_run,$*,$(MBIST)/runs)
 
 $(MBIST)/mbist.pass: $(foreach run,$(MBIST_RUNS),$(MBIST)/runs/$(run).time) tests/mbist/mbist_summary.py
@@ -753,7 +758,7 @@ MBIST_BAD_LANE := 2
 
 mbist-faults-bad-input: $(MBIST_BAD)/cut.failed
 
-$(MBIST_BAD)/cut.failed: $(NETLISTS) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/mbist_summary.py
+$(MBIST_BAD)/cut.failed: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/mbist_summary.py
 	rm -rf $(MBIST_BAD)
 	$(call mbist_run,$(MBIST_BAD_RUN),$(MBIST_BAD),+cut_lane=$(MBIST_BAD_LANE))
 	grep "^mbist: fail flag of lane $(MBIST_BAD_LANE) held low" $(MBIST_BAD)/$(MBIST_BAD_RUN).log

@@ -101,11 +101,12 @@ module lewes_ra_mbist_tb;
   always @(posedge clk) core_edges <= core_edges + 1;
 
   // fault selection
-  // The run's row of the fault list names the macro, the pin, its bit and the stuck level, and the group that
-  // must fail. Every macro model asks here at time zero whether it carries the fault. A path is compared
-  // without the escapes of the netlist's flattened names.
+  // The run's row of the fault list names the macro, the fault class, the pin (or a coupling fault's word pair),
+  // its bit and the stuck level, and the group that must fail. Every macro model asks here at time zero whether
+  // it carries the fault. A path is compared without the escapes of the netlist's flattened names.
   string fault_name = "";
   string fault_macro = "";
+  string fault_class = "";
   string fault_pin = "";
   int    fault_bit;
   int    fault_stuck;
@@ -142,6 +143,7 @@ module lewes_ra_mbist_tb;
       expect_group = field[5];
       if (field[1] == "-") continue;
       fault_macro = field[1];
+      fault_class = field[2];
       fault_pin = field[3];
       fault_bit = 0;
       open = -1;
@@ -159,19 +161,25 @@ module lewes_ra_mbist_tb;
     if (rows != 1) $fatal(1, "mbist: %0d rows for %s in %s", rows, fault_name, list);
   endfunction
 
-  function automatic bit plant(string path, output string pin, output int position, output logic stuck);
+  function automatic bit plant(string path, output string kind, output string pin, output int position,
+      output logic stuck);
     string relative;
     read_options();
     relative = plain(path);
     if (relative.substr(0, DUT_PATH.len() - 1) != DUT_PATH) $fatal(1, "mbist: macro %s outside the design", relative);
     relative = relative.substr(DUT_PATH.len(), relative.len() - 1);
     macros.push_back(relative);
+    kind = fault_class;
     pin = fault_pin;
     position = fault_bit;
     stuck = fault_stuck[0];
     if (fault_macro == "" || relative != fault_macro) return 1'b0;
     planted++;
-    $display("mbist: fault %s at %s %s[%0d] stuck at %0d", fault_name, relative, pin, position, stuck);
+    if (kind == "coupling") begin
+      $display("mbist: fault %s at %s words %s bit %0d, coupled to %0d", fault_name, relative, pin, position, stuck);
+    end else begin
+      $display("mbist: fault %s at %s %s[%0d] stuck at %0d", fault_name, relative, pin, position, stuck);
+    end
     return 1'b1;
   endfunction
 

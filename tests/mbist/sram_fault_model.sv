@@ -1,5 +1,6 @@
-// A stuck-at fault on one pin bit of one macro, in front of the kit's own model. It compiles into a library of
-// its own under the kit cell's name, and the bench's configuration puts it around every macro of the netlists.
+// A stuck-at fault on one pin bit of one macro, in front of the kit's own model, or a coupling fault between two
+// words of its array. It compiles into a library of its own under the kit cell's name, and the bench's
+// configuration puts it around every macro of the netlists.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -50,22 +51,35 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   logic [31:0] mask [PINS];
   logic        stuck;
+  string       kind;
   string       pin;
   int          position;
   bit          found;
+  bit          coupled;
+  int          aggressor;
+  int          victim;
 
   initial begin
     foreach (mask[index]) mask[index] = '0;
     stuck = 1'b0;
-    if (lewes_ra_mbist_tb.plant($sformatf("%m"), pin, position, stuck)) begin
-      found = 1'b0;
-      foreach (NAME[index]) begin
-        if (NAME[index] == pin && position >= 0 && position < WIDTH[index]) begin
-          mask[index][position] = 1'b1;
-          found = 1'b1;
+    coupled = 1'b0;
+    if (lewes_ra_mbist_tb.plant($sformatf("%m"), kind, pin, position, stuck)) begin
+      if (kind == "coupling") begin
+        if ($sscanf(pin, "%d>%d", aggressor, victim) != 2 || aggressor < 0 || aggressor > 255 || victim < 0
+            || victim > 255 || aggressor == victim || position < 0 || position > 31) begin
+          $fatal(1, "mbist: %m has no word pair %s[%0d]", pin, position);
         end
+        coupled = 1'b1;
+      end else begin
+        found = 1'b0;
+        foreach (NAME[index]) begin
+          if (NAME[index] == pin && position >= 0 && position < WIDTH[index]) begin
+            mask[index][position] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) $fatal(1, "mbist: %m has no pin %s[%0d]", pin, position);
       end
-      if (!found) $fatal(1, "mbist: %m has no pin %s[%0d]", pin, position);
 
       // A real array and its output latch power up holding some word. The kit's model starts them unknown,
       // which would hide a fault that keeps a cell from being written or read, so the faulty macro starts with
@@ -81,6 +95,31 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   function automatic logic [31:0] faulty(logic [31:0] value, logic [31:0] bits, logic level);
     return (value & ~bits) | ({32{level}} & bits);
   endfunction
+
+  // coupling fault
+  // A write of 0 to the bit of the aggressor word, through either port, sets the same bit of the victim word to
+  // the stuck level. The write is decoded as the kit's model decodes it, after its own pin multiplexers.
+  function automatic bit aggressor_written(logic enable, logic write, logic [7:0] address, logic [31:0] data,
+      logic [31:0] bits);
+    return coupled && enable === 1'b1 && write === 1'b1 && address === 8'(aggressor) && bits[position] === 1'b1
+        && data[position] === 1'b0;
+  endfunction
+
+  always @(posedge u_kit.i_SRAM_2P_behavioral_bm_bist.A_CLK_MUX) begin
+    if (aggressor_written(u_kit.i_SRAM_2P_behavioral_bm_bist.A_MEN_MUX, u_kit.i_SRAM_2P_behavioral_bm_bist.A_WEN_MUX,
+        u_kit.i_SRAM_2P_behavioral_bm_bist.A_ADDR_MUX, u_kit.i_SRAM_2P_behavioral_bm_bist.A_DIN_MUX,
+        u_kit.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX)) begin
+      u_kit.i_SRAM_2P_behavioral_bm_bist.mem_arr[victim][position] <= stuck;
+    end
+  end
+
+  always @(posedge u_kit.i_SRAM_2P_behavioral_bm_bist.B_CLK_MUX) begin
+    if (aggressor_written(u_kit.i_SRAM_2P_behavioral_bm_bist.B_MEN_MUX, u_kit.i_SRAM_2P_behavioral_bm_bist.B_WEN_MUX,
+        u_kit.i_SRAM_2P_behavioral_bm_bist.B_ADDR_MUX, u_kit.i_SRAM_2P_behavioral_bm_bist.B_DIN_MUX,
+        u_kit.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX)) begin
+      u_kit.i_SRAM_2P_behavioral_bm_bist.mem_arr[victim][position] <= stuck;
+    end
+  end
 
   wire [31:0] kit_a_dout;
   wire [31:0] kit_b_dout;
