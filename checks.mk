@@ -403,8 +403,8 @@ signoff-scripts: power-report power-report-bad-input
 # the lane's flow through global placement with its equivalence and floorplan checks, and the constraints of each
 # level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
 # equivalence, floorplan checks and constraints in the same way; then release 1.3's design description and its
-# patched bench; last release 1.4's design descriptions and bench, and its lane's flow, equivalence, floorplan
-# checks and constraints as the grade's.
+# patched bench; then release 1.4's design descriptions and bench, and its lane's flow, equivalence, floorplan
+# checks and constraints as the grade's; last the same for release 1.5.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
@@ -443,17 +443,26 @@ ci:
 	    --out $(CI_OUT)/ra_lane_150b.early
 	signoff run signoff/lewes_ra_150b.toml -j $(SIGNOFF_CORES) --early $(REL14)/1_synth.v \
 	    --out $(CI_OUT)/lewes_ra_150b.early
+	$(MAKE) rel15-designs
+	signoff run signoff/ra_lane_150b2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/ra_lane_150b2
+	signoff run signoff/lewes_ra_150b2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/lewes_ra_150b2
+	$(MAKE) GRADE=150b2 CHECKS=$(REL15)/scripts ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
+	signoff run signoff/ra_lane_150b2.toml -j $(SIGNOFF_CORES) --early $(REL15_LANE)/5_global_place.def \
+	    --out $(CI_OUT)/ra_lane_150b2.early
+	signoff run signoff/lewes_ra_150b2.toml -j $(SIGNOFF_CORES) --early $(REL15)/1_synth.v \
+	    --out $(CI_OUT)/lewes_ra_150b2.early
 
 # full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
 # levels of the 150 MHz grade (release 1.2), release 1.3's metal-only ECO of the grade's top and both levels of
-# release 1.4, then the command on the eight configurations, the three lanes side by side and then the five tops
-# side by side, and the project's own scripts on release 1.1's top, on the grade, on release 1.3's top and on
-# release 1.4, also side by side, once the sources that they share are written.
+# releases 1.4 and 1.5, then the command on the ten configurations, the four lanes side by side and then the six
+# tops side by side, and the project's own scripts on release 1.1's top, on the grade, on release 1.3's top and on
+# releases 1.4 and 1.5, also side by side, once the sources that they share are written.
 # Every step runs even when an earlier one fails, and the target fails if any did. At most four tops run at once,
 # as in run 014, since each top's DRC and LVS take several GB and a fifth beside them risks the machine's memory.
-SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b
-SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b
-SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13 signoff-scripts-rel14
+SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b ra_lane_150b2
+SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b lewes_ra_150b2
+SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13 signoff-scripts-rel14 \
+    signoff-scripts-rel15
 SIGNOFF_SIDE_CORES := 4
 SIGNOFF_TOP_JOBS := 4
 
@@ -463,12 +472,13 @@ signoff:
 	$(MAKE) grade
 	$(MAKE) rel13
 	$(MAKE) rel14
+	$(MAKE) rel15
 	status=0; \
 	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-config-,$(SIGNOFF_LANES)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_TOP_JOBS) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs || status=1; \
+	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs rel15-designs || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
 

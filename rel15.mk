@@ -115,7 +115,8 @@ REL15_CHECKS = GRADE=150b2 SIM_SOURCES=$(REL15_SRC) DESIGN_DESCRIPTION=$(REL15)/
     FLAG_STATE_rtl=$(REL14_FLAG_RTL) 'FLAG_STATE_synth=$(REL14_FLAG_NETLIST)' 'FLAG_STATE_final=$(REL14_FLAG_NETLIST)' \
     FLAG_PROBE_SOURCES=$(REL15_SRC) FLAG_PROBE_DESIGN=$(REL15)/design.json FLAG_PROBE_RTL=$(REL14_FLAG_RTL) \
     FLAG_PROBE_LANE_SYNTH=$(REL15_LANE)/1_synth.v FLAG_PROBE_TOP_SYNTH=$(REL15)/1_synth.v \
-    'FLAG_PROBE_SYNTH=$(REL14_FLAG_NETLIST)' FLAG_PROBE_FOLDER=$(REL15)/sim-checks MBIST_IDCODE=30A01001
+    'FLAG_PROBE_SYNTH=$(REL14_FLAG_NETLIST)' FLAG_PROBE_FOLDER=$(REL15)/sim-checks \
+    MBIST_FAULTS=$(REL15_MBIST_FAULTS) MBIST_IDCODE=$(REL15_MBIST_IDCODE)
 
 .PHONY: signoff-scripts-rel15 check-spares-rel15
 signoff-scripts-rel15: rel15-designs
@@ -178,3 +179,5 @@ drc-density-rel15-lane: $(REL15_LANE)/final.gds
 
 drc-density-rel15-top: $(REL15)/final.gds
 	$(call drc_density,lewes_ra_150b2,$(REL15)/drc-density,$(SIGNOFF_OUT)/lewes_ra_150b2-drc-density)
+
+include compare_faults.mk
