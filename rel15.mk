@@ -4,7 +4,7 @@
 # and make GRADE=150b2 runs the level targets on them. REL15, REL15_SRC and REL15_RTL are set in the Makefile.
 
 REL15_LANE := $(BUILD)/ra_lane_150b2
-REL15_PATCHES := eco/08_lane_mbist_channel_compare.patch
+REL15_PATCHES := eco/08_lane_mbist_channel_compare.patch eco/09_bench_mbist_faults.patch
 
 .PHONY: rel15 rel15-lane rel15-sources rel15-designs
 
