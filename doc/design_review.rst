@@ -367,3 +367,63 @@ names the run or test that covers it.
        bench.
      - sign-off ``bench`` and ``mutants`` of both levels, ``make
        rel14-write-faults``, run 015
+
+Release 1.5
+-----------
+
+Release 1.5 lays out both levels of rev B again, with the lane's outline
+sized by the specification's rule and the lane's memory test compare split
+by macro channel. Its plan was reviewed in one pass on ordinary operation,
+limits, mode changes and budgets, read against release 1.4's RTL, memory test
+engine, floorplan scripts, configurations and records. Each case below names
+the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The grade's lane limits hold the die area to 646,478 um2, the frozen
+       lane of 822.24 x 786.24 um. Six more rows make the lane 665,126 um2,
+       and even one more row fails that limit, while in the frozen outline
+       54% would need about 9,900 um2 fewer lane cells. A lane sized again
+       under the grade's limits cannot pass.
+     - high
+     - Release 1.5's lane configuration includes limits of its own, those
+       of the grade except the die area, at most 668,300 um2 (seven rows
+       taller), recomputed at 54% on rev B's netlist. The top keeps the
+       grade's limits and its frozen outline.
+     - sign-off ``goals`` of ``ra_lane_150b2``, the floorplan check's
+       starting utilization (53.4%) in run 017, and the release run with
+       the locked files beside the clone from the first configuration on,
+       run 018
+   * - D2
+     - Every memory test of the locked bench is fault-free, so a mutant that
+       keeps one channel's mismatch from ``fail`` survives, and the top
+       stands at exactly 26 of 30. The top bench already has twelve runs,
+       the most that the sign-off command allows, so a new memory test run
+       would fail the bench check.
+     - medium
+     - Release 1.5's bench patch adds, inside the existing ``mbist`` runs,
+       two memory tests at each level, each with a fault planted through the
+       macro model in one macro of a different channel, and expects the
+       lane's fail at the TAP or at the lane's port.
+     - ``eco/09_bench_mbist_faults.patch`` (``+test=mbist,flag`` and the
+       lane's ``+test=mbist``), the mutant figures of ``ra_lane_150b2`` and
+       ``lewes_ra_150b2``, ``make rel15-compare-faults``
+   * - D3
+     - A rule that every draw closes in the flow passes a draw at +0.02 ns
+       there, which would read about -0.06 ns flat (estimated from release
+       1.4's +0.181 ns in the lane against +0.097 ns flat). Taking the best
+       of three draws also hides the sensitivity that caused release 1.4's
+       miss.
+     - medium
+     - Every draw must reach a lane setup slack of at least +0.10 ns and a
+       hold slack of at least +0.05 ns in the sign-off command's timing, and
+       the release takes the flow's own draw, not the best.
+     - ``make rel15-draws``, the three draws' table in run 017

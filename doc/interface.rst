@@ -488,6 +488,16 @@ read a wrong word. A run destroys the contexts and the buffer contents, so the
 fail link must be idle while it runs, and ``rst_n`` must be pulsed afterwards
 (with ``start`` cleared first or not).
 
+An engine sets its fail bit a fixed number of ``clk`` edges after the read of a
+wrong word, and sets ``done`` one edge after the edge at which its last read
+can set the fail bit. A fault that only the last read finds is therefore
+reported together with ``done``, and no fail bit is set after ``done``. In
+release 1.5 the engines compare in one more register stage than in releases
+1.0 to 1.4. A fail bit is then set one ``clk`` cycle later after its read,
+``done`` one cycle later after the last read, and a run takes one ``clk``
+cycle longer from ``start`` to ``done``. The status bits, their meaning and
+their order are unchanged.
+
 A run may begin while the lanes sweep their contexts after ``END_TEST``. Each
 lane then holds its sweep while its engine has the macros and goes on from the
 next context when the run has completed or been aborted, so the sweep still
@@ -558,7 +568,9 @@ computed inside the lane.
    * - ``mbist_done``, ``mbist_fail``
      - out
      - 1, 1
-     - MBIST status of the lane's four macros
+     - MBIST status of the lane's four macros. ``mbist_fail`` rises after a
+       wrong word has been read and no later than ``mbist_done``, and both
+       hold until ``mbist_start`` falls.
    * - ``idle``
      - out
      - 1

@@ -671,6 +671,144 @@ the bench catches both at each level. Coverage is
 98.93% of lines and 98.62% of branches in the lane, and 99.42% and 99.34% at
 the top.
 
+Release 1.5
+-----------
+
+Release 1.5's bench is release 1.4's, whose patches ``eco/02``, ``eco/04``,
+``eco/06`` and ``eco/07`` are now locked, with
+``eco/09_bench_mbist_faults.patch`` applied after them in the copy that
+``make rel15-sources`` writes. Every memory test of release 1.4's bench is
+fault-free, so a design whose lane dropped one channel's mismatch would pass
+it. The top-level bench already has twelve runs, the most that the sign-off
+command allows, so the patch adds its tests inside the existing ``mbist``
+runs. The top keeps twelve runs and the lane bench three.
+
+A test plants a fault in one lane macro through the macro model that both
+configurations name (``tb/ra_sram_access_model.sv``), which applies it to the
+word that port A returns, while the kit's array keeps its own contents. A
+stuck-at fault holds bits of one address at a level. A coupling fault sets
+bits of a victim address to a level when an aggressor address is written with
+a given value, until the victim is written again. The bench counts the reads
+that the fault changes, and each test checks that the march met the fault
+where the plan says.
+
+.. list-table:: Memory tests with a planted fault (``eco/09``)
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Bench and run
+     - Fault
+     - Reads that find it
+     - Expected
+   * - top, ``mbist,flag``
+     - lane 1, macro 1 (channel 0), a write of 0 to address 0 sets bit 7 of
+       address 255 to 1
+     - the last read of element 5 (address 255) alone
+     - ``MBIST_STATUS`` 09 when done
+   * - top, ``mbist,flag``
+     - lane 2, macro 2 (channel 1), bit 20 of address 0 stuck at 0
+     - the reads of address 0 in elements 2 and 4
+     - ``MBIST_STATUS`` 11, with the fail bit seen in a poll before done
+   * - lane, ``mbist``
+     - macro 3 (channel 1), a write of 0 to address 0 sets bit 31 of
+       address 255 to 1
+     - the last read of element 5 alone
+     - ``mbist_fail`` no later than ``mbist_done``
+   * - lane, ``mbist``
+     - macro 0 (channel 0), bit 5 of address 128 stuck at 0
+     - the reads of address 128 in elements 2 and 4
+     - ``mbist_fail`` before ``mbist_done``
+
+Each run's two faults lie in different channels, since a fault in each
+channel at once would hide a channel whose mismatch never reaches ``fail``.
+At the top each test polls ``MBIST_STATUS`` until done. Only done and the
+lane's fail bit may be set, and a fail bit captured before the macro
+returned the wrong word fails the run. The status must hold after done and
+clear when ``start`` clears. The fault is then disarmed, the core is reset,
+and traffic and a sweep follow. In the lane bench ``mbist_fail`` must rise
+after the wrong word and no later than ``mbist_done``, must not fall during
+the run, and must hold with ``mbist_done`` until ``mbist_start`` falls. The
+fault-free memory tests of both runs keep every check of release 1.4's bench,
+and the workload, idle, partial and latency runs give the same figures as
+before (the full-load window from 17,833 to 44,497 ns, 2,000 fails per 1,000
+cycles, a kill latency of 11 cycles).
+
+On a copy whose channel 1 is kept from ``fail``, the top's ``mbist,flag`` run
+fails (``MBIST_STATUS 01 when done, expected 11``), and so does the lane
+bench. With the fault never armed, both fail as well.
+
+The patch also changes the macro checker of ``eco/07``. Release 1.4's checker
+matched a read to an operation by its address alone. Release 1.5's matches
+each macro's reads to the model's fail and sweep reads in their order as well
+as by address. An operation that may be suppressed can still read, so a
+macro's reads can match the operations in more than one way. The checker keeps
+every matching that agrees with the order, at most 8 at once in the runs, and
+fails the run when none is left, naming the read out of order or the
+operation left without a read.
+
+``make rel15-compare-faults`` plants three faults of the split compare in
+copies of release 1.5's sources (``tests/cases/compare_fault_*.patch``). Each
+copy is judged by the sign-off bench of both levels and by release 1.5's
+memory BIST fault runs on the copy's RTL (``MBIST_VIEW=rtl``). A fault is
+caught when the design check passes and a bench run fails, or when a memory
+BIST run reports another group than its row expects, or no done. The
+unpatched copy must pass all of them first.
+
+.. list-table:: Planted faults of release 1.5
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fault
+     - Caught by
+   * - ``channel_dropped``, channel 1's mismatch kept from ``fail``
+     - ``mbist,flag`` at both levels, and the 15 memory BIST runs with a
+       fault in channel 1 of a lane
+   * - ``early_done``, ``PHASE_CLOSE`` waits on the first compare stage
+       alone, so ``done`` rises two cycles before the last compare would
+       reach ``fail``. ``bist_en`` falls with it, the lane's clock gate
+       closes, and the compare never reaches ``fail``.
+     - ``mbist,flag`` at both levels, and the memory BIST run
+       ``lane1_macro2_last_read``
+   * - ``expected_zero``, channel 1's expected value held at zero
+     - ``mbist,flag`` at both levels, and all 35 memory BIST runs
+
+Before ``eco/09`` the benches caught only ``expected_zero``, and the memory
+BIST runs alone caught the other two, ``early_done`` only through
+``lane1_macro2_last_read``.
+
+Release 1.5's memory BIST fault list (``tests/cases/mbist_faults_rel15.txt``)
+holds the 34 runs of the earlier releases' list, one without a fault and 33
+with a stuck-at fault on a pin, and one more, ``lane1_macro2_last_read``. Its
+fault is of a class that release 1.5 adds to the fault model
+(``tests/mbist/sram_fault_model.sv``), a coupling fault between two words. In
+macro 2 of lane 1 a write of 0 to bit 7 of address 0 sets bit 7 of address
+255 to 1. The last write of element 4 writes 0 to address 0, and only the last
+read of element 5, of address 255, then finds the wrong bit, since elements 0
+and 2 write address 255 again after address 0. Of lane 1's 1,280 compares in
+the run exactly one mismatches, the last. The earlier releases keep their
+list of 34.
+
+At sign-off the lane's draw gives 28 of 30 over all modules (27 with the
+top-level bench alone, which binds at a release) and 18 of 20 in control
+logic, one more proved equivalent. The top's gives 26 of 30 and 16 of 20, one
+more proved equivalent, against the bars of 26 and 14. Two of the lane's
+drawn mutants fall in the lines that ``eco/08`` changes in ``ra_mbist.sv``:
+channel 0's copy of the expected value stuck at 0 (line 190), which any
+memory test catches, and the OR of the channels' mismatches stuck at 0 where
+it sets ``fail`` (line 70), which only the planted faults of ``eco/09``
+catch. ``mbist,flag`` catches both. No mutant of the top's draw falls in those
+lines. The survivors are of the kinds in the table above: at the lane the
+macro blocking in scan (6 and 96), ``PHASE_QUIT`` (15) and ``kill_set``
+while no event is sent (98), and at the top the ``PHASE_IDLE`` match (9), the
+pointer synchronizer's reset (17), the two clock requests (18 and 21), the
+row term of ``fail_k1`` (95) and the lane's ``device_count`` (103, 104 and
+110). Coverage is 99.36% of lines (468 of 471) and 99.09% of branches (217 of
+219) in the lane, and 99.66% (868 of 871) and 99.56% (457 of 459) at the top.
+The setting of ``fail`` is covered from this release, at the top by the lanes'
+engines alone, since the coverage counts each line once over all instances
+and no test plants a fault in the fail buffer. The points left are
+``PHASE_QUIT`` and the ``test_mode`` arm of the reset synchronizer.
+
 Coverage
 --------
 
@@ -739,13 +877,14 @@ The bench has the following known weaknesses.
   closely.
 * ``scan_en`` and ``test_mode`` stay low, so macro blocking in scan and the
   reset bypass are left to the scan shift simulation (mutants 6 and 95).
-* The bench sees the MBIST fail bits stay low only, since no fault can be put
-  into a macro from the ports. The memory BIST fault runs
-  (``make mbist-faults``) set the fail bit of each group on the final
-  netlists, with one stuck-at fault on a pin of one macro in each run. They do
-  not run on the RTL, so the coverage and the mutants of the RTL do not count
-  them. Their fault model starts the faulty macro with a fixed pattern, where
-  the kit's model starts unknown.
+* Up to release 1.4 the bench sees the MBIST fail bits stay low only, since
+  no fault can be put into a macro from the ports. Release 1.5's bench plants
+  four faults through the lane macro model, and none in the fail buffer. The
+  memory BIST fault runs (``make mbist-faults``) set the fail bit of each
+  group on the final netlists, with one fault in one macro in each run. They
+  run on the RTL only for the planted faults of release 1.5, so the coverage
+  and the mutants of the RTL do not count them. Their fault model starts the
+  faulty macro with a fixed pattern, where the kit's model starts unknown.
 * ``kill_set``, ``kill_device`` and the lane result data are checked only
   in cycles where their valid is high (mutant 97).
 * Only ``RECORDS`` = 3 is run. The bench and the model follow the package
@@ -764,9 +903,22 @@ The bench has the following known weaknesses.
   the lane's latency, and it checks ``idle`` with two edges of lag.
 * Release 1.4's macro checker matches reads to operations by address, not in
   the exact pipeline slot, so a missing read passes wherever an operation for
-  the same context is up to four ahead. It does not check which words a
-  killing fail writes beyond macro 0, nor the distance from a read to its
-  write.
+  the same context is up to four ahead. Release 1.5's checker holds each
+  macro's reads to the order of the operations as well, but still not to
+  their slot. Neither checks which words a killing fail writes beyond macro
+  0, nor the distance from a read to its write.
 * A compare of the write rule that ignored one bit other than bit 31 would
   pass where no traffic changes that bit alone in its word. Only bit 31 of
   macro 1 has a directed case, and one run catches that fault.
+* A ``done`` that rises one cycle early against ``fail`` is not seen at the
+  TAP nor at the lane's ports. At the TAP ``done`` passes one more register
+  than the fail bits, and at the lane's ports ``mbist_fail`` may rise with
+  ``mbist_done``.
+* A ``done`` that rises two cycles early while the last compare still
+  reaches ``fail`` passes the top-level bench, and only the lane's bench sees
+  it. The lane's bench runs in the sign-off command's coverage and mutant
+  checks, not in its bench check.
+* Each planted memory test fault changes one bit of the read word. A mutant
+  that sticks one XOR of a channel's compare is therefore caught only where
+  it meets a faulted bit, bits 39 and 84 of the lane's read word at the top
+  and bits 5 and 127 in the lane's bench.
