@@ -39,3 +39,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 016,ra_lane_150b,release sign-off of release 1.4's lane (routed; slow corner setup / fast hold),0.181,0.000,0.074,0,0,8359,646478,016_release_1.4.rst
 016,lewes_ra_150b,release sign-off of release 1.4's top (routed; slow corner setup / fast hold),0.326,0.000,0.069,0,0,28075,4898292,016_release_1.4.rst
 016,flat,flat timing of release 1.4's top with four lanes (kit library),0.097,0.000,0.066,,,61511,4898292,016_release_1.4.rst
+017,ra_lane_150b2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.429,0.000,0.061,0,0,8697,668234,017_release_1.5.rst
+017,lewes_ra_150b2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.356,0.000,0.073,0,0,28097,4898292,017_release_1.5.rst

@@ -67,6 +67,23 @@ lewes_ra_150b,setup_slack_ns,0.326255
 lewes_ra_150b,synth_cells,18083
 lewes_ra_150b,timed_endpoints,43458
 lewes_ra_150b,wire_length_um,2.72478e+06
+lewes_ra_150b2,bench_fails_per_kcycle,2000
+lewes_ra_150b2,bench_kill_latency_cycles,11
+lewes_ra_150b2,bench_window_from_ns,17833
+lewes_ra_150b2,bench_window_to_ns,44497
+lewes_ra_150b2,cell_area_um2,605137
+lewes_ra_150b2,core_area_um2,4.84581e+06
+lewes_ra_150b2,die_area_um2,4.89829e+06
+lewes_ra_150b2,excepted_endpoints,3408
+lewes_ra_150b2,exceptions,21
+lewes_ra_150b2,hold_slack_ns,0.072862
+lewes_ra_150b2,max_delays_ns,106.666
+lewes_ra_150b2,period_ns,6.666
+lewes_ra_150b2,power_mw,115.046
+lewes_ra_150b2,setup_slack_ns,0.355554
+lewes_ra_150b2,synth_cells,18206
+lewes_ra_150b2,timed_endpoints,43473
+lewes_ra_150b2,wire_length_um,2.69341e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
@@ -135,3 +152,20 @@ ra_lane_150b,setup_slack_ns,0.180595
 ra_lane_150b,synth_cells,5132
 ra_lane_150b,timed_endpoints,11261
 ra_lane_150b,wire_length_um,729857
+ra_lane_150b2,bench_fails_per_kcycle,2000
+ra_lane_150b2,bench_kill_latency_cycles,11
+ra_lane_150b2,bench_window_from_ns,17833
+ra_lane_150b2,bench_window_to_ns,44497
+ra_lane_150b2,cell_area_um2,173914
+ra_lane_150b2,core_area_um2,646560
+ra_lane_150b2,die_area_um2,668234
+ra_lane_150b2,excepted_endpoints,212
+ra_lane_150b2,exceptions,9
+ra_lane_150b2,hold_slack_ns,0.060946
+ra_lane_150b2,max_delays_ns,40.666
+ra_lane_150b2,period_ns,6.666
+ra_lane_150b2,power_mw,22.3507
+ra_lane_150b2,setup_slack_ns,0.42926
+ra_lane_150b2,synth_cells,5137
+ra_lane_150b2,timed_endpoints,11289
+ra_lane_150b2,wire_length_um,659576
