@@ -16,7 +16,9 @@ given in Changes in release 1.1. Release 1.2 is the 150 MHz grade of the
 block, with its own layout of both levels; what changes for the integrator is
 given in Changes in release 1.2, with the grade's figures (run 011).
 Release 1.3 changes the grade's top in metal alone (Changes in release 1.3,
-run 014).
+run 014). Release 1.4 is a rev B of the grade (Changes in release 1.4, runs
+015 and 016), and release 1.5, rev B's second database, replaces it for
+tape-out (Changes in release 1.5, runs 017 and 018).
 
 Outline and pins
 ----------------
@@ -845,6 +847,50 @@ word, the ports, every pin's shape, layer and place, the pin order, the
 outline, the supply taps and rails, the lanes' outline and place, the port
 budgets and the constraints by mode.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is rev B's second database. Both levels are laid out afresh with
+release 1.4's function, and it replaces release 1.4 as rev B's database for
+tape-out, in the same place of the chip. It is built by 9b958ae, recorded in
+run 017 and signed off in run 018. For the integrator the following changes.
+
+* The lanes inside the block are seven rows taller, 822.24 x 812.70 um in
+  place of 822.24 x 786.24 um, so that each starts at 53.4% utilization. The
+  lane row stays against the north edge, and the spine below it is 602.36 um
+  high in place of 628.82 um. Nothing of this shows at the block's edge.
+* The views of both levels (GDS, LEF, Liberty at three corners, netlists,
+  SPEF and constraints) are new. At sign-off the lane has +0.429 ns of setup
+  slack and +0.061 ns of hold, and the top +0.356 ns and +0.073 ns; flat, on
+  the kit's cell library, +0.296 ns of setup and +0.072 ns of hold (run 017;
+  release 1.4: +0.326 ns and +0.069 ns at the top, +0.097 ns and +0.066 ns
+  flat). The top's timing views follow the new layout, and every arc is
+  read from them again.
+* The clock trees are new. Flat, at the slow corner, the insertion delay is
+  at most 3.409 ns and the spread between late arrivals 0.336 ns (release
+  1.4: 3.371 and 0.415 ns). Between the earliest early and the latest late
+  arrival, with both derates, it is 0.701 ns at the slow corner, 0.468 ns at
+  the typical and 0.356 ns at the fast one. Each lane macro is clocked 0.04
+  to 0.08 ns ahead of its read-data registers.
+* A memory test run takes one ``clk`` cycle longer from ``start`` to
+  ``done``, since each lane's engine now compares its two macro channels in
+  a register stage of their own. The fail bits and their order in
+  ``MBIST_STATUS`` are unchanged (Lewes-RA interface, TAP and memory BIST).
+* The scan chains are stitched again. Each lane's two chains hold 786 flops,
+  and the top's own segments of chains 0 to 8 hold 709, 709, 709, 709, 710,
+  709, 709, 715 and 94 flops, with the lane segments as before.
+* At full load the top draws 115.05 mW at sign-off (release 1.4: 114.42 mW),
+  and 116.99 mW at the typical corner in the project's own table (116.36 mW).
+  The static drop at 1.25 times full load is 0.492% on ``VDD`` and 0.460% on
+  ``VSS``.
+* Spare groups stand as in release 1.4: 13 in each lane (1.70% of its logic
+  cells) and 68 in the spine (2.64%).
+
+The following stay as in release 1.4: the function at the ports, the ``END``
+word, ``IDCODE`` (``32'h30A01001``), the ports, every pin's shape, layer and
+place, the pin order, the outline, the supply taps and rails, the lanes'
+place and pins, the port budgets and the constraints by mode.
+
 Known limits
 ------------
 
@@ -895,12 +941,12 @@ The following limits hold for release 1.0 (run 007) and release 1.1
 Views
 -----
 
-``make handoff`` writes the views of release 1.3, the grade's lane and the
-changed top, from their final layouts into ``build/handoff/<level>/``, where
-``<level>`` is ``lewes_ra`` or ``ra_lane`` (``make handoff-1.2``,
-``make handoff-1.1`` and ``make handoff-1.0`` write those of the earlier
-releases into ``build/handoff-1.2/``, ``build/handoff-1.1/`` and
-``build/handoff-1.0/``). It then reads each level's netlist and parasitics with the
+``make handoff`` writes the views of release 1.5, both levels of rev B's
+second database, from their final layouts into ``build/handoff/<level>/``,
+where ``<level>`` is ``lewes_ra`` or ``ra_lane`` (``make handoff-1.4``,
+``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
+handoff-1.0`` write those of the earlier releases into folders of their own,
+such as ``build/handoff-1.4/``). It then reads each level's netlist and parasitics with the
 constraints of each mode back in OpenSTA at every corner, and fails on a view
 that is missing or empty.
 

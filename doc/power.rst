@@ -627,6 +627,74 @@ the new full load, lane and top added, is 0.530% on ``VDD`` and 0.464% on
 The maps are ``doc/ir_ra_lane_150b_vdd.png``, ``doc/ir_ra_lane_150b_vss.png``,
 ``doc/ir_lewes_ra_150b_vdd.png`` and ``doc/ir_lewes_ra_150b_vss.png``.
 
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function, so its lanes' macros draw the same
+41.68 mW at full load at the typical corner. The block draws 116.99 mW
+against release 1.4's 116.36 mW. The taller lanes hold the same cells, and
+the split memory-test compare adds four flops a lane that only switch in a
+memory test. The difference lies in the clock (25.26 against 24.13 mW),
+whose trees are built again on the new outlines, while the standard cells
+draw 48.72 against 49.21 mW. The sign-off command's own analysis gives
+22.351 mW for the lane and 115.05 mW for the top, within the release's goals
+of 22.60 and 115.56 mW (run 017).
+
+.. list-table:: Power at the typical corner, clk 6.666 ns (run 017)
+   :header-rows: 1
+   :widths: 12 16 16 12 12 12 12
+
+   * - Workload
+     - Level
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - idle
+     - ``lewes_ra``
+     - 0.680
+     - 2.657
+     - 0.000
+     - 0.019
+     - 3.356
+   * - partial
+     - ``lewes_ra``
+     - 14.913
+     - 11.141
+     - 12.618
+     - 0.019
+     - 38.691
+   * - full load
+     - top level
+     - 17.529
+     - 7.141
+     - 1.323
+     - 0.008
+     - 26.001
+   * -
+     - four lanes
+     - 31.186
+     - 18.113
+     - 41.682
+     - 0.011
+     - 90.992
+   * -
+     - ``lewes_ra``
+     - 48.715
+     - 25.255
+     - 43.004
+     - 0.019
+     - 116.993
+
+The standard-cell shares are 4.5% idle and 35.2% at partial load, against
+73.99 mW of standard cells at full load, and the gated share is 98.7% flat.
+Written by ``make signoff-scripts-rel15`` (run 017). The drop at 1.25 times
+full load, lane and top added, is 0.492% on ``VDD`` and 0.460% on ``VSS``.
+At full load the lane's worst drop is 0.179% and the top's 0.212%. The maps
+are ``doc/ir_ra_lane_150b2_vdd.png``, ``doc/ir_ra_lane_150b2_vss.png``,
+``doc/ir_lewes_ra_150b2_vdd.png`` and ``doc/ir_lewes_ra_150b2_vss.png``.
+
 What the figures leave out
 --------------------------
 

@@ -41,3 +41,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 016,flat,flat timing of release 1.4's top with four lanes (kit library),0.097,0.000,0.066,,,61511,4898292,016_release_1.4.rst
 017,ra_lane_150b2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.429,0.000,0.061,0,0,8697,668234,017_release_1.5.rst
 017,lewes_ra_150b2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.356,0.000,0.073,0,0,28097,4898292,017_release_1.5.rst
+017,flat,flat timing of release 1.5's top with four lanes (kit library),0.296,0.000,0.072,,,62885,4898292,017_release_1.5.rst
+017,ra_lane_150b2,placement draw of seed 2 (routed; sign-off timing alone),0.424,0.000,0.068,0,0,8573,668234,017_release_1.5.rst
+017,ra_lane_150b2,placement draw of seed 3 (routed; sign-off timing alone),0.347,0.000,0.098,0,0,8568,668234,017_release_1.5.rst
