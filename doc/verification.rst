@@ -776,6 +776,12 @@ Before ``eco/09`` the benches caught only ``expected_zero``, and the memory
 BIST runs alone caught the other two, ``early_done`` only through
 ``lane1_macro2_last_read``.
 
+Release 1.4's seven planted faults of the write rule were run again on
+release 1.5's sources and bench, with release 1.5's configurations (``make
+rel14-write-faults`` with its sources, design descriptions and configurations
+pointed at release 1.5), and each is caught at both levels by the runs that
+caught it in release 1.4 (run 017).
+
 Release 1.5's memory BIST fault list (``tests/cases/mbist_faults_rel15.txt``)
 holds the 34 runs of the earlier releases' list, one without a fault and 33
 with a stuck-at fault on a pin, and one more, ``lane1_macro2_last_read``. Its

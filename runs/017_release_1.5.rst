@@ -410,6 +410,10 @@ copy must pass all of them first.
    * - ``expected_zero``, channel 1's expected value held at zero
      - ``mbist,flag`` at both levels, and every memory-test run
 
+Release 1.4's seven planted faults of the write rule, run on release 1.5's
+sources and bench with release 1.5's configurations, were all caught at both
+levels, ``changed_word_not_written`` by ``rules,killed`` as before.
+
 Without ``eco/09`` the benches missed the first two, and only the memory-test
 runs caught them. The memory-test fault runs held no fault that only the last
 read of the last element finds, so release 1.5's list adds
@@ -426,6 +430,8 @@ What was not run
 The kit's density rules were not run on release 1.5's levels, which carry no
 metal fill, as the earlier levels do not. The kit's extra rules ran on the
 lane's GDS through the sign-off command's DRC alone (``make
-drc-extra-rel15-lane``) and gave no marker in 466 seconds at two cores. The
+drc-extra-rel15-lane``) and gave no marker in 466 seconds at two cores, and
+on the top's GDS (``make drc-extra-rel15-top``) no marker in 36 minutes
+(2,187 seconds) at three cores. The
 figures of this run rest on the working build at four threads a stage; the
 release run (run 018) builds them again from a clean clone.
