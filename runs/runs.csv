@@ -44,3 +44,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 017,flat,flat timing of release 1.5's top with four lanes (kit library),0.296,0.000,0.072,,,62885,4898292,017_release_1.5.rst
 017,ra_lane_150b2,placement draw of seed 2 (routed; sign-off timing alone),0.424,0.000,0.068,0,0,8573,668234,017_release_1.5.rst
 017,ra_lane_150b2,placement draw of seed 3 (routed; sign-off timing alone),0.347,0.000,0.098,0,0,8568,668234,017_release_1.5.rst
+018,ra_lane_150b2,release sign-off of release 1.5's lane (routed; slow corner setup / fast hold),0.429,0.000,0.061,0,0,8697,668234,018_release_1.5.rst
+018,lewes_ra_150b2,release sign-off of release 1.5's top (routed; slow corner setup / fast hold),0.356,0.000,0.073,0,0,28097,4898292,018_release_1.5.rst
+018,flat,flat timing of release 1.5's top with four lanes (kit library),0.296,0.000,0.072,,,62885,4898292,018_release_1.5.rst
