@@ -7,8 +7,8 @@ WRITE_FAULT_NAMES = $(patsubst $(WRITE_FAULT_CASES)/write_fault_%.patch,%,$(WRIT
 WRITE_FAULT_TARGETS = $(addprefix write-fault-,$(WRITE_FAULT_NAMES))
 WRITE_FAULT_JOBS := 2
 
-# Both levels' configurations judge each fault. The lane's runs the top's bench on the same RTL and also a bench
-# of its own at the lane's ports (ra_lane_tb), which the top's does not run.
+# Both levels' configurations judge each fault, each with the top's bench on the same RTL. The lane's own bench at
+# its ports (ra_lane_tb) runs only in the sign-off command's coverage and mutant checks, which these runs leave out.
 WRITE_FAULT_LEVELS := top lane
 WRITE_FAULT_DESIGN_top ?= $(REL14)/design.json
 WRITE_FAULT_DESIGN_lane ?= $(REL14_LANE)/design.json
