@@ -38,18 +38,22 @@ REL15_RTL := $(addprefix $(REL15_SRC)/,$(RTL))
 # and constraints of their own: make GRADE=150 runs the targets of this file on it (grade.mk). Its rev B
 # (release 1.4) does the same from release 1.4's sources with GRADE=150b (rel14.mk), and its settings and
 # constraints take those of the grade that it revises. Its second database (release 1.5) runs with GRADE=150b2
-# from release 1.5's sources (rel15.mk), and takes the settings of both.
+# from release 1.5's sources (rel15.mk), and takes the settings of both. Derivative Q (release 1.6) lays out
+# release 1.5's top netlist afresh in another outline with GRADE=150q (rel16.mk): its lane is release 1.5's, whose
+# stages it leaves alone, and its constraints are release 1.5's.
 GRADE ?=
 GRADE_SOURCES_150 := $(ECO_RTL)
 GRADE_SOURCES_150b := $(REL14_RTL)
 GRADE_SOURCES_150b2 := $(REL15_RTL)
-GRADE_BASE := $(if $(filter 150b,$(GRADE)),150,$(if $(filter 150b2,$(GRADE)),150 150b))
-LANE_NAME := ra_lane$(if $(GRADE),_$(GRADE))
+GRADE_SOURCES_150q := $(REL15_RTL)
+GRADE_BASE := $(if $(filter 150b,$(GRADE)),150,$(if $(filter 150b2,$(GRADE)),150 150b,$(if $(filter 150q,$(GRADE)),150 150b 150b2)))
+DERIVATIVE := $(filter 150q,$(GRADE))
+LANE_NAME := $(if $(DERIVATIVE),ra_lane_150b2,ra_lane$(if $(GRADE),_$(GRADE)))
 TOP_NAME := lewes_ra$(if $(GRADE),_$(GRADE))
 LANE_SOURCES ?= $(if $(GRADE),$(GRADE_SOURCES_$(GRADE)),$(RTL))
 TOP_SOURCES ?= $(if $(GRADE),$(GRADE_SOURCES_$(GRADE)),$(RTL))
 LANE_SDC ?= constraints/$(LANE_NAME)/func.sdc
-TOP_SDC ?= constraints/$(TOP_NAME)/func.sdc
+TOP_SDC ?= constraints/$(if $(DERIVATIVE),lewes_ra_150b2,$(TOP_NAME))/func.sdc
 LANE_CONSTRAINTS := $(wildcard constraints/$(LANE_NAME)/*.sdc) \
     $(foreach base,$(GRADE_BASE),$(wildcard constraints/ra_lane_$(base)/*.sdc)) \
     $(if $(GRADE),$(wildcard constraints/ra_lane/*.sdc))
@@ -59,7 +63,7 @@ TOP_CONSTRAINTS := $(wildcard constraints/$(TOP_NAME)/*.sdc) \
 LANE := $(BUILD)/$(LANE_NAME)
 TOP := $(BUILD)/$(TOP_NAME)
 FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl $(if $(GRADE),$(sort $(wildcard flow/lib/grade.tcl flow/lib/spares.tcl \
-    $(if $(filter 150b2,$(GRADE)),flow/lib/via_resistance.tcl) \
+    $(if $(filter 150b2 150q,$(GRADE)),flow/lib/via_resistance.tcl) \
     flow/ra_lane/*.tcl flow/lewes_ra/*.tcl \
     $(foreach base,$(GRADE_BASE),flow/ra_lane_$(base)/*.tcl flow/lewes_ra_$(base)/*.tcl))))
 
@@ -177,6 +181,8 @@ STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LANE_SETTINGS := FLOW_NETLIST=$(LANE)/1_synth.v FLOW_SDC=$(LANE_SDC)
 export FLOW_NETLIST FLOW_SDC FLOW_LANE_LEF FLOW_LANE_LIB FLOW_LANE_CHAINS
 
+# The derivative takes release 1.5's lane as it stands, so its make defines no rule for the lane's files.
+ifeq ($(DERIVATIVE),)
 $(LANE)/1_synth.sha256: $(LANE_SOURCES) $(LANE_CONSTRAINTS) tools/synth.tcl FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(ra_lane_SYNTH_CLEAR_INPUTS))
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha256
@@ -202,6 +208,8 @@ $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_typ.lib $(LANE)/ra_lane_fast.lib: $(LAN
 $(LANE)/scan_chains.txt: $(LANE)/5_global_place.odb
 $(LANE)/final.clock.rpt: $(LANE)/10_final.odb
 
+endif
+
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-scan: $(LANE)/3_scan.odb
@@ -220,12 +228,19 @@ TOP_LANE_VIEWS := $(LANE)/ra_lane.lef $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_f
     $(LANE)/final.clock.rpt
 TOP_SETTINGS := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC)
 
+# The derivative's top netlist is release 1.5's, from the same synthesis.
+ifeq ($(DERIVATIVE),)
 $(TOP)/1_synth.sha256: $(TOP_SOURCES) $(TOP_CONSTRAINTS) tools/synth.tcl \
     $(LANE)/ra_lane_slow.lib FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(lewes_ra_SYNTH_CLEAR_INPUTS))
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256
 	$(call synthesize,lewes_ra,$(TOP_SOURCES),$(TOP_SDC),$(SLOW_LIBS) $(LANE)/ra_lane_slow.lib,$(CELL_LEF) \
 	    $(SRAM_LEF) $(LANE)/ra_lane.lef,$(TOP))
+else
+$(TOP)/1_synth.v: $(REL15)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+endif
 
 $(TOP)/%: FLOW_NETLIST = $(TOP)/1_synth.v
 $(TOP)/%: FLOW_SDC = $(TOP_SDC)
@@ -246,6 +261,7 @@ top-route: $(TOP)/9_detail_route.odb
 top-final: $(TOP)/10_final.odb $(TOP)/final.png
 top-gds: $(TOP)/final.gds
 
+ifeq ($(DERIVATIVE),)
 # continuous integration: the lane through global placement, held to its constraints, macros and supplies
 $(LANE)/ci.sha256: $(LANE)/5_global_place.odb $(LANE_CONSTRAINTS) $(FLOW_LIB) flow/lib/check.tcl \
     flow/$(LANE_NAME)/setup.tcl FORCE
@@ -260,6 +276,7 @@ ci-flow: $(LANE)/ci.pass
 # equivalence of the last netlist of the integration flow with the RTL
 lane-equivalence: $(LANE)/5_global_place.odb
 	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS),$(LANE))
+endif
 
 clean-lane:
 	rm -rf $(LANE)/*
@@ -276,6 +293,7 @@ include flag_faults.mk
 include rel14.mk
 include rel14_checks.mk
 include rel15.mk
+include rel16.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures
