@@ -228,6 +228,12 @@ TOP_LANE_VIEWS := $(LANE)/ra_lane.lef $(LANE)/ra_lane_slow.lib $(LANE)/ra_lane_f
     $(LANE)/final.clock.rpt
 TOP_SETTINGS := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC)
 
+# The stream's DEF reader counts a LEF's relative path from the DEF's folder, so it finds no lane LEF there and
+# places a lane of no size, which turns an MX lane about its origin, 812.70 um south of its place; an R0 lane
+# comes out right. The derivative, whose south lanes are turned, gives the lane's LEF by its full path. The
+# earlier releases' lanes are all R0, and their stream stays as released.
+TOP_STREAM_LANE_LEF := $(if $(DERIVATIVE),$(abspath $(LANE)/ra_lane.lef),$(LANE)/ra_lane.lef)
+
 # The derivative's top netlist is release 1.5's, from the same synthesis.
 ifeq ($(DERIVATIVE),)
 $(TOP)/1_synth.sha256: $(TOP_SOURCES) $(TOP_CONSTRAINTS) tools/synth.tcl \
@@ -247,7 +253,7 @@ $(TOP)/%: FLOW_SDC = $(TOP_SDC)
 $(TOP)/%: FLOW_LANE_LEF = $(LANE)/ra_lane.lef
 $(TOP)/%: FLOW_LANE_LIB = $(LANE)/ra_lane_slow.lib
 $(TOP)/%: FLOW_LANE_CHAINS = $(LANE)/scan_chains.txt
-$(eval $(call stages,$(TOP_NAME),$(TOP),$(TOP_CONSTRAINTS),$(TOP_LANE_VIEWS),$(TOP_SETTINGS),1.0,$(LANE)/ra_lane.lef,$(LANE)/final.gds,lewes_ra))
+$(eval $(call stages,$(TOP_NAME),$(TOP),$(TOP_CONSTRAINTS),$(TOP_LANE_VIEWS),$(TOP_SETTINGS),1.0,$(TOP_STREAM_LANE_LEF),$(LANE)/final.gds,lewes_ra))
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb

@@ -220,7 +220,8 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
 # the south end of its column to the north. VSS's straps reach into VSS's rail; VDD's end 5 um south of VSS's rail,
 # which they must not cross, and take their current from the TopMetal1 straps that run on under both rails. Via
 # arrays of two columns join each strap to the TopMetal1 shapes under it along their whole common length, at an
-# even cut pitch, and leave the rails' own crossings to the grid's vias.
+# even cut pitch. Their metal ends abut, since a gap between two of them is a notch that breaks the TopMetal1
+# spacing rule where no strap lies under them.
 set upright_width [database_units $upright_width]
 set rail_clearance [database_units 5.0]
 set via_rule [$tech findViaGenerateRule viaTop2Array]
@@ -243,10 +244,11 @@ $via_params setYCutSpacing $cut_spacing
 $via_params setNumCutRows $via_rows
 $via_params setNumCutCols 2
 set x_enclosure [expr {([database_units $trunk_width] - 2 * $cut - $cut_spacing) / 2}]
+set y_enclosure [expr {($via_rows * $cut_pitch - $via_length) / 2}]
 $via_params setXBottomEnclosure $x_enclosure
-$via_params setYBottomEnclosure [database_units 0.5]
+$via_params setYBottomEnclosure $y_enclosure
 $via_params setXTopEnclosure [database_units 0.5]
-$via_params setYTopEnclosure [database_units 0.5]
+$via_params setYTopEnclosure $y_enclosure
 set upright_via [odb::dbVia_create $block upright_tm1_tm2]
 $upright_via setViaGenerateRule $via_rule
 $upright_via setViaParams $via_params
@@ -325,7 +327,7 @@ foreach net_name {VDD VSS} {
                 lappend merged [list $low $high]
             }
         }
-        set enclosure [database_units 0.5]
+        set enclosure $y_enclosure
         foreach span $merged {
             lassign $span low high
             set y [expr {$low + $enclosure + $via_length / 2}]
