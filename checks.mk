@@ -50,12 +50,16 @@ floorplan_open = { items=$$(sed -n 's/^FAIL $(1) \([^:]*\):.*/\1/p' $(2) | tr ' 
         else touch $(CHECKS)/floorplan/failed; fi; \
     done; }
 
-# floorplan and scan targets of the lane after global placement, and of the top once it is placed
+# floorplan and scan targets of the lane after global placement, and of the top once it is placed, with the
+# derivative's spine utilization on its scan-inserted database
 check-floorplan: $(LANE)/5_global_place.odb
 	rm -rf $(CHECKS)/floorplan
 	mkdir -p $(CHECKS)/floorplan
 	$(call floorplan_session,$(LANE_NAME),scan,$(LANE)/3_scan.odb,$(LANE_SETUP))
 	$(call floorplan_session,$(LANE_NAME),global,$(LANE)/5_global_place.odb,$(LANE_SETUP))
+ifneq ($(DERIVATIVE),)
+	$(call floorplan_session,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP))
+endif
 ifneq ($(TOP_PLACED_DEF),)
 	$(call floorplan_session,$(TOP_NAME),legal,$(TOP_PLACED_DEF),$(TOP_SETUP))
 else
@@ -68,10 +72,10 @@ endif
 # A layout given as DEF is read with these views.
 FAULT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/ra_lane.lef
 define floorplan_faults
-	rm -rf $(CHECKS)/floorplan_fault/$(1)
-	mkdir -p $(CHECKS)/floorplan_fault/$(1)
+	rm -rf $(CHECKS)/floorplan_fault/$(1)_$(2)
+	mkdir -p $(CHECKS)/floorplan_fault/$(1)_$(2)
 	for case in $(5); do \
-	    fault=$${case%%:*}; item=$${case#*:}; item=$${item//_/ }; copy=$(CHECKS)/floorplan_fault/$(1)/$$fault; \
+	    fault=$${case%%:*}; item=$${case#*:}; item=$${item//_/ }; copy=$(CHECKS)/floorplan_fault/$(1)_$(2)/$$fault; \
 	    FAULT_KIND=$$fault FAULT_LAYOUT=$(3) FAULT_OUTPUT=$$copy.def$(if $(filter %.def,$(3)), FAULT_LEFS="$(FAULT_LEFS)") \
 	        $(call layout_script,tests/cases/floorplan_fault.tcl,$$copy.write.log) \
 	        || { tail -5 $$copy.write.log; exit 1; }; \
@@ -86,8 +90,15 @@ endef
 check-floorplan-fault: $(LANE)/5_global_place.odb
 	$(call floorplan_faults,$(LANE_NAME),global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
 
+# bad copies of the derivative's placed top, and below them one of its scan-inserted top
+DERIVATIVE_FAULTS := lane_r0:macros outline_tall:slot lanes_apart:channels strip_shallow:strips \
+    buffer_in_front:pin_groups
+
 check-floorplan-fault-top: $(TOP_FAULT_LAYOUT)
-	$(call floorplan_faults,$(TOP_NAME),legal,$<,$(TOP_SETUP),chain_clock:chain_clocks)
+	$(call floorplan_faults,$(TOP_NAME),legal,$<,$(TOP_SETUP),chain_clock:chain_clocks$(if $(DERIVATIVE), $(DERIVATIVE_FAULTS)))
+ifneq ($(DERIVATIVE),)
+	$(call floorplan_faults,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP),spine_short:spine_utilization)
+endif
 
 # flat timing of the four lanes and the top at every mode and corner, one corner a session, on the netlists and
 # parasitics of the sign-off runs
@@ -404,7 +415,8 @@ signoff-scripts: power-report power-report-bad-input
 # level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
 # equivalence, floorplan checks and constraints in the same way; then release 1.3's design description and its
 # patched bench; then release 1.4's design descriptions and bench, and its lane's flow, equivalence, floorplan
-# checks and constraints as the grade's; last the same for release 1.5.
+# checks and constraints as the grade's; then the same for release 1.5; last the design description, bench and
+# constraints of derivative Q, on release 1.5's top netlist.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
@@ -451,18 +463,24 @@ ci:
 	    --out $(CI_OUT)/ra_lane_150b2.early
 	signoff run signoff/lewes_ra_150b2.toml -j $(SIGNOFF_CORES) --early $(REL15)/1_synth.v \
 	    --out $(CI_OUT)/lewes_ra_150b2.early
+	$(MAKE) rel16-designs
+	$(MAKE) GRADE=150q top-synth
+	signoff run signoff/lewes_ra_150q.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/lewes_ra_150q
+	signoff run signoff/lewes_ra_150q.toml -j $(SIGNOFF_CORES) --early $(REL16)/1_synth.v \
+	    --out $(CI_OUT)/lewes_ra_150q.early
 
 # full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
 # levels of the 150 MHz grade (release 1.2), release 1.3's metal-only ECO of the grade's top and both levels of
-# releases 1.4 and 1.5, then the command on the ten configurations, the four lanes side by side and then the six
-# tops side by side, and the project's own scripts on release 1.1's top, on the grade, on release 1.3's top and on
-# releases 1.4 and 1.5, also side by side, once the sources that they share are written.
+# releases 1.4 and 1.5 and the top of derivative Q (release 1.6), then the command on the eleven configurations,
+# the four lanes side by side and then the seven tops, and the project's own scripts on release 1.1's top, on the
+# grade, on release 1.3's top, on releases 1.4 and 1.5 and on the derivative, also side by side, once the sources
+# that they share are written.
 # Every step runs even when an earlier one fails, and the target fails if any did. At most four tops run at once,
 # as in run 014, since each top's DRC and LVS take several GB and a fifth beside them risks the machine's memory.
 SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b ra_lane_150b2
-SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b lewes_ra_150b2
+SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b lewes_ra_150b2 lewes_ra_150q
 SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13 signoff-scripts-rel14 \
-    signoff-scripts-rel15
+    signoff-scripts-rel15 signoff-scripts-rel16
 SIGNOFF_SIDE_CORES := 4
 SIGNOFF_TOP_JOBS := 4
 
@@ -473,12 +491,13 @@ signoff:
 	$(MAKE) rel13
 	$(MAKE) rel14
 	$(MAKE) rel15
+	$(MAKE) rel16
 	status=0; \
 	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-config-,$(SIGNOFF_LANES)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_TOP_JOBS) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs rel15-designs || status=1; \
+	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs rel15-designs rel16-designs || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
 
@@ -541,9 +560,12 @@ $(2)/handoff/$(1)_%.sdc: $(2)/handoff/$(1)_nom.spef
 	FLOW_SDC=constraints/$(5)/$$*.sdc $$(call layout,$(4),flow/lib/handoff_constraints.tcl,$(2)/handoff/$$*.log)
 endef
 # A revision's constraints source those of the grade that it revises, which its digests take too.
+# The derivative writes no view of its lane, which are release 1.5's, and its constraints are release 1.5's.
+ifeq ($(DERIVATIVE),)
 $(eval $(call handoff_views,ra_lane,$(LANE),$(if $(GRADE_BASE),$(LANE_CONSTRAINTS)),$(LANE_NAME),$(LANE_NAME)))
+endif
 $(eval $(call handoff_views,lewes_ra,$(TOP),$(TOP_LANE_VIEWS) $(LANE)/ra_lane_typ.lib \
-    $(if $(GRADE_BASE),$(TOP_CONSTRAINTS)),$(TOP_NAME),$(TOP_NAME)))
+    $(if $(GRADE_BASE),$(TOP_CONSTRAINTS)),$(TOP_NAME),$(notdir $(TOP_CONSTRAINT_FOLDER))))
 
 # the top's plain abstract and its timing view at each corner, each in a session of its own
 $(TOP)/abstract.sha256: $(TOP)/10_final.odb $(TOP)/handoff/lewes_ra_nom.spef $(wildcard constraints/$(TOP_NAME)/*.sdc) \

@@ -150,11 +150,8 @@ flow-slack:
 	$(call flow_slack,$(TOP_NAME),$(TOP),$(TOP_SIGNOFF),$(TOP_SETUP))
 
 # hand-off views of release 1.5, both levels of rev B's second database, which make handoff writes into
-# build/handoff
-.PHONY: handoff handoff-1.5
-handoff: rel15-designs
-	$(MAKE) GRADE=150b2 handoff-levels
-
+# build/handoff (rel16.mk)
+.PHONY: handoff-1.5
 handoff-1.5: rel15-designs
 	$(MAKE) GRADE=150b2 handoff-levels HANDOFF=$(BUILD)/handoff-1.5
 

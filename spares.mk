@@ -59,6 +59,7 @@ check-spares-bad-inputs: $(SPARES_LANE_LAYOUT) $(SPARES_TOP_LAYOUT) $(SPARES_LAN
 SPARES_PICTURES := $(BUILD)/ra_lane_150/final_spares.png $(BUILD)/lewes_ra_150/final_spares.png
 REL14_SPARES_PICTURES := $(BUILD)/ra_lane_150b/final_spares.png $(BUILD)/lewes_ra_150b/final_spares.png
 REL15_SPARES_PICTURES := $(BUILD)/ra_lane_150b2/final_spares.png $(BUILD)/lewes_ra_150b2/final_spares.png
+REL16_SPARES_PICTURES := $(BUILD)/lewes_ra_150q/final_spares.png
 
 spares-pictures: $(SPARES_PICTURES)
 
@@ -74,7 +75,10 @@ $(BUILD)/ra_lane_150b2/final_spares.png: SPARES_PICTURE_RESOLUTION := 0.5
 $(BUILD)/lewes_ra_150b2/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
 $(BUILD)/lewes_ra_150b2/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150b2/ra_lane.lef
 $(BUILD)/lewes_ra_150b2/final_spares.png: $(BUILD)/ra_lane_150b2/ra_lane.lef
-$(SPARES_PICTURES) $(REL14_SPARES_PICTURES) $(REL15_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
+$(BUILD)/lewes_ra_150q/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
+$(BUILD)/lewes_ra_150q/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150b2/ra_lane.lef
+$(BUILD)/lewes_ra_150q/final_spares.png: $(BUILD)/ra_lane_150b2/ra_lane.lef
+$(SPARES_PICTURES) $(REL14_SPARES_PICTURES) $(REL15_SPARES_PICTURES) $(REL16_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
     flow/lib/spares_picture.tcl flow/lib/picture_layout.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=$(SPARES_PICTURE_RESOLUTION) \
 	PICTURE_LEFS="$(SPARES_PICTURE_LEFS)" openroad -exit -no_init -threads $(THREADS) flow/lib/spares_picture.tcl \

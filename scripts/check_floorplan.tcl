@@ -29,9 +29,19 @@ set clock_corner_reach 100.0
 set lane_chains 2
 set top_chains 9
 
+# derivative Q: the chip's slot, the channel of each lane row, the strips along the rows' pin edges and the
+# spine's starting utilization
+set derivative [expr {$block_name eq "lewes_ra_150q"}]
+set slot_size {1728.00 2457.00}
+set slot_channel 27.76
+set strip_depth_min 110.0
+set spine_utilization_band {40.0 50.0}
+set spine_utilization_plan 45.0
+
 # A macro counts as along an edge of the core when it stands this near to it, in microns.
 set buffer_south_margin 10.0
 set lane_north_margin 20.0
+set lane_south_margin 20.0
 
 # The kit's scan flops take scan data on SCD and the scan enable on SCE.
 set scan_data_pin SCD
@@ -198,14 +208,47 @@ proc source_port {net} {
     return $found
 }
 
+# the macro halo that the floorplan sets, in database units
+proc floorplan_halo {} {
+    # a grade's floorplan may be the level's own script, sourced, and a revision's the grade's
+    set text ""
+    set script flow/$::block_name/floorplan.tcl
+    while {$script ne ""} {
+        set stream [open $script]
+        set part [read $stream]
+        close $stream
+        append text $part
+        set script ""
+        regexp -line {^source (flow/[a-z0-9_]+/floorplan\.tcl)$} $part -> script
+    }
+    set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} $text]
+    if {[llength $settings] != 2} {
+        error "flow/$::block_name/floorplan.tcl sets the halo [expr {[llength $settings] / 2}] times"
+    }
+    expr {round([lindex $settings 1] * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# the lanes of the derivative by name, each as u_laneN, failing when one is missing
+proc derivative_lanes {} {
+    set lanes {}
+    foreach index {0 1 2 3} {
+        set lane [[ord::get_db_block] findInst u_lane$index]
+        if {$lane eq "NULL" || [[$lane getMaster] getName] ne "ra_lane"} {
+            error "no lane u_lane$index"
+        }
+        dict set lanes $index $lane
+    }
+    return $lanes
+}
+
 # settings, layout and views
 item settings {
     source flow/$block_name/setup.tcl
     if {$stage ni {scan global legal}} {
         error "unknown stage $stage"
     }
-    if {$stage eq "scan" && $level ne "ra_lane"} {
-        error "the starting utilization is a target of the lane alone"
+    if {$stage eq "scan" && $level ne "ra_lane" && !$derivative} {
+        error "the starting utilization is a target of the lane and of the derivative's spine alone"
     }
 }
 if {$failures > 0} {
@@ -239,7 +282,49 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-if {$stage eq "scan"} {
+if {$stage eq "scan" && $derivative} {
+    # spine's starting utilization
+    # Standard-cell area over the spine's core, between the lane rows, less the buffer macros, on the
+    # scan-inserted netlist. Every standard cell of the top counts, as in the floorplan's own estimate.
+    item "spine utilization" {
+        set lanes [derivative_lanes]
+        set bottom [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
+        set top [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+        if {$top <= $bottom} {
+            error "the lane rows leave no spine between them"
+        }
+        set spine_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {$top - $bottom}]]}]
+        set cell_area 0.0
+        set buffer_area 0.0
+        set buffers 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock]} {
+                set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                continue
+            }
+            if {[$master getName] eq "ra_lane"} {
+                continue
+            }
+            if {![$inst isPlaced]} {
+                error "[$inst getName] is not placed"
+            }
+            set box [$inst getBBox]
+            set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+            set height [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+            if {$width > 0 && $height > 0} {
+                set buffer_area [expr {$buffer_area + [microns $width] * [microns $height]}]
+            }
+            incr buffers
+        }
+        set utilization [expr {100 * $cell_area / ($spine_area - $buffer_area)}]
+        lassign $spine_utilization_band low high
+        report [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}] "spine utilization" \
+            [format "%.1f%% (%.0f um2 of cells in %.0f um2 of spine core, %.2f um high between the lane rows, less\
+                %.0f um2 of %d buffer macros), planned %.0f%%, band %.0f to %.0f%%" $utilization $cell_area \
+                $spine_area [microns [expr {$top - $bottom}]] $buffer_area $buffers $spine_utilization_plan $low $high]
+    }
+} elseif {$stage eq "scan"} {
     # starting utilization
     # Standard-cell area over the core less the macro footprints, on the scan-inserted netlist before placement
     # and repair add buffers.
@@ -261,26 +346,33 @@ if {$stage eq "scan"} {
                 $utilization $cell_area $core_area $macro_area $low $high]
     }
 } else {
+    # the derivative's slot
+    if {$derivative} {
+        item slot {
+            lassign $slot_size width height
+            set units [$block getDbUnitsPerMicron]
+            set die_width [expr {[$die xMax] - [$die xMin]}]
+            set die_height [expr {[$die yMax] - [$die yMin]}]
+            set rows [$block getRows]
+            if {[llength $rows] == 0} {
+                error "the layout has no rows"
+            }
+            set row_height [[[lindex $rows 0] getSite] getHeight]
+            set text [format "die %.2f x %.2f um (%g rows of %.2f um), slot %.2f x %.2f um" [microns $die_width] \
+                [microns $die_height] [expr {double($die_height) / $row_height}] [microns $row_height] $width $height]
+            if {$die_width == round($width * $units) && $die_height == round($height * $units)} {
+                report PASS slot $text
+            } else {
+                report FAIL slot $text
+            }
+        }
+    }
+
     # macro keep-outs
     # The halo is the floorplan's own setting. Rows must stay clear of it at every stage, and cells once they
     # stand on legal sites, which global placement does not give them.
     item keep-outs {
-        # a grade's floorplan may be the level's own script, sourced, and a revision's the grade's
-        set text ""
-        set script flow/$block_name/floorplan.tcl
-        while {$script ne ""} {
-            set stream [open $script]
-            set part [read $stream]
-            close $stream
-            append text $part
-            set script ""
-            regexp -line {^source (flow/[a-z0-9_]+/floorplan\.tcl)$} $part -> script
-        }
-        set settings [regexp -all -inline -line {^set halo ([0-9.]+)$} $text]
-        if {[llength $settings] != 2} {
-            error "flow/$block_name/floorplan.tcl sets the halo [expr {[llength $settings] / 2}] times"
-        }
-        set halo [expr {round([lindex $settings 1] * [$block getDbUnitsPerMicron])}]
+        set halo [floorplan_halo]
         set keep_outs [lmap inst [block_instances] {
             set box [$inst getBBox]
             list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
@@ -434,6 +526,73 @@ if {$stage eq "scan"} {
             set text [format "%d pairs, R0 over MX with pins on one channel of %s um" [llength $pairs] \
                 [join $channels ", "]]
             set plan [format "two pairs, R0 over MX with pins on one channel of at least %.0f um" $lane_channel_min]
+        } elseif {$derivative} {
+            # Lanes 0 and 1 stand against the north edge, R0 with pins south, and lanes 2 and 3 under them against
+            # the south edge, turned MX with pins north. The buffer macros stand in the spine between the rows.
+            set lanes [derivative_lanes]
+            set margins {}
+            foreach index {0 1 2 3} {
+                set lane [dict get $lanes $index]
+                set box [$lane getBBox]
+                if {$index < 2} {
+                    lassign {R0 south north} orientation side edge
+                    set margin [microns [expr {[$core yMax] - [$box yMax]}]]
+                    set limit $lane_north_margin
+                } else {
+                    lassign {MX north south} orientation side edge
+                    set margin [microns [expr {[$box yMin] - [$core yMin]}]]
+                    set limit $lane_south_margin
+                }
+                lappend margins [format %.2f $margin]
+                if {[$lane getOrient] ne $orientation || [pin_side $lane] ne $side} {
+                    lappend wrong "[$lane getName] [$lane getOrient] with pins [pin_side $lane]"
+                }
+                if {$margin < 0 || $margin > $limit} {
+                    lappend wrong [format "%s %.2f um from the core's %s edge" [$lane getName] $margin $edge]
+                }
+            }
+            foreach {first second} {0 1 2 3} {
+                set west [dict get $lanes $first]
+                set east [dict get $lanes $second]
+                if {[[$west getBBox] xMax] > [[$east getBBox] xMin]} {
+                    lappend wrong "[$west getName] not west of [$east getName]"
+                }
+                if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+                    lappend wrong "[$west getName] and [$east getName] not in one row"
+                }
+            }
+            foreach {north south} {0 2 1 3} {
+                set upper [dict get $lanes $north]
+                set lower [dict get $lanes $south]
+                set lower_box [$lower getBBox]
+                set upper_box [$upper getBBox]
+                if {[$lower_box xMin] != [$upper_box xMin] || [$lower_box yMax] > [$upper_box yMin]} {
+                    lappend wrong "[$lower getName] not under [$upper getName] at the same x"
+                }
+            }
+            set bottom [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
+            set top [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+            set buffers [lsort -command {apply {{first second} {
+                expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}
+            }}} [lmap inst $macros { if {$inst in [dict values $lanes]} continue; set inst }]]
+            foreach inst $buffers {
+                if {[[$inst getBBox] yMin] < $bottom || [[$inst getBBox] yMax] > $top} {
+                    lappend wrong "[$inst getName] outside the spine between the lane rows"
+                }
+            }
+            if {[llength $macros] != 7} {
+                lappend wrong "[llength $macros] macros, planned 4 lanes and 3 buffer macros"
+            }
+            set text [format "u_lane0 and u_lane1 R0 with pins south, %s um below the core's north edge, u_lane2 and\
+                u_lane3 MX with pins north under them, %s um above its south edge, lane columns at x %.2f and %.2f um,\
+                %d buffer macros in the spine (%s from south to north)" [join [lrange $margins 0 1] " and "] \
+                [join [lrange $margins 2 3] " and "] [microns [[[dict get $lanes 0] getBBox] xMin]] \
+                [microns [[[dict get $lanes 1] getBBox] xMin]] [llength $buffers] \
+                [join [lmap inst $buffers { $inst getOrient }] ", "]]
+            set plan [format "lanes 0 and 1 R0 with pins south within %.0f um of the core's north edge, lanes 2 and 3\
+                MX with pins north within %.0f um of its south edge, lane 0 west of lane 1, lane 2 under lane 0 and\
+                lane 3 under lane 1 at the same x, three buffer macros between the rows" $lane_north_margin \
+                $lane_south_margin]
         } else {
             # buffer macros on the south edge with pins north, lanes in a row along the north edge
             set lanes {}
@@ -486,6 +645,117 @@ if {$stage eq "scan"} {
             report PASS macros $text
         } else {
             report FAIL macros "[join [lrange $wrong 0 4] {; }] (plan: $plan)"
+        }
+    }
+
+    # the derivative's lane channels, strips and pin groups
+    if {$derivative} {
+        item channels {
+            set lanes [derivative_lanes]
+            set wrong {}
+            set text {}
+            foreach {first second} {0 1 2 3} row {north south} {
+                set west [dict get $lanes $first]
+                set east [dict get $lanes $second]
+                set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+                lappend text [format "%.2f um between %s and %s (%s row)" $channel [$west getName] [$east getName] $row]
+                if {[format %.2f $channel] ne [format %.2f $slot_channel]} {
+                    lappend wrong [format "%.2f um between %s and %s" $channel [$west getName] [$east getName]]
+                }
+            }
+            if {[llength $wrong] == 0} {
+                report PASS channels [format "%s, planned %.2f um" [join $text ", "] $slot_channel]
+            } else {
+                report FAIL channels [format "%s, planned %.2f um" [join $wrong "; "] $slot_channel]
+            }
+        }
+
+        # Each strip runs from a row's pin edge to the nearest buffer macro.
+        item strips {
+            set lanes [derivative_lanes]
+            set buffers [lmap inst [block_instances] { if {$inst in [dict values $lanes]} continue; set inst }]
+            if {[llength $buffers] == 0} {
+                error "no buffer macros"
+            }
+            set north_edge [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+            set south_edge [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
+            set north_depth ""
+            set south_depth ""
+            foreach inst $buffers {
+                set box [$inst getBBox]
+                set depth [expr {$north_edge - [$box yMax]}]
+                if {$north_depth eq "" || $depth < $north_depth} {
+                    set north_depth $depth
+                    set north_buffer [$inst getName]
+                }
+                set depth [expr {[$box yMin] - $south_edge}]
+                if {$south_depth eq "" || $depth < $south_depth} {
+                    set south_depth $depth
+                    set south_buffer [$inst getName]
+                }
+            }
+            set north_depth [microns $north_depth]
+            set south_depth [microns $south_depth]
+            set text [format "north %.2f um from the pin edge of u_lane0 and u_lane1 to %s, south %.2f um from the pin\
+                edge of u_lane2 and u_lane3 to %s, at least %.0f um" $north_depth $north_buffer $south_depth \
+                $south_buffer $strip_depth_min]
+            report [expr {min($north_depth, $south_depth) >= $strip_depth_min ? "PASS" : "FAIL"}] strips $text
+        }
+
+        # The box in front of a lane's pin groups spans their x extent and the strip's depth, and no buffer
+        # macro with its halo may reach into it.
+        item "pin groups" {
+            set halo [floorplan_halo]
+            set depth [expr {round($strip_depth_min * [$block getDbUnitsPerMicron])}]
+            set lanes [derivative_lanes]
+            set buffers [lmap inst [block_instances] { if {$inst in [dict values $lanes]} continue; set inst }]
+            set wrong {}
+            set spans {}
+            foreach lane [dict values $lanes] {
+                set box [$lane getBBox]
+                set x_min ""
+                set x_max ""
+                foreach iterm [$lane getITerms] {
+                    if {[$iterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    set shape [$iterm getBBox]
+                    if {$x_min eq "" || [$shape xMin] < $x_min} {
+                        set x_min [$shape xMin]
+                    }
+                    if {$x_max eq "" || [$shape xMax] > $x_max} {
+                        set x_max [$shape xMax]
+                    }
+                }
+                if {$x_min eq ""} {
+                    error "[$lane getName] has no signal pins"
+                }
+                set side [pin_side $lane]
+                if {$side eq "south"} {
+                    set front [list [expr {[$box yMin] - $depth}] [$box yMin]]
+                } elseif {$side eq "north"} {
+                    set front [list [$box yMax] [expr {[$box yMax] + $depth}]]
+                } else {
+                    error "[$lane getName] has its pins $side"
+                }
+                lassign $front y_min y_max
+                lappend spans [format "%s (pins %s, x %.2f to %.2f um)" [$lane getName] $side [microns $x_min] \
+                    [microns $x_max]]
+                foreach inst $buffers {
+                    if {[overlaps [$inst getBBox] [expr {$x_min - $halo}] [expr {$y_min - $halo}] \
+                        [expr {$x_max + $halo}] [expr {$y_max + $halo}]]} {
+                        lappend wrong "[$inst getName] in front of the pin groups of [$lane getName]"
+                    }
+                }
+            }
+            set text [format "%.0f um in front of the pin groups of %s" $strip_depth_min [join $spans ", "]]
+            if {[llength $wrong] == 0} {
+                report PASS "pin groups" [format "none of %d buffer macros, with the %.2f um halo, within %s" \
+                    [llength $buffers] [microns $halo] $text]
+            } else {
+                report FAIL "pin groups" [format "%s (plan: no buffer macro, with the %.2f um halo, within %s)" \
+                    [join [lrange $wrong 0 4] {; }] [microns $halo] $text]
+            }
         }
     }
 

@@ -136,6 +136,92 @@ switch $fault {
         }
         puts "[$core_flop getName] on clk and [$host_flop getName] on host_clk change chains"
     }
+    lane_r0 {
+        # lane 2 of the south row stands in its place turned back to R0, with its pins away from the spine
+        set lane [$block findInst u_lane2]
+        set box [$lane getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $lane setPlacementStatus PLACED
+        $lane setOrient R0
+        $lane setLocation $x $y
+        $lane setPlacementStatus FIRM
+        puts "u_lane2 turned R0 in its place"
+    }
+    outline_tall {
+        # the die one row taller than the slot
+        set die [$block getDieArea]
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        $block setDieArea [odb::Rect die [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + $row_height}]]
+        puts "the die one row taller"
+    }
+    lanes_apart {
+        # lanes 1 and 3 one site further east, which widens the channel of each row
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        foreach name {u_lane1 u_lane3} {
+            set lane [$block findInst $name]
+            lassign [$lane getLocation] x y
+            $lane setPlacementStatus PLACED
+            $lane setLocation [expr {$x + $site_width}] $y
+            $lane setPlacementStatus FIRM
+        }
+        puts "u_lane1 and u_lane3 moved east by one site"
+    }
+    strip_shallow {
+        # the buffer stack moved north until its top stands 100 um from the pin edge of the north row
+        set units [$block getDbUnitsPerMicron]
+        set pin_edge [[[$block findInst u_lane0] getBBox] yMin]
+        set buffers [lmap inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ra_lane"} continue
+            set inst
+        }]
+        set top [tcl::mathfunc::max {*}[lmap inst $buffers { [$inst getBBox] yMax }]]
+        set shift [expr {$pin_edge - round(100 * $units) - $top}]
+        foreach inst $buffers {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y + $shift}]
+            $inst setPlacementStatus FIRM
+        }
+        puts [format "the buffer stack moved north by %.2f um" [expr {double($shift) / $units}]]
+    }
+    buffer_in_front {
+        # The southmost buffer macro stands centred on lane 2's pins, 50 um in front of its pin edge.
+        set units [$block getDbUnitsPerMicron]
+        set lane [$block findInst u_lane2]
+        set pins [lmap iterm [$lane getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            $iterm getBBox
+        }]
+        set middle [expr {([tcl::mathfunc::min {*}[lmap pin $pins { $pin xMin }]] \
+            + [tcl::mathfunc::max {*}[lmap pin $pins { $pin xMax }]]) / 2}]
+        set buffer ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ra_lane"} {
+                continue
+            }
+            if {$buffer eq "" || [[$inst getBBox] yMin] < [[$buffer getBBox] yMin]} {
+                set buffer $inst
+            }
+        }
+        set width [[$buffer getMaster] getWidth]
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [expr {$middle - $width / 2}] [expr {[[$lane getBBox] yMax] + round(50 * $units)}]
+        $buffer setPlacementStatus FIRM
+        puts "[$buffer getName] moved in front of the pins of u_lane2"
+    }
+    spine_short {
+        # the north row of lanes 100 um further south, which leaves the spine too short for its cells
+        set units [$block getDbUnitsPerMicron]
+        foreach name {u_lane0 u_lane1} {
+            set lane [$block findInst $name]
+            lassign [$lane getLocation] x y
+            $lane setPlacementStatus PLACED
+            $lane setLocation $x [expr {$y - round(100 * $units)}]
+            $lane setPlacementStatus FIRM
+        }
+        puts "u_lane0 and u_lane1 moved south by 100 um"
+    }
     default {
         error "unknown fault $fault"
     }
