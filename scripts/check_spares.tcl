@@ -111,6 +111,17 @@ if {$failures > 0} {
 set block [ord::get_db_block]
 set core [box_microns [$block getCoreArea]]
 
+# Lanes in two rows, some of them turned MX, are derivative Q's plan.
+proc two_rows {macros} {
+    set rows {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq "ra_lane"} {
+            dict set rows [[$macro getBBox] yMin] 1
+        }
+    }
+    expr {[dict size $rows] == 2}
+}
+
 # allowed area
 # The lane's groups stand in the band south of the macros and the column east of them, the top's in the spine
 # below the lanes and the bands under their pins, west, east and north of the buffer macros and their strip.
@@ -135,6 +146,57 @@ item areas {
         set band_top [expr {$south - $clearance}]
         set areas [list [list $core_x_min $core_y_min $core_x_max $band_top] \
             [list [expr {$east + $clearance}] $band_top $core_x_max $core_y_max]]
+    } elseif {$block_name eq "lewes_ra" && [two_rows $macros]} {
+        # derivative Q: the spine between the bands in front of both rows' pins, west of the buffer macros
+        # and south and north of them and their strips
+        set spine_low $core_y_min
+        set spine_high $core_y_max
+        foreach lane [lmap macro $macros { if {[[$macro getMaster] getName] ne "ra_lane"} continue; set macro }] {
+            lassign [box_microns [$lane getBBox]] x_min y_min x_max y_max
+            if {[$lane getOrient] eq "MX"} {
+                set spine_low [expr {max($spine_low, $y_max)}]
+            } else {
+                set spine_high [expr {min($spine_high, $y_min)}]
+            }
+        }
+        set lane_edges [list $spine_low $spine_high]
+        set middle [expr {($spine_low + $spine_high) / 2}]
+        foreach blockage [$block getBlockages] {
+            lassign [box_microns [$blockage getBBox]] x_min y_min x_max y_max
+            if {$y_min >= $spine_low && $y_max <= $middle} {
+                set spine_low [expr {max($spine_low, $y_max)}]
+            } elseif {$y_max <= $spine_high && $y_min >= $middle} {
+                set spine_high [expr {min($spine_high, $y_min)}]
+            }
+        }
+        if {$lane_edges eq [list $spine_low $spine_high]} {
+            error "no placement blockage marks the bands in front of the lanes"
+        }
+        set west $core_x_max
+        set east $core_x_min
+        set low $core_y_max
+        set high $core_y_min
+        foreach buffer [lmap macro $macros { if {[[$macro getMaster] getName] eq "ra_lane"} continue; set macro }] {
+            lassign [box_microns [$buffer getBBox]] x_min y_min x_max y_max
+            set west [expr {min($west, $x_min - $clearance)}]
+            set east [expr {max($east, $x_max + $clearance)}]
+            set low [expr {min($low, $y_min - $clearance)}]
+            set high [expr {max($high, $y_max + $clearance)}]
+        }
+        set strips 0
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                lassign [box_microns $box] x_min y_min x_max y_max
+                set low [expr {min($low, $y_min - $clearance)}]
+                set high [expr {max($high, $y_max + $clearance)}]
+                incr strips
+            }
+        }
+        if {$strips == 0 || $west >= $east} {
+            error "no buffer macro with a region for its registers"
+        }
+        set areas [list [list $core_x_min $spine_low $west $spine_high] [list $west $spine_low $east $low] \
+            [list $west $high $east $spine_high]]
     } elseif {$block_name eq "lewes_ra"} {
         set lanes [lmap macro $macros {
             if {[[$macro getMaster] getName] ne "ra_lane"} continue

@@ -140,16 +140,24 @@ switch $fault {
         puts "${first}_flop_1/RESET_B tied low"
     }
     stray_group {
-        # the group moved by the offset from its middle to the die's middle, over a macro or a lane
+        # the group moved by the offset from its middle to the die's middle, over a macro or a lane, or where
+        # the spine holds the die's middle, as in derivative Q, to the middle of lane 0
         set die [$block getDieArea]
+        set target [list [expr {[$die xMax] / 2.0 / $units}] [expr {[$die yMax] / 2.0 / $units}]]
+        set lane [$block findInst u_lane0]
+        if {$lane ne "NULL" && [$lane getOrient] eq "R0" && [[$lane getBBox] yMin] > [$die yMax] / 2} {
+            set box [$lane getBBox]
+            set target [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+        }
         lassign [location $first] x y
-        set shift_x [expr {round(([$die xMax] / 2.0 / $units - $x) * $units)}]
-        set shift_y [expr {round(([$die yMax] / 2.0 / $units - $y) * $units)}]
+        set shift_x [expr {round(([lindex $target 0] - $x) * $units)}]
+        set shift_y [expr {round(([lindex $target 1] - $y) * $units)}]
         foreach inst [dict get $groups $first] {
             lassign [$inst getLocation] inst_x inst_y
             $inst setLocation [expr {$inst_x + $shift_x}] [expr {$inst_y + $shift_y}]
         }
-        puts [format "%s moved to the middle of the die" $first]
+        puts [format "%s moved to %.2f %.2f um" $first {*}$target]
     }
     no_spares {
         foreach group $names {
