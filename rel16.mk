@@ -59,10 +59,13 @@ handoff: rel16-designs
 handoff-1.6: rel16-designs
 	$(MAKE) GRADE=150q handoff-levels HANDOFF=$(BUILD)/handoff-1.6
 
-# the derivative's layout picture of the documents, with the spare cells marked
+# the derivative's layout picture of the documents, with the spare cells marked, and its global route's
+# congestion map
 .PHONY: rel16-pictures
-rel16-pictures: doc/layout_150q.png
+rel16-pictures: doc/layout_150q.png doc/congestion_150q.png
 doc/layout_150q.png: $(REL16)/final_spares.png
+	convert $< -resize 620x $@
+doc/congestion_150q.png: $(REL16)/8_global_route.png
 	convert $< -resize 620x $@
 
 # the kit's extra DRC rules on the derivative's top, in a sign-off run of its own
