@@ -84,6 +84,23 @@ lewes_ra_150b2,setup_slack_ns,0.355554
 lewes_ra_150b2,synth_cells,18206
 lewes_ra_150b2,timed_endpoints,43473
 lewes_ra_150b2,wire_length_um,2.69341e+06
+lewes_ra_150q,bench_fails_per_kcycle,2000
+lewes_ra_150q,bench_kill_latency_cycles,11
+lewes_ra_150q,bench_window_from_ns,17833
+lewes_ra_150q,bench_window_to_ns,44497
+lewes_ra_150q,cell_area_um2,604925
+lewes_ra_150q,core_area_um2,4.19613e+06
+lewes_ra_150q,die_area_um2,4.2457e+06
+lewes_ra_150q,excepted_endpoints,3408
+lewes_ra_150q,exceptions,21
+lewes_ra_150q,hold_slack_ns,0.072187
+lewes_ra_150q,max_delays_ns,106.666
+lewes_ra_150q,period_ns,6.666
+lewes_ra_150q,power_mw,113.285
+lewes_ra_150q,setup_slack_ns,0.383526
+lewes_ra_150q,synth_cells,18206
+lewes_ra_150q,timed_endpoints,43473
+lewes_ra_150q,wire_length_um,2.25857e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
