@@ -427,3 +427,87 @@ the run or test that covers it.
        hold slack of at least +0.05 ns in the sign-off command's timing, and
        the release takes the flow's own draw, not the best.
      - ``make rel15-draws``, the three draws' table in run 017
+
+Release 1.6, derivative Q
+-------------------------
+
+Derivative Q lays release 1.5's top netlist out again in a slot of
+1,728.00 x 2,457.00 um, on release 1.5's lane as released. Its plan was
+reviewed in one pass on the outline, the supply grid, the spine, the power
+and the reuse of the lane turned MX, read against release 1.5's floorplan
+and grid scripts, configurations and records. Each case below names the run
+or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - With release 1.5's grid the current from the north taps reaches the
+       spine and the south row on upright TopMetal1 alone (0.021 ohm a
+       square). Modelled with the north row, spine and south row drawing
+       39%, 22% and 39% of 95.9 mA, the drop at full load is about 1.45%,
+       over the top's 1.2%, and about 2.3% in all at 1.25 times full load.
+       An upright ``VDD`` strap from ``VDD``'s rail, which lies north of
+       ``VSS``'s, would cross ``VSS``'s rail.
+     - high
+     - Upright TopMetal2 straps, drawn by script, 8 um wide over every lane
+       TopMetal1 pin and spine trunk of the same net (4 um in the squeezed
+       pairs of the margins and channel), modelled at about 0.43%. ``VDD``'s
+       straps end 5 um south of ``VSS``'s rail and take their current from
+       the TopMetal1 under both rails.
+     - sign-off ``ir`` and ``grid`` of ``lewes_ra_150q`` (0.379% on ``VDD``,
+       0.272% on ``VSS`` at full load), the own drop at 1.25 times full load
+       (0.719% and 0.538%) and the IR maps, run 019
+   * - Q2
+     - Each lane's pin groups span about 380 um around its clock pin, so a
+       703 um buffer macro fits in no gap between them, and a stack at the
+       east end of the spine would cover every link pin of lanes 1 and 3. The
+       stack of three macros with a pair channel needs about 560 um of the
+       spine, which leaves about 70 um for the strips.
+     - high
+     - No buffer macro stands in front of a lane's pin groups. The stack is
+       centred in the spine's middle band toward the east, between strips of
+       at least 110 um (143.83 and 149.60 um), and the spine is 812.00 um
+       high with its cells at 45.6%.
+     - the floorplan check's ``strips``, ``pin groups`` and ``spine
+       utilization`` items and their bad inputs, and the placed trials'
+       global-route overflow and congestion map, run 019
+   * - Q3
+     - "The outline is fixed at the first placed trial that meets timing"
+       leaves the chip's slot open after RTL freeze, and an outline 69 um
+       taller than first announced would still pass the area goal.
+     - medium
+     - The slot is fixed in the plan at 1,728.00 x 2,457.00 um (650 rows),
+       and the floorplan check holds its width and height and the lanes'
+       places and orientations.
+     - the floorplan check's ``slot``, ``macros`` and ``channels`` items
+       and their bad inputs (an outline one row taller, a south lane in R0,
+       lanes apart), and sign-off ``goals`` on ``die_area_um2``
+   * - Q4
+     - The locked power goal is release 1.5's own 115.05 mW, so the top's
+       own power may not rise at all from its 25.65 mW, while the relayout
+       from release 1.4 to 1.5 alone moved it by +0.73 mW and the derivative
+       adds a clock climb of about 0.8 mm.
+     - medium
+     - The top's own power is budgeted at 25.65 mW and read at the first
+       trial that reached sign-off. The shorter spine pays for the climb:
+       lane links under 1 mm and a shorter trunk.
+     - sign-off ``power`` and ``goals`` of ``lewes_ra_150q`` (113.28 mW,
+       the top's own cells 23.88 mW) and the power table by kind, run 019
+   * - Q5
+     - The reused lane's LEF has no ``SYMMETRY`` line and is release 1.5's,
+       not to be regenerated. If a tool refuses the lane turned MX, the
+       south row cannot be built as planned.
+     - medium
+     - A floorplan trial with the south row turned MX goes first, through
+       placement, routing and the sign-off command's ``macros`` and
+       ``placement`` checks. The trial passed them, and the first full
+       sign-off then found the GDS stream's lanes misplaced, which the
+       stream's LEF path caused, not the symmetry.
+     - the MX trial and the first sign-off in run 019

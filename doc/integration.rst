@@ -891,6 +891,82 @@ word, ``IDCODE`` (``32'h30A01001``), the ports, every pin's shape, layer and
 place, the pin order, the outline, the supply taps and rails, the lanes'
 place and pins, the port budgets and the constraints by mode.
 
+Derivative Q, release 1.6
+-------------------------
+
+Derivative Q is the block of release 1.5 for a chip whose floorplan leaves
+it a slot of 1,728.00 x 2,457.00 um, taller than wide. It is a second part,
+not a revision: release 1.5 stays the database of the 2.4:1 part. It is built
+by cd55c8e, recorded in run 019 and signed off in run 020. A chip that
+must tell the two parts apart reads an identification of its own, since the
+block's ``IDCODE`` is the same in both.
+
+The following change against release 1.5.
+
+* The outline is 1,728.00 x 2,457.00 um (4,245,696 um2, 1.42:1), and the LEF,
+  GDS and DEF are new. The LEF still obstructs every layer from Metal1 to
+  TopMetal2 over the whole outline.
+* The pins keep their edges, layer, shapes, pitch and order, and only their
+  places change (table below). The core clock and reset still enter at the
+  southwest corner, now 810 um south of the spine, and the fail link, kill
+  events and result stream lie on the east edge level with the spine.
+* The supply taps are five a rail, 10 um long, on TopMetal2 rails along the
+  north edge, now 1,728 um long, at x = 172.80, 518.40, 864.00, 1,209.60 and
+  1,555.20 um. ``VDD``'s rail lies at y = 2,438.22 to 2,448.22 um and
+  ``VSS``'s at 2,423.22 to 2,433.22 um. Inside the block, upright TopMetal2
+  straps run from the rails to the south row, so TopMetal2 is obstructed over
+  the whole block as before.
+* Lanes 0 and 1 stand against the north edge in R0, and lanes 2 and 3 against
+  the south edge turned MX, with every lane's pins and clock pin on an edge of
+  the spine between the rows. The lanes are release 1.5's, with the same GDS,
+  LEF and Liberty.
+* The timing views of the top are new. At sign-off the top has +0.384 ns of
+  setup slack and +0.072 ns of hold; flat, on the kit's cell library, +0.339
+  ns of setup and +0.072 ns of hold (run 019; release 1.5: +0.356 and +0.073
+  ns at the top, +0.296 and +0.072 ns flat). The clock's insertion delay is
+  at most 3.333 ns flat at the slow corner, and the spread between late
+  arrivals 0.411 ns (release 1.5: 3.409 and 0.336 ns).
+* At full load the top draws 113.28 mW at sign-off against release 1.5's
+  115.05 mW, since its own cells draw 23.88 mW against 25.64 mW on shorter
+  wires. The static drop at 1.25 times full load is 0.719% on ``VDD`` and
+  0.538% on ``VSS``, lane and top added.
+* The top's scan segments are stitched again to the new placement and hold
+  708, 709, 711, 709, 709, 709, 709, 715 and 94 flops in chains 0 to 8, with
+  the lanes' segments as in release 1.5.
+
+.. list-table:: Signal pins of derivative Q (layout of run 019)
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Pins, south to north
+     - Pin centres, y (um)
+   * - west
+     - ``clk``, ``rst_n``
+     - 11.34 to 12.60
+   * - west
+     - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 1,228.50 to 1,233.54
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - 1,238.58 to 1,262.52
+   * - east
+     - ``fail_valid``, ``fail_ready``, ``fail_data[0:95]``
+     - 1,105.02 to 1,227.24
+   * - east
+     - ``kill_valid``, ``kill_device[0:9]``
+     - 1,232.28 to 1,244.88
+   * - east
+     - ``host_clk``, ``host_rst_n``, ``res_valid``, ``res_ready``,
+       ``res_data[0:63]``
+     - 1,249.92 to 1,334.34
+
+The following stay as in release 1.5: the function at the ports, the ``END``
+word, ``IDCODE`` (``32'h30A01001``), the ports, their edges and their order
+on each edge, the port budgets, the constraints by mode, the lanes and their
+views, and the testbench. ``make handoff`` writes the derivative's views into
+``build/handoff-1.6/``, beside release 1.5's in ``build/handoff/`` (Views).
+
 Known limits
 ------------
 
@@ -943,6 +1019,8 @@ Views
 
 ``make handoff`` writes the views of release 1.5, both levels of rev B's
 second database, from their final layouts into ``build/handoff/<level>/``,
+and then those of derivative Q into ``build/handoff-1.6/<level>/``, its top's
+beside a copy of release 1.5's lane views,
 where ``<level>`` is ``lewes_ra`` or ``ra_lane`` (``make handoff-1.4``,
 ``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
 handoff-1.0`` write those of the earlier releases into folders of their own,

@@ -695,6 +695,120 @@ At full load the lane's worst drop is 0.179% and the top's 0.212%. The maps
 are ``doc/ir_ra_lane_150b2_vdd.png``, ``doc/ir_ra_lane_150b2_vss.png``,
 ``doc/ir_lewes_ra_150b2_vdd.png`` and ``doc/ir_lewes_ra_150b2_vss.png``.
 
+Derivative Q, release 1.6
+-------------------------
+
+Derivative Q has release 1.5's netlist and lanes, so the lanes and their
+macros draw what they draw in release 1.5, and only the top's own cells
+change with the layout. At full load the top's own cells and buffer macros
+draw 24.27 mW at the typical corner against release 1.5's 26.00 mW, and the
+block 115.26 mW against 116.99 mW. The spine is shorter: the lane links run
+under 1 mm in place of up to 1.5 mm, and the routed top holds 2.26 m of wire
+against 2.69 m. The standard cells draw 16.36 against 17.53 mW and the clock
+6.58 against 7.14 mW, although the core clock now climbs 0.8 mm from the
+southwest corner to the spine. The sign-off command's own analysis gives
+113.28 mW for the block, within the derivative's goal of 115.05 mW, of which
+the top's own cells take 23.88 mW against release 1.5's 25.64 mW: clock 6.38
+(6.95) mW, registers 9.26 (9.40) mW, logic 6.92 (7.97) mW and the buffer
+macros 1.32 mW (run 019).
+
+.. list-table:: Power at the typical corner, clk 6.666 ns (run 019)
+   :header-rows: 1
+   :widths: 12 16 16 12 12 12 12
+
+   * - Workload
+     - Level
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - idle
+     - top level
+     - 0.364
+     - 1.984
+     - 0.000
+     - 0.008
+     - 2.356
+   * -
+     - four lanes
+     - 0.316
+     - 0.578
+     - 0.000
+     - 0.011
+     - 0.905
+   * -
+     - ``lewes_ra``
+     - 0.680
+     - 2.562
+     - 0.000
+     - 0.019
+     - 3.260
+   * - partial
+     - top level
+     - 6.203
+     - 5.570
+     - 0.864
+     - 0.008
+     - 12.644
+   * -
+     - four lanes
+     - 8.526
+     - 5.092
+     - 11.754
+     - 0.011
+     - 25.383
+   * -
+     - ``lewes_ra``
+     - 14.729
+     - 10.662
+     - 12.618
+     - 0.019
+     - 38.027
+   * - full load
+     - top level
+     - 16.358
+     - 6.584
+     - 1.323
+     - 0.008
+     - 24.272
+   * -
+     - four lanes
+     - 31.186
+     - 18.113
+     - 41.682
+     - 0.011
+     - 90.992
+   * -
+     - ``lewes_ra``
+     - 47.544
+     - 24.697
+     - 43.004
+     - 0.019
+     - 115.264
+
+The standard-cell shares are 4.5% idle and 35.2% at partial load, and the
+gated share is 98.7% flat. Written by ``make signoff-scripts-rel16`` (run
+019). The drop at 1.25 times full load, lane and top added, is 0.719% on
+``VDD`` and 0.538% on ``VSS``. At full load the top's worst drop is 0.379% on
+``VDD``, at the east edge of the spine beside the buffer stack, and 0.272% on
+``VSS``, in the west margin at the south row's pin edge. The lane's are
+release 1.5's. The specification's model of the derivative's grid gives
+0.385% at full load before calibration (Lewes-RA specification, "Supply
+grid of derivative Q"). The maps are ``doc/ir_lewes_ra_150q_vdd.png`` and
+``doc/ir_lewes_ra_150q_vss.png``, and ``doc/ir_ra_lane_150q_vdd.png`` and
+``doc/ir_ra_lane_150q_vss.png`` are release 1.5's lane maps drawn again.
+
+.. figure:: ir_lewes_ra_150q_vdd.png
+   :width: 480
+   :alt: static drop of VDD in derivative Q's spine, lowest under the north row, highest at the east edge beside the buffer stack
+
+   ``VDD`` of derivative Q's top level, north at the top, from the middle of
+   the north lanes to the middle of the south lanes, where the solver's nodes
+   for the lanes' supply pins lie; the lanes hold no cell pins and are drawn
+   dark
+
+
 What the figures leave out
 --------------------------
 

@@ -815,6 +815,23 @@ engines alone, since the coverage counts each line once over all instances
 and no test plants a fault in the fail buffer. The points left are
 ``PHASE_QUIT`` and the ``test_mode`` arm of the reset synchronizer.
 
+Release 1.6, derivative Q
+-------------------------
+
+Derivative Q runs release 1.5's bench unchanged: the locked tb/ with the
+locked patches up to ``eco/09``, in the copy that ``make rel15-sources``
+writes, on release 1.5's RTL. Its configuration names release 1.5's design
+description, so the bench, coverage and mutants judge the same RTL and
+bench as release 1.5's top, and they gave the same figures: every one of the
+twelve runs passed, coverage is 99.66% of lines and 99.56% of branches, and
+26 of 30 mutants and 16 of 20 in control logic are caught, with the same
+survivors at the top as in release 1.5 (run 019). What is new is the top's
+layout. The sign-off command's gate-level runs take the derivative's routed
+netlist, and the project's own simulations take its final netlist beside
+release 1.5's lane: the scan chains shift through every chain, no register
+stays unknown after reset, and the memory test finds each of the 35 planted
+faults in its group.
+
 Coverage
 --------
 
