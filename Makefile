@@ -284,7 +284,9 @@ lane-equivalence: $(LANE)/5_global_place.odb
 	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS),$(LANE))
 endif
 
+# The derivative's lane is release 1.5's, which its make never removes.
 clean-lane:
+	$(if $(DERIVATIVE),$(error the derivative's lane is release 1.5's: clean it with GRADE=150b2))
 	rm -rf $(LANE)/*
 
 clean-top:
