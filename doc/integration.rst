@@ -986,7 +986,8 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   (6 minutes at three cores) and top (54 minutes at three cores) and on
   release 1.3's top (104 minutes at four cores, run 014), and on release
   1.4's lane (9 minutes at two cores) and top (46 minutes at three cores,
-  run 015). The kit's density
+  run 015), and on derivative Q's top (18 minutes at six cores, run 019).
+  The kit's density
   rules fail, since the block carries no metal fill. On the grade's lane they give one
   marker each for the global minimum density of Metal1 to Metal5 (35%),
   TopMetal1 and TopMetal2 (25%). On the grade's top and on release 1.3's top

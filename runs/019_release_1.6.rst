@@ -247,3 +247,10 @@ logic cells. The idle and partial shares are 4.51% and 35.16%, the gated
 share 98.7% flat, memory BIST 35 of 35 runs as expected, and the strict
 antenna deck found nothing. ``make handoff`` wrote and read back release
 1.5's views and the derivative's in 36 sessions (159 s).
+
+The kit's extra DRC rules (``make drc-extra-rel16-top``, the sign-off
+command's ``drc`` alone with the extra rules on) gave no marker on the
+derivative's top in 1,094 s at six cores. A first attempt at three cores,
+beside the release run's tops, was stopped after 111 minutes when the
+machine's memory ran out and one rule deck's process was killed; the check
+reported it as an error, not a pass, and was run again alone.
