@@ -112,12 +112,10 @@ set block [ord::get_db_block]
 set core [box_microns [$block getCoreArea]]
 
 # Lanes in two rows, some of them turned MX, are derivative Q's plan.
-proc two_rows {macros} {
+proc two_rows {lanes} {
     set rows {}
-    foreach macro $macros {
-        if {[[$macro getMaster] getName] eq "ra_lane"} {
-            dict set rows [[$macro getBBox] yMin] 1
-        }
+    foreach lane $lanes {
+        dict set rows [[$lane getBBox] yMin] 1
     }
     expr {[dict size $rows] == 2}
 }
@@ -130,6 +128,14 @@ item areas {
     set macros [lmap inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set inst
+    }]
+    set lanes [lmap macro $macros {
+        if {[[$macro getMaster] getName] ne "ra_lane"} continue
+        set macro
+    }]
+    set buffers [lmap macro $macros {
+        if {[[$macro getMaster] getName] eq "ra_lane"} continue
+        set macro
     }]
     lassign $core core_x_min core_y_min core_x_max core_y_max
     if {$block_name eq "ra_lane"} {
@@ -146,12 +152,14 @@ item areas {
         set band_top [expr {$south - $clearance}]
         set areas [list [list $core_x_min $core_y_min $core_x_max $band_top] \
             [list [expr {$east + $clearance}] $band_top $core_x_max $core_y_max]]
-    } elseif {$block_name eq "lewes_ra" && [two_rows $macros]} {
+    } elseif {$block_name eq "lewes_ra" && ([llength $lanes] == 0 || [llength $buffers] == 0)} {
+        error "[llength $lanes] lanes and [llength $buffers] buffer macros in $layout"
+    } elseif {$block_name eq "lewes_ra" && [two_rows $lanes]} {
         # derivative Q: the spine between the bands in front of both rows' pins, west of the buffer macros
         # and south and north of them and their strips
         set spine_low $core_y_min
         set spine_high $core_y_max
-        foreach lane [lmap macro $macros { if {[[$macro getMaster] getName] ne "ra_lane"} continue; set macro }] {
+        foreach lane $lanes {
             lassign [box_microns [$lane getBBox]] x_min y_min x_max y_max
             if {[$lane getOrient] eq "MX"} {
                 set spine_low [expr {max($spine_low, $y_max)}]
@@ -176,7 +184,7 @@ item areas {
         set east $core_x_min
         set low $core_y_max
         set high $core_y_min
-        foreach buffer [lmap macro $macros { if {[[$macro getMaster] getName] eq "ra_lane"} continue; set macro }] {
+        foreach buffer $buffers {
             lassign [box_microns [$buffer getBBox]] x_min y_min x_max y_max
             set west [expr {min($west, $x_min - $clearance)}]
             set east [expr {max($east, $x_max + $clearance)}]
@@ -198,17 +206,6 @@ item areas {
         set areas [list [list $core_x_min $spine_low $west $spine_high] [list $west $spine_low $east $low] \
             [list $west $high $east $spine_high]]
     } elseif {$block_name eq "lewes_ra"} {
-        set lanes [lmap macro $macros {
-            if {[[$macro getMaster] getName] ne "ra_lane"} continue
-            set macro
-        }]
-        set buffers [lmap macro $macros {
-            if {[[$macro getMaster] getName] eq "ra_lane"} continue
-            set macro
-        }]
-        if {[llength $lanes] == 0 || [llength $buffers] == 0} {
-            error "[llength $lanes] lanes and [llength $buffers] buffer macros in $layout"
-        }
         set spine_top $core_y_max
         foreach lane $lanes {
             set spine_top [expr {min($spine_top, [lindex [box_microns [$lane getBBox]] 1])}]
