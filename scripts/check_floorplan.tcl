@@ -241,6 +241,17 @@ proc derivative_lanes {} {
     return $lanes
 }
 
+# the spine between the derivative's lane rows, as the south row's pin edge and the north row's, in database units
+proc derivative_spine {lanes} {
+    list [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}] \
+        [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+}
+
+# the block instances that are not the derivative's lanes: the buffer macros
+proc derivative_buffers {lanes} {
+    lmap inst [block_instances] { if {$inst in [dict values $lanes]} continue; set inst }
+}
+
 # settings, layout and views
 item settings {
     source flow/$block_name/setup.tcl
@@ -288,8 +299,7 @@ if {$stage eq "scan" && $derivative} {
     # scan-inserted netlist. Every standard cell of the top counts, as in the floorplan's own estimate.
     item "spine utilization" {
         set lanes [derivative_lanes]
-        set bottom [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
-        set top [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+        lassign [derivative_spine $lanes] bottom top
         if {$top <= $bottom} {
             error "the lane rows leave no spine between them"
         }
@@ -570,11 +580,10 @@ if {$stage eq "scan" && $derivative} {
                     lappend wrong "[$lower getName] not under [$upper getName] at the same x"
                 }
             }
-            set bottom [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
-            set top [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
+            lassign [derivative_spine $lanes] bottom top
             set buffers [lsort -command {apply {{first second} {
                 expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}
-            }}} [lmap inst $macros { if {$inst in [dict values $lanes]} continue; set inst }]]
+            }}} [derivative_buffers $lanes]]
             foreach inst $buffers {
                 if {[[$inst getBBox] yMin] < $bottom || [[$inst getBBox] yMax] > $top} {
                     lappend wrong "[$inst getName] outside the spine between the lane rows"
@@ -673,12 +682,11 @@ if {$stage eq "scan" && $derivative} {
         # Each strip runs from a row's pin edge to the nearest buffer macro.
         item strips {
             set lanes [derivative_lanes]
-            set buffers [lmap inst [block_instances] { if {$inst in [dict values $lanes]} continue; set inst }]
+            set buffers [derivative_buffers $lanes]
             if {[llength $buffers] == 0} {
                 error "no buffer macros"
             }
-            set north_edge [expr {min([[[dict get $lanes 0] getBBox] yMin], [[[dict get $lanes 1] getBBox] yMin])}]
-            set south_edge [expr {max([[[dict get $lanes 2] getBBox] yMax], [[[dict get $lanes 3] getBBox] yMax])}]
+            lassign [derivative_spine $lanes] south_edge north_edge
             set north_depth ""
             set south_depth ""
             foreach inst $buffers {
@@ -708,7 +716,7 @@ if {$stage eq "scan" && $derivative} {
             set halo [floorplan_halo]
             set depth [expr {round($strip_depth_min * [$block getDbUnitsPerMicron])}]
             set lanes [derivative_lanes]
-            set buffers [lmap inst [block_instances] { if {$inst in [dict values $lanes]} continue; set inst }]
+            set buffers [derivative_buffers $lanes]
             set wrong {}
             set spans {}
             foreach lane [dict values $lanes] {
