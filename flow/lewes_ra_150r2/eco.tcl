@@ -1,0 +1,1 @@
+source flow/lewes_ra_150b2/eco.tcl

@@ -1,0 +1,1 @@
+source flow/ra_lane_150b2/place.tcl
