@@ -7,6 +7,7 @@ SIMULATION_MODELS := +define+FUNCTIONAL \
     -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     -v $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+    -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
     -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # $(call simulation_command,TOPS,FILES,PLUSARGS,LOG) is one command line, in four states
