@@ -13,6 +13,8 @@ SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM16 := RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM16_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM16).lef
 
 include tools/flow.mk
 include tools/checks.mk
@@ -34,19 +36,32 @@ REL15 := $(BUILD)/lewes_ra_150b2
 REL15_SRC := $(REL15)/src
 REL15_RTL := $(addprefix $(REL15_SRC)/,$(RTL))
 
+# release 1.7's sources: a copy of release 1.5's patched sources with the patches of release 1.7 applied, which add
+# the lane's wrapper of the 16-bit macro (rel17.mk)
+REL17 := $(BUILD)/lewes_ra_150r2
+REL17_SRC := $(REL17)/src
+REL17_RTL := $(addprefix $(REL17_SRC)/,$(RTL) rtl/ra_sram_2p_16.sv)
+
 # The 150 MHz grade (release 1.2) builds both levels afresh from release 1.1's sources, in folders, flow settings
 # and constraints of their own: make GRADE=150 runs the targets of this file on it (grade.mk). Its rev B
 # (release 1.4) does the same from release 1.4's sources with GRADE=150b (rel14.mk), and its settings and
 # constraints take those of the grade that it revises. Its second database (release 1.5) runs with GRADE=150b2
 # from release 1.5's sources (rel15.mk), and takes the settings of both. Derivative Q (release 1.6) lays out
 # release 1.5's top netlist afresh in another outline with GRADE=150q (rel16.mk): its lane is release 1.5's, whose
-# stages it leaves alone, and its constraints are release 1.5's.
+# stages it leaves alone, and its constraints are release 1.5's. Derivative R2 (release 1.7) builds both levels
+# afresh from release 1.7's sources with GRADE=150r2, on the settings of release 1.5 and those before it, and its
+# lanes hold the kit's 16-bit macro beside the 32-bit ones.
 GRADE ?=
 GRADE_SOURCES_150 := $(ECO_RTL)
 GRADE_SOURCES_150b := $(REL14_RTL)
 GRADE_SOURCES_150b2 := $(REL15_RTL)
 GRADE_SOURCES_150q := $(REL15_RTL)
-GRADE_BASE := $(if $(filter 150b,$(GRADE)),150,$(if $(filter 150b2,$(GRADE)),150 150b,$(if $(filter 150q,$(GRADE)),150 150b 150b2)))
+GRADE_SOURCES_150r2 := $(REL17_RTL)
+GRADE_BASE := $(if $(filter 150b,$(GRADE)),150,$(if $(filter 150b2,$(GRADE)),150 150b,$(if $(filter 150q 150r2,$(GRADE)),150 150b 150b2)))
+TWO_RECORDS := $(filter 150r2,$(GRADE))
+GRADE_SRAM_LEFS := $(if $(TWO_RECORDS),$(SRAM16_LEF))
+GRADE_SRAM_SLOW_LIBS := $(if $(TWO_RECORDS),$(KIT)/sg13g2_sram/lib/$(SRAM16)_slow_1p08V_125C.lib)
+GRADE_SRAM_GDS := $(if $(TWO_RECORDS),$(KIT)/sg13g2_sram/gds/$(SRAM16).gds)
 DERIVATIVE := $(filter 150q,$(GRADE))
 LANE_NAME := $(if $(DERIVATIVE),ra_lane_150b2,ra_lane$(if $(GRADE),_$(GRADE)))
 TOP_NAME := lewes_ra$(if $(GRADE),_$(GRADE))
@@ -63,7 +78,7 @@ TOP_CONSTRAINTS := $(wildcard constraints/$(TOP_NAME)/*.sdc) \
 LANE := $(BUILD)/$(LANE_NAME)
 TOP := $(BUILD)/$(TOP_NAME)
 FLOW_LIB := flow/lib/flow.tcl tools/layout.tcl $(if $(GRADE),$(sort $(wildcard flow/lib/grade.tcl flow/lib/spares.tcl \
-    $(if $(filter 150b2 150q,$(GRADE)),flow/lib/via_resistance.tcl) \
+    $(if $(filter 150b2 150q 150r2,$(GRADE)),flow/lib/via_resistance.tcl) \
     flow/ra_lane/*.tcl flow/lewes_ra/*.tcl \
     $(foreach base,$(GRADE_BASE),flow/ra_lane_$(base)/*.tcl flow/lewes_ra_$(base)/*.tcl))))
 
@@ -186,14 +201,15 @@ ifeq ($(DERIVATIVE),)
 $(LANE)/1_synth.sha256: $(LANE_SOURCES) $(LANE_CONSTRAINTS) tools/synth.tcl FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(ra_lane_SYNTH_CLEAR_INPUTS))
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha256
-	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS),$(CELL_LEF) $(SRAM_LEF),$(LANE))
+	$(call synthesize,ra_lane,$(LANE_SOURCES),$(LANE_SDC),$(SLOW_LIBS) $(GRADE_SRAM_SLOW_LIBS),$(CELL_LEF) \
+	    $(SRAM_LEF) $(GRADE_SRAM_LEFS),$(LANE))
 
 # the congestion picture shows where the upper macro channel opens into the east column
 ra_lane_CONGESTION_AREA := 400 480 822.24 720
 
 $(LANE)/%: FLOW_NETLIST = $(LANE)/1_synth.v
 $(LANE)/%: FLOW_SDC = $(LANE_SDC)
-$(eval $(call stages,$(LANE_NAME),$(LANE),$(LANE_CONSTRAINTS),,$(LANE_SETTINGS),0.5,,,ra_lane))
+$(eval $(call stages,$(LANE_NAME),$(LANE),$(LANE_CONSTRAINTS),,$(LANE_SETTINGS),0.5,$(GRADE_SRAM_LEFS),$(GRADE_SRAM_GDS),ra_lane))
 
 # The lane's abstract for the top level: its outline, pins and blockages from the routed database, and one
 # timing view for each corner, each written in a session of its own so that no view takes another's delays.
@@ -231,8 +247,8 @@ TOP_SETTINGS := FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC)
 # The stream's DEF reader counts a LEF's relative path from the DEF's folder, so it finds no lane LEF there and
 # places a lane of no size, which turns an MX lane about its origin, 812.70 um south of its place; an R0 lane
 # comes out right. The derivative, whose south lanes are turned, gives the lane's LEF by its full path. The
-# earlier releases' lanes are all R0, and their stream stays as released.
-TOP_STREAM_LANE_LEF := $(if $(DERIVATIVE),$(abspath $(LANE)/ra_lane.lef),$(LANE)/ra_lane.lef)
+# earlier releases' lanes are all R0, and their stream stays as released. Derivative R2 takes the full path too.
+TOP_STREAM_LANE_LEF := $(if $(DERIVATIVE)$(TWO_RECORDS),$(abspath $(LANE)/ra_lane.lef),$(LANE)/ra_lane.lef)
 
 # The derivative's top netlist is release 1.5's, from the same synthesis.
 ifeq ($(DERIVATIVE),)
@@ -240,8 +256,8 @@ $(TOP)/1_synth.sha256: $(TOP_SOURCES) $(TOP_CONSTRAINTS) tools/synth.tcl \
     $(LANE)/ra_lane_slow.lib FORCE
 	$(call digest,$(SYNTH_DONT_USE) $(lewes_ra_SYNTH_CLEAR_INPUTS))
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256
-	$(call synthesize,lewes_ra,$(TOP_SOURCES),$(TOP_SDC),$(SLOW_LIBS) $(LANE)/ra_lane_slow.lib,$(CELL_LEF) \
-	    $(SRAM_LEF) $(LANE)/ra_lane.lef,$(TOP))
+	$(call synthesize,lewes_ra,$(TOP_SOURCES),$(TOP_SDC),$(SLOW_LIBS) $(GRADE_SRAM_SLOW_LIBS) \
+	    $(LANE)/ra_lane_slow.lib,$(CELL_LEF) $(SRAM_LEF) $(GRADE_SRAM_LEFS) $(LANE)/ra_lane.lef,$(TOP))
 else
 $(TOP)/1_synth.v: $(REL15)/1_synth.v
 	mkdir -p $(@D)
@@ -281,7 +297,7 @@ ci-flow: $(LANE)/ci.pass
 
 # equivalence of the last netlist of the integration flow with the RTL
 lane-equivalence: $(LANE)/5_global_place.odb
-	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS),$(LANE))
+	$(call prove,ra_lane,$(LANE_SOURCES),$(LANE)/5_global_place.v,$(SLOW_LIBS) $(GRADE_SRAM_SLOW_LIBS),$(LANE))
 endif
 
 # The derivative's lane is release 1.5's, which its make never removes.
@@ -302,6 +318,7 @@ include rel14.mk
 include rel14_checks.mk
 include rel15.mk
 include rel16.mk
+include rel17.mk
 
 # the layout pictures of the documents, scaled down from the final stages' pictures
 .PHONY: pictures
