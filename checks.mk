@@ -12,6 +12,12 @@ TOP_SETUP := FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) FLOW_LANE_LEF=$(LANE)
 TOP_PLACED_DEF ?= $(wildcard $(TOP)/6_detail_place.def)
 TOP_FAULT_LAYOUT ?= $(TOP)/6_detail_place.odb
 
+# the SRAM masters of the grade's levels, the 16-bit one in derivative R2's lanes, and their Liberty at a corner
+SRAMS := $(SRAM) $(if $(TWO_RECORDS),$(SRAM16))
+sram_libs = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(1).lib)
+# macros of the whole design, lanes and fail buffer
+MACRO_COUNT := $(if $(TWO_RECORDS),15,19)
+
 # $(call last_signoff_run,LEVEL) names the last sign-off run of a level in runs/runs.csv
 last_signoff_run = run $(lastword $(shell awk -F, '$$2 == "$(1)" && $$3 ~ /sign-off/ {print $$1}' runs/runs.csv))
 
@@ -51,7 +57,7 @@ floorplan_open = { items=$$(sed -n 's/^FAIL $(1) \([^:]*\):.*/\1/p' $(2) | tr ' 
     done; }
 
 # floorplan and scan targets of the lane after global placement, and of the top once it is placed, with the
-# derivative's spine utilization on its scan-inserted database
+# derivatives' spine utilization on their scan-inserted databases
 check-floorplan: $(LANE)/5_global_place.odb
 	rm -rf $(CHECKS)/floorplan
 	mkdir -p $(CHECKS)/floorplan
@@ -59,6 +65,13 @@ check-floorplan: $(LANE)/5_global_place.odb
 	$(call floorplan_session,$(LANE_NAME),global,$(LANE)/5_global_place.odb,$(LANE_SETUP))
 ifneq ($(DERIVATIVE),)
 	$(call floorplan_session,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP))
+endif
+ifneq ($(TWO_RECORDS),)
+ifneq ($(wildcard $(TOP)/3_scan.odb),)
+	$(call floorplan_session,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP))
+else
+	@echo "not run: the top's spine utilization, since the top has no scan-inserted database ($(TOP)/3_scan.odb)"
+endif
 endif
 ifneq ($(TOP_PLACED_DEF),)
 	$(call floorplan_session,$(TOP_NAME),legal,$(TOP_PLACED_DEF),$(TOP_SETUP))
@@ -70,7 +83,7 @@ endif
 # $(call floorplan_faults,BLOCK,STAGE,LAYOUT,SETUP,FAULT:ITEM ...): each bad copy of the layout must fail the
 # floorplan check at the item that it breaks, with underscores for spaces in the item
 # A layout given as DEF is read with these views.
-FAULT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/ra_lane.lef
+FAULT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GRADE_SRAM_LEFS) $(LANE)/ra_lane.lef
 define floorplan_faults
 	rm -rf $(CHECKS)/floorplan_fault/$(1)_$(2)
 	mkdir -p $(CHECKS)/floorplan_fault/$(1)_$(2)
@@ -88,16 +101,27 @@ define floorplan_faults
 endef
 
 check-floorplan-fault: $(LANE)/5_global_place.odb
-	$(call floorplan_faults,$(LANE_NAME),global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends)
+	$(call floorplan_faults,$(LANE_NAME),global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends$(if \
+	    $(TWO_RECORDS), narrow_mx:macros))
+ifneq ($(TWO_RECORDS),)
+	$(call floorplan_faults,$(LANE_NAME),scan,$(LANE)/3_scan.odb,$(LANE_SETUP),cells_thinned:utilization)
+endif
 
-# bad copies of the derivative's placed top, and below them one of its scan-inserted top
+# bad copies of the derivatives' placed tops, and below them one of each scan-inserted top
+# Derivative R2's: a lane turned MY, the east channel past 40 um, a buffer macro out of the spine and the clock
+# pin away from the southwest corner, and its lane row moved south.
 DERIVATIVE_FAULTS := lane_r0:macros outline_tall:slot lanes_apart:channels strip_shallow:strips \
     buffer_in_front:pin_groups
+TWO_RECORDS_FAULTS := lane_my:macros row_apart:macros buffer_north:macros clock_north:pins
 
 check-floorplan-fault-top: $(TOP_FAULT_LAYOUT)
-	$(call floorplan_faults,$(TOP_NAME),legal,$<,$(TOP_SETUP),chain_clock:chain_clocks$(if $(DERIVATIVE), $(DERIVATIVE_FAULTS)))
+	$(call floorplan_faults,$(TOP_NAME),legal,$<,$(TOP_SETUP),chain_clock:chain_clocks$(if $(DERIVATIVE), \
+	    $(DERIVATIVE_FAULTS))$(if $(TWO_RECORDS), $(TWO_RECORDS_FAULTS)))
 ifneq ($(DERIVATIVE),)
 	$(call floorplan_faults,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP),spine_short:spine_utilization)
+endif
+ifneq ($(TWO_RECORDS),)
+	$(call floorplan_faults,$(TOP_NAME),scan,$(TOP)/3_scan.odb,$(TOP_SETUP),row_south:spine_utilization)
 endif
 
 # flat timing of the four lanes and the top at every mode and corner, one corner a session, on the netlists and
@@ -115,7 +139,8 @@ check-flat-timing:
 	    for mode in func shift mbist; do \
 	        run=$(CHECKS)/flat_timing/$${mode}_$$corner; \
 	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
-	        FLAT_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) FLAT_REPORT=$$run.rpt $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
+	        FLAT_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) FLAT_REPORT=$$run.rpt FLAT_SRAMS="$(SRAMS)" \
+	        $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
 	            || touch $(CHECKS)/flat_timing/failed; \
 	        grep '^PASS\|^FAIL\|^INFO' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
 	            touch $(CHECKS)/flat_timing/failed; }; \
@@ -126,8 +151,7 @@ check-flat-timing:
 	test ! -e $(CHECKS)/flat_timing/failed
 
 # share of flops behind clock gates at each level and flat, on the sign-off runs' netlists
-GATED_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+GATED_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,slow_1p08V_125C)
 
 check-gated-flops:
 	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
@@ -167,7 +191,9 @@ SYNTH_NETLISTS := $(LANE)/1_synth.v $(TOP_SYNTH)
 # ECO's patched copy of rtl/ and tb/. The lane's own RTL check takes the lane's sources.
 SIM_SOURCES ?=
 SIM_PREFIX := $(if $(SIM_SOURCES),$(SIM_SOURCES)/)
-SIM_RTL := $(addprefix $(SIM_PREFIX),$(RTL))
+# Derivative R2's sources add the wrapper of the lane's 16-bit macro.
+SIM_RTL_FILES := $(RTL) $(if $(TWO_RECORDS),rtl/ra_sram_2p_16.sv)
+SIM_RTL := $(addprefix $(SIM_PREFIX),$(SIM_RTL_FILES))
 
 # The benches run clk at the core period of the design description, the grade's one when GRADE is set, and the
 # power check holds the workload runs to the core period of the top's functional constraints.
@@ -224,7 +250,7 @@ $(SIM_CHECKS)/reset/$(1)_$(2).pass: $(3) tests/reset/$(1)_reset_x_tb.sv $(if $(c
 	touch $$@
 reset-unknowns: $(SIM_CHECKS)/reset/$(1)_$(2).pass
 endef
-$(eval $(call reset_run,ra_lane,rtl,$(RTL)))
+$(eval $(call reset_run,ra_lane,rtl,$(if $(TWO_RECORDS),$(SIM_RTL),$(RTL))))
 $(eval $(call reset_run,ra_lane,synth,$(LANE)/1_synth.v))
 $(eval $(call reset_run,ra_lane,final,$(LANE_FINAL).v))
 $(eval $(call reset_run,lewes_ra,rtl,$(SIM_RTL)))
@@ -247,7 +273,7 @@ $(POWER)/%.vcd: $(POWER)/%.window.log tests/power/power_window.sv scripts/vcd_id
 # $(call power_report,BLOCK,VIEWS,PARASITICS,SDC,LEFS,LIBRARIES,RUNS)
 define power_report
 	POWER_PARASITICS=$(3) POWER_DEF=$(2).def POWER_SPEF=$(2).spef POWER_SDC=$(4) POWER_BLOCK_LEFS="$(5)" \
-	POWER_BLOCK_LIBS="$(6)" POWER_RUNS="$(7)" POWER_OUT=$(POWER)/reports POWER_THREADS=$(THREADS) \
+	POWER_BLOCK_LIBS="$(6)" POWER_RUNS="$(7)" POWER_OUT=$(POWER)/reports POWER_THREADS=$(THREADS) POWER_SRAMS="$(SRAMS)" \
 	openroad -exit -no_init -threads $(THREADS) scripts/power.tcl > $(POWER)/$(1).log 2>&1 \
 	    || { tail -20 $(POWER)/$(1).log; exit 1; }
 endef
@@ -262,7 +288,7 @@ $(POWER)/ra_lane.done: $(POWER_DUMPS) $(LANE_FINAL).def $(if $(filter extracted,
 
 $(POWER)/power.pass: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done $(TOP_SDC) scripts/power_check.py
 	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --partial-vcd $(POWER)/partial.vcd --macros $(MACRO_COUNT) --period-ns $(CONSTRAINED_PERIOD_NS) \
 	    --result $(POWER)/power.rpt > /dev/null \
 	    || { grep -v "^idle: lewes\|^partial: lewes" $(POWER)/power.rpt | tail -25; exit 1; }
 	tail -8 $(POWER)/power.rpt
@@ -289,14 +315,15 @@ $(BAD)/reset.failed: $(SIM_RTL) tests/cases/reset_kill_count.patch tests/reset/l
 	mkdir -p $(BAD)
 	cp -r $(SIM_PREFIX)rtl $(BAD)/rtl
 	patch -s -p1 -d $(BAD) < tests/cases/reset_kill_count.patch
-	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/ra_lane_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_ra_lane.log)
-	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(RTL)) tests/reset/lewes_ra_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_lewes_ra.log)
+	! $(call simulation_command,ra_lane_reset_x_tb,$(addprefix $(BAD)/,$(SIM_RTL_FILES)) tests/reset/ra_lane_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_ra_lane.log)
+	! $(call simulation_command,lewes_ra_reset_x_tb,$(addprefix $(BAD)/,$(SIM_RTL_FILES)) tests/reset/lewes_ra_reset_x_tb.sv,+period_ns=$(CORE_PERIOD_NS),$(BAD)/reset_lewes_ra.log)
 	grep "^XCHECK FAIL" $(BAD)/reset_ra_lane.log
 	grep "^XCHECK FAIL" $(BAD)/reset_lewes_ra.log
 	touch $@
 
 $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_check.py
 	rm -rf $(BAD)/reports
+	mkdir -p $(BAD)
 	cp -r $(POWER)/reports $(BAD)/reports
 	for name in top lane0 lane1 lane2 lane3; do \
 	    for kind in power.json annotation.txt source.txt; do \
@@ -304,7 +331,7 @@ $(BAD)/power.failed: $(POWER)/lewes_ra.done $(POWER)/ra_lane.done scripts/power_
 	    done; \
 	done
 	! python3 scripts/power_check.py --runs $(POWER) --reports $(BAD)/reports --idle-vcd $(POWER)/workload.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) --result $(BAD)/power.rpt \
+	    --partial-vcd $(POWER)/partial.vcd --macros $(MACRO_COUNT) --period-ns $(CONSTRAINED_PERIOD_NS) --result $(BAD)/power.rpt \
 	    > /dev/null
 	grep "^idle .*FAIL" $(BAD)/power.rpt
 	touch $@
@@ -324,14 +351,14 @@ $(BAD)/power-period.failed: $(POWER_DUMPS) $(TOP_SDC) $(POWER_PERIOD_BAD_SDC) sc
 	rm -rf $(POWER_PERIOD_BAD)
 	mkdir -p $(POWER_PERIOD_BAD)
 	! python3 scripts/power_check.py --runs $(POWER) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(call sdc_core_period,$(POWER_PERIOD_BAD_SDC)) \
+	    --partial-vcd $(POWER)/partial.vcd --macros $(MACRO_COUNT) --period-ns $(call sdc_core_period,$(POWER_PERIOD_BAD_SDC)) \
 	    --result $(POWER_PERIOD_BAD)/other_grade.rpt > /dev/null
 	grep "^FAIL period idle.window.log: the bench ran clk at [0-9.]* ns, the constraints give" \
 	    $(POWER_PERIOD_BAD)/other_grade.rpt
 	cp $(POWER_LOGS) $(POWER_PERIOD_BAD)/
 	sed -i '/^run /d' $(POWER_PERIOD_BAD)/idle.sim.log
 	! python3 scripts/power_check.py --runs $(POWER_PERIOD_BAD) --reports $(POWER)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --partial-vcd $(POWER)/partial.vcd --macros $(MACRO_COUNT) --period-ns $(CONSTRAINED_PERIOD_NS) \
 	    --result $(POWER_PERIOD_BAD)/no_period.rpt > /dev/null
 	grep "^FAIL period idle.sim.log: the bench gives its clock 0 times" $(POWER_PERIOD_BAD)/no_period.rpt
 	touch $@
@@ -351,7 +378,7 @@ SIGNOFF_PARASITICS := parasitics/typ_1p20V_25C.spef
 TYPICAL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TABLE = python3 scripts/power_table.py --run "$(POWER_RUN)" --reports $(POWER_REPORT)/reports \
     --period-ns $(CONSTRAINED_PERIOD_NS) \
-    --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib) \
+    --gated $(POWER_REPORT)/gated_flops.txt --sram-liberty $(foreach sram,$(SRAMS),$(wildcard $(KIT)/sg13g2_sram/lib/$(sram)_*.lib)) \
     --top-signoff $(TOP_SIGNOFF) --lane-limits $(LANE_LIMITS) --top-limits $(TOP_LIMITS)
 
 .PHONY: power-report power-report-bad-input
@@ -361,7 +388,8 @@ define signoff_power
 	mkdir -p $(POWER_REPORT)/reports
 	POWER_PARASITICS=extracted POWER_DEF=$(2)/layout/final.def POWER_SPEF=$(2)/$(SIGNOFF_PARASITICS) POWER_SDC=$(3) \
 	POWER_BLOCK_LEFS="$(4)" POWER_BLOCK_LIBS="$(5)" POWER_RUNS="$(6)" POWER_OUT=$(POWER_REPORT)/reports \
-	POWER_THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) scripts/power.tcl \
+	POWER_THREADS=$(THREADS) POWER_SRAMS="$(SRAMS)" POWER_MACRO_TABLE=$(if $(TWO_RECORDS),1,0) \
+	openroad -exit -no_init -threads $(THREADS) scripts/power.tcl \
 	    > $(POWER_REPORT)/$(1).log 2>&1 || { tail -20 $(POWER_REPORT)/$(1).log; exit 1; }
 	touch $@
 endef
@@ -379,7 +407,7 @@ power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
 	status=0; \
 	[[ "$(POWER_RUN)" =~ [0-9] ]] || { echo "FAIL power table: POWER_RUN ($(POWER_RUN)) names no run"; status=1; }; \
 	python3 scripts/power_check.py --runs $(POWER) --reports $(POWER_REPORT)/reports --idle-vcd $(POWER)/idle.vcd \
-	    --partial-vcd $(POWER)/partial.vcd --macros 19 --period-ns $(CONSTRAINED_PERIOD_NS) \
+	    --partial-vcd $(POWER)/partial.vcd --macros $(MACRO_COUNT) --period-ns $(CONSTRAINED_PERIOD_NS) \
 	    --result $(POWER_REPORT)/power.rpt > /dev/null \
 	    || { tail -8 $(POWER_REPORT)/power.rpt; status=1; }; \
 	python3 scripts/gated_flops.py --lane $(LANE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v \
@@ -389,9 +417,16 @@ power-report: $(POWER_REPORT)/lewes_ra.done $(POWER_REPORT)/ra_lane.done
 	    python3 scripts/ir_maps.py --block $${run#*:} --run $${run%%:*} --liberty $(TYPICAL_LIBERTY) --out doc \
 	        --picture '$(IR_PICTURE)' --scale worst || status=1; \
 	done; \
+	$(if $(TWO_RECORDS),$(MACRO_ACCESSES) --reports $(POWER_REPORT)/reports --out $(POWER_REPORT)/macro_accesses.rst \
+	    || status=1;) \
 	exit $$status
 
-# The table must fail on a lane whose grid drops forty times as much as in its sign-off run.
+# Derivative R2's lanes hold macros of two widths: the reads and writes of each lane macro in the workload dumps,
+# with each master's own access energies from its typical Liberty, beside the analysis's figure.
+MACRO_ACCESSES = python3 scripts/macro_accesses.py --dumps $(POWER) --liberty $(call sram_libs,typ_1p20V_25C)
+
+# The table must fail on a lane whose grid drops forty times as much as in its sign-off run, and derivative R2's
+# macro accesses on the 32-bit macro's Liberty alone.
 power-report-bad-input: power-report
 	rm -rf $(POWER_REPORT_BAD)
 	mkdir -p $(POWER_REPORT_BAD)/ra_lane/ir
@@ -406,6 +441,12 @@ power-report-bad-input: power-report
 	    > $(POWER_REPORT_BAD)/table.log
 	grep '^FAIL ir ra_lane VDD:' $(POWER_REPORT_BAD)/table.log
 	grep '^FAIL ir VDD:' $(POWER_REPORT_BAD)/table.log
+ifneq ($(TWO_RECORDS),)
+	! python3 scripts/macro_accesses.py --dumps $(POWER) --reports $(POWER_REPORT)/reports \
+	    --liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib --out $(POWER_REPORT_BAD)/macro_accesses.rst \
+	    > $(POWER_REPORT_BAD)/macro_accesses.log
+	grep '^FAIL macro accesses: cannot run: no Liberty given for $(SRAM16)' $(POWER_REPORT_BAD)/macro_accesses.log
+endif
 
 signoff-scripts: power-report power-report-bad-input
 
@@ -415,15 +456,35 @@ signoff-scripts: power-report power-report-bad-input
 # level before routing; then the 150 MHz grade's design descriptions and bench at its period, and its lane's flow,
 # equivalence, floorplan checks and constraints in the same way; then release 1.3's design description and its
 # patched bench; then release 1.4's design descriptions and bench, and its lane's flow, equivalence, floorplan
-# checks and constraints as the grade's; then the same for release 1.5; last the design description, bench and
-# constraints of derivative Q, on release 1.5's top netlist.
+# checks and constraints as the grade's; then the same for release 1.5; then the design description, bench and
+# constraints of derivative Q, on release 1.5's top netlist; last the same as release 1.5's for derivative R2.
 SIGNOFF_CORES := 8
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci signoff signoff-levels signoff-scripts signoff-scripts-eco
+.PHONY: ci ci-levels ci-rel17-function signoff signoff-levels signoff-scripts signoff-scripts-eco
+
+# Derivative R2's coverage and mutants at both levels take about 14 minutes on their own, so they run beside the
+# rest, on six cores of their own.
+CI_SIDE_CORES := 6
 
 ci:
 	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	$(MAKE) rel17-designs
+	$(MAKE) ci-rel17-function > $(CI_OUT)/ci-rel17-function.log 2>&1 & side=$$!; \
+	status=0; $(MAKE) ci-levels || status=1; \
+	wait $$side || { tail -20 $(CI_OUT)/ci-rel17-function.log; status=1; }; \
+	grep -h '^SIGNOFF' $(CI_OUT)/ci-rel17-function.log; exit $$status
+
+ci-rel17-function:
+	signoff run signoff/ra_lane_150r2.toml -j $(CI_SIDE_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/ra_lane_150r2 > $(CI_OUT)/ra_lane_150r2.log 2>&1 || { tail -20 $(CI_OUT)/ra_lane_150r2.log; exit 1; }
+	grep -h '^SIGNOFF' $(CI_OUT)/ra_lane_150r2.log
+	signoff run signoff/lewes_ra_150r2.toml -j $(CI_SIDE_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/lewes_ra_150r2 > $(CI_OUT)/lewes_ra_150r2.log 2>&1 || { tail -20 $(CI_OUT)/lewes_ra_150r2.log; exit 1; }
+	grep -h '^SIGNOFF' $(CI_OUT)/lewes_ra_150r2.log
+
+ci-levels:
 	signoff run signoff/ra_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/ra_lane
 	signoff run signoff/lewes_ra.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
@@ -468,21 +529,29 @@ ci:
 	signoff run signoff/lewes_ra_150q.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/lewes_ra_150q
 	signoff run signoff/lewes_ra_150q.toml -j $(SIGNOFF_CORES) --early $(REL16)/1_synth.v \
 	    --out $(CI_OUT)/lewes_ra_150q.early
+	$(MAKE) GRADE=150r2 CHECKS=$(REL17)/scripts ci-flow lane-equivalence check-floorplan check-floorplan-fault top-synth
+	signoff run signoff/ra_lane_150r2.toml -j $(SIGNOFF_CORES) --early $(REL17_LANE)/5_global_place.def \
+	    --out $(CI_OUT)/ra_lane_150r2.early
+	signoff run signoff/lewes_ra_150r2.toml -j $(SIGNOFF_CORES) --early $(REL17)/1_synth.v \
+	    --out $(CI_OUT)/lewes_ra_150r2.early
 
 # full sign-off from a clean checkout: release 1.0 of both levels to GDS, the ECO of release 1.1 on its top, both
-# levels of the 150 MHz grade (release 1.2), release 1.3's metal-only ECO of the grade's top and both levels of
-# releases 1.4 and 1.5 and the top of derivative Q (release 1.6), then the command on the eleven configurations,
-# the four lanes side by side and then the seven tops, and the project's own scripts on release 1.1's top, on the
-# grade, on release 1.3's top, on releases 1.4 and 1.5 and on the derivative, also side by side, once the sources
-# that they share are written.
+# levels of the 150 MHz grade (release 1.2), release 1.3's metal-only ECO of the grade's top, both levels of
+# releases 1.4 and 1.5, the top of derivative Q (release 1.6) and both levels of derivative R2 (release 1.7), then
+# the command on the thirteen configurations, the five lanes side by side and then the eight tops, and the
+# project's own scripts on release 1.1's top, on the grade, on release 1.3's top, on releases 1.4 and 1.5 and on
+# both derivatives, also side by side, once the sources that they share are written.
 # Every step runs even when an earlier one fails, and the target fails if any did. At most four tops run at once,
 # as in run 014, since each top's DRC and LVS take several GB and a fifth beside them risks the machine's memory.
-SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b ra_lane_150b2
-SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b lewes_ra_150b2 lewes_ra_150q
+SIGNOFF_LANES := ra_lane ra_lane_150 ra_lane_150b ra_lane_150b2 ra_lane_150r2
+SIGNOFF_TOPS := lewes_ra lewes_ra_eco lewes_ra_150 lewes_ra_150_eco lewes_ra_150b lewes_ra_150b2 lewes_ra_150q \
+    lewes_ra_150r2
 SIGNOFF_SCRIPT_SETS := signoff-scripts-eco signoff-scripts-grade signoff-scripts-rel13 signoff-scripts-rel14 \
-    signoff-scripts-rel15 signoff-scripts-rel16
+    signoff-scripts-rel15 signoff-scripts-rel16 signoff-scripts-rel17
 SIGNOFF_SIDE_CORES := 4
 SIGNOFF_TOP_JOBS := 4
+# the five lanes side by side on the machine's 15 cores
+SIGNOFF_LANE_CORES := 3
 
 signoff:
 	$(MAKE) all
@@ -492,12 +561,13 @@ signoff:
 	$(MAKE) rel14
 	$(MAKE) rel15
 	$(MAKE) rel16
+	$(MAKE) rel17
 	status=0; \
 	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-config-,$(SIGNOFF_LANES)) \
-	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
+	    SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_TOP_JOBS) $(addprefix signoff-config-,$(SIGNOFF_TOPS)) \
 	    SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs rel15-designs rel16-designs || status=1; \
+	$(MAKE) eco-sources grade-designs rel13-sources rel14-designs rel15-designs rel16-designs rel17-designs || status=1; \
 	$(MAKE) -k -j $(words $(SIGNOFF_SCRIPT_SETS)) $(addprefix signoff-set-,$(SIGNOFF_SCRIPT_SETS)) || status=1; \
 	exit $$status
 
@@ -583,11 +653,9 @@ handoff_files = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS)
     $(addprefix $(2)/handoff/$(1),.v .pg.v _nom.spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # the kit's Liberty by corner, macros last
-HANDOFF_LIBERTY_slow := $(SLOW_LIBS)
-HANDOFF_LIBERTY_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-HANDOFF_LIBERTY_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+HANDOFF_LIBERTY_slow := $(SLOW_LIBS) $(GRADE_SRAM_SLOW_LIBS)
+HANDOFF_LIBERTY_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_libs,typ_1p20V_25C)
+HANDOFF_LIBERTY_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,fast_1p32V_m55C)
 
 # $(call handoff_load,BLOCK,FOLDER,MODE,CORNER,LIBERTY): one session of the load check of a level's views
 handoff_load = HANDOFF_FOLDER=$(2) HANDOFF_BLOCK=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_LIBERTY="$(5)" \
@@ -747,13 +815,17 @@ antenna-strict-bad-input: $(ANTENNA_STRICT)/bad-input.failed
 # faults planted in the RTL.
 MBIST := $(SIM_CHECKS)/mbist
 MBIST_FAULTS ?= tests/cases/mbist_faults.txt
-MBIST_BENCH := tests/mbist/sram_fault_model.sv tests/mbist/lewes_ra_mbist_tb.sv
+# Derivative R2's lanes hold the kit's 16-bit macro as well, which takes a fault model of its own width.
+MBIST_MODELS := tests/mbist/sram_fault_model.sv $(if $(TWO_RECORDS),tests/mbist/sram16_fault_model.sv)
+MBIST_CONFIGURATION := $(if $(TWO_RECORDS),lewes_ra_mbist_two_widths_config,lewes_ra_mbist_config)
+MBIST_BENCH := $(MBIST_MODELS) tests/mbist/lewes_ra_mbist_tb.sv $(if $(TWO_RECORDS),tests/mbist/lewes_ra_mbist_two_widths.sv)
 MBIST_VIEW ?= final
 MBIST_DESIGN := $(if $(filter rtl,$(MBIST_VIEW)),$(SIM_RTL),$(NETLISTS))
-MBIST_FILES := $(call simulation_library,fault) tests/mbist/sram_fault_model.sv $(call simulation_library,work) \
-    $(MBIST_DESIGN) tests/mbist/lewes_ra_mbist_tb.sv
+MBIST_FILES := $(call simulation_library,fault) $(MBIST_MODELS) $(call simulation_library,work) \
+    $(MBIST_DESIGN) $(filter-out $(MBIST_MODELS),$(MBIST_BENCH))
 MBIST_RUNS := $(shell awk '!/^\#/ && NF { print $$1 }' $(MBIST_FAULTS))
-MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS)
+MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS) \
+    $(if $(TWO_RECORDS),--macros $(MACRO_COUNT))
 # the IDCODE that the release reports, which the bench reads at the start of each run
 MBIST_IDCODE ?= 10A01001
 
@@ -766,7 +838,7 @@ define mbist_run
 	@mkdir -p $(2)
 	@echo "mbist run $(1) $(3)"
 	@start=$$(date +%s.%N); status=0; \
-	$(call simulation_command,lewes_ra_mbist_config,$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) +period_ns=$(CORE_PERIOD_NS) +idcode=$(MBIST_IDCODE) $(3),$(2)/$(1).log) \
+	$(call simulation_command,$(MBIST_CONFIGURATION),$(MBIST_FILES),+faults=$(MBIST_FAULTS) +fault=$(1) +period_ns=$(CORE_PERIOD_NS) +idcode=$(MBIST_IDCODE) $(if $(TWO_RECORDS),+macros=$(MACRO_COUNT)) $(3),$(2)/$(1).log) \
 	    || status=$$?; \
 	echo "$$status $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')" \
 	    > $(2)/$(1).time
@@ -819,7 +891,7 @@ worst-paths:
 	            WORST_LEVEL=$$level WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SESSION=$$session \
 	            WORST_LANE_RUN=$(LANE_SIGNOFF) WORST_TOP_RUN=$(TOP_SIGNOFF) WORST_LANE_VIEWS=$(LANE) \
 	            WORST_LANE_CONSTRAINTS=$(LANE_CONSTRAINT_FOLDER) \
-	            WORST_TOP_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) \
+	            WORST_TOP_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) WORST_SRAMS="$(SRAMS)" \
 	            WORST_CELL_LIBS=$(WORST_CELL_LIBS) $$timer -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl \
 	                > $$session.log 2>&1 || { echo "worst paths: $$level $$mode $$corner stopped"; \
 	                grep -m1 '^Error' $$session.log; status=1; }; \
@@ -875,7 +947,7 @@ $(BAD)/mutant_%.failed: tests/cases/mutant_%.patch $(UNIT_CLOCKS)/rtl.pass
 	mkdir -p $(UNIT_CLOCKS)/mutant_$*
 	cp -r $(SIM_PREFIX)rtl $(UNIT_CLOCKS)/mutant_$*/rtl
 	patch -s -p1 -d $(UNIT_CLOCKS)/mutant_$* < $<
-	! $(call simulation_command,lewes_ra_tb,$(addprefix $(UNIT_CLOCKS)/mutant_$*/,$(RTL)) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(UNIT_CLOCKS)/mutant_$*.log)
+	! $(call simulation_command,lewes_ra_tb,$(addprefix $(UNIT_CLOCKS)/mutant_$*/,$(SIM_RTL_FILES)) $(UNIT_CLOCK_BENCH),$(UNIT_CLOCK_RUN),$(UNIT_CLOCKS)/mutant_$*.log)
 	grep -m 1 -F "$(mutant_$*_ASSERTION)" $(UNIT_CLOCKS)/mutant_$*.log
 	touch $@
 
@@ -888,7 +960,10 @@ SRAM_READS := $(CHECKS)/sram-reads
 
 # $(call sram_read_session,LEVEL,MODE,RUN,CONSTRAINTS,LOG)
 sram_read_session = SRAM_LEVEL=$(1) SRAM_MODE=$(2) SRAM_RUN=$(3) SRAM_CONSTRAINTS=$(4) \
-    SRAM_CELL_LIBS=$(WORST_CELL_LIBS) SRAM_LANE_VIEWS=$(LANE) sta -no_init -exit scripts/sram_reads.tcl > $(5) 2>&1
+    SRAM_CELL_LIBS=$(WORST_CELL_LIBS) SRAM_LANE_VIEWS=$(LANE) SRAM_LANE_MACROS="$(SRAM_LANE_MACROS)" \
+    sta -no_init -exit scripts/sram_reads.tcl > $(5) 2>&1
+# the lane's macros of each master, where the lane holds two kinds
+SRAM_LANE_MACROS := $(if $(TWO_RECORDS),$(SRAM) 2 $(SRAM16) 1)
 
 sram-reads:
 	rm -rf $(SRAM_READS)

@@ -6,7 +6,7 @@ SPARES := $(CHECKS)/spares
 SPARES_LANE_LAYOUT ?= $(BUILD)/ra_lane_150/final.def
 SPARES_TOP_LAYOUT ?= $(BUILD)/lewes_ra_150/final.def
 SPARES_LANE_LEF ?= $(BUILD)/ra_lane_150/ra_lane.lef
-SPARES_LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SPARES_LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GRADE_SRAM_LEFS)
 # the top's spares in use, one name a line (release 1.3), which the check sets aside and counts
 SPARES_USED ?=
 SPARES_TOP_LEFS = $(SPARES_LANE_LEFS) $(SPARES_LANE_LEF)
@@ -55,11 +55,13 @@ check-spares-bad-inputs: $(SPARES_LANE_LAYOUT) $(SPARES_TOP_LAYOUT) $(SPARES_LAN
 	$(call spares_faults,ra_lane,$(SPARES_LANE_LAYOUT),$(SPARES_LANE_LEFS))
 	$(call spares_faults,lewes_ra,$(SPARES_TOP_LAYOUT),$(SPARES_TOP_LEFS))
 
-# the final layouts with the spare cells highlighted, of the grade and of its rev B (releases 1.4 and 1.5)
+# the final layouts with the spare cells highlighted, of the grade, of its rev B (releases 1.4 and 1.5) and of the
+# derivatives (releases 1.6 and 1.7), whose R2 lane takes the 16-bit macro's view as well
 SPARES_PICTURES := $(BUILD)/ra_lane_150/final_spares.png $(BUILD)/lewes_ra_150/final_spares.png
 REL14_SPARES_PICTURES := $(BUILD)/ra_lane_150b/final_spares.png $(BUILD)/lewes_ra_150b/final_spares.png
 REL15_SPARES_PICTURES := $(BUILD)/ra_lane_150b2/final_spares.png $(BUILD)/lewes_ra_150b2/final_spares.png
 REL16_SPARES_PICTURES := $(BUILD)/lewes_ra_150q/final_spares.png
+REL17_SPARES_PICTURES := $(BUILD)/ra_lane_150r2/final_spares.png $(BUILD)/lewes_ra_150r2/final_spares.png
 
 spares-pictures: $(SPARES_PICTURES)
 
@@ -78,7 +80,13 @@ $(BUILD)/lewes_ra_150b2/final_spares.png: $(BUILD)/ra_lane_150b2/ra_lane.lef
 $(BUILD)/lewes_ra_150q/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
 $(BUILD)/lewes_ra_150q/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150b2/ra_lane.lef
 $(BUILD)/lewes_ra_150q/final_spares.png: $(BUILD)/ra_lane_150b2/ra_lane.lef
-$(SPARES_PICTURES) $(REL14_SPARES_PICTURES) $(REL15_SPARES_PICTURES) $(REL16_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
+$(BUILD)/ra_lane_150r2/final_spares.png: SPARES_PICTURE_RESOLUTION := 0.5
+$(BUILD)/ra_lane_150r2/final_spares.png: SPARES_PICTURE_LEFS = $(SRAM16_LEF)
+$(BUILD)/lewes_ra_150r2/final_spares.png: SPARES_PICTURE_RESOLUTION := 1.0
+$(BUILD)/lewes_ra_150r2/final_spares.png: SPARES_PICTURE_LEFS = $(BUILD)/ra_lane_150r2/ra_lane.lef
+$(BUILD)/lewes_ra_150r2/final_spares.png: $(BUILD)/ra_lane_150r2/ra_lane.lef
+$(SPARES_PICTURES) $(REL14_SPARES_PICTURES) $(REL15_SPARES_PICTURES) $(REL16_SPARES_PICTURES) \
+    $(REL17_SPARES_PICTURES): $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def \
     flow/lib/spares_picture.tcl flow/lib/picture_layout.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=$(SPARES_PICTURE_RESOLUTION) \
 	PICTURE_LEFS="$(SPARES_PICTURE_LEFS)" openroad -exit -no_init -threads $(THREADS) flow/lib/spares_picture.tcl \

@@ -38,6 +38,15 @@ set strip_depth_min 110.0
 set spine_utilization_band {40.0 50.0}
 set spine_utilization_plan 45.0
 
+# derivative R2: the lane's narrower starting utilization, its 16-bit macro under the 32-bit pair against the west
+# edge, and the spine under the one row of lanes
+set two_records [string match *_150r2 $block_name]
+if {$two_records && $level eq "ra_lane"} {
+    set utilization_band {53.0 55.0}
+}
+set narrow_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set narrow_west_margin 20.0
+
 # A macro counts as along an edge of the core when it stands this near to it, in microns.
 set buffer_south_margin 10.0
 set lane_north_margin 20.0
@@ -258,8 +267,8 @@ item settings {
     if {$stage ni {scan global legal}} {
         error "unknown stage $stage"
     }
-    if {$stage eq "scan" && $level ne "ra_lane" && !$derivative} {
-        error "the starting utilization is a target of the lane and of the derivative's spine alone"
+    if {$stage eq "scan" && $level ne "ra_lane" && !$derivative && !$two_records} {
+        error "the starting utilization is a target of the lane and of the derivatives' spines alone"
     }
 }
 if {$failures > 0} {
@@ -293,15 +302,24 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-if {$stage eq "scan" && $derivative} {
+if {$stage eq "scan" && ($derivative || ($two_records && $level ne "ra_lane"))} {
     # spine's starting utilization
-    # Standard-cell area over the spine's core, between the lane rows, less the buffer macros, on the
-    # scan-inserted netlist. Every standard cell of the top counts, as in the floorplan's own estimate.
+    # Standard-cell area over the spine's core, between the lane rows or under derivative R2's one row, less the
+    # buffer macros, on the scan-inserted netlist. Every standard cell of the top counts, as in the floorplan's own
+    # estimate.
     item "spine utilization" {
         set lanes [derivative_lanes]
-        lassign [derivative_spine $lanes] bottom top
+        if {$derivative} {
+            lassign [derivative_spine $lanes] bottom top
+            set where "between the lane rows"
+        } else {
+            set bottom [$core yMin]
+            set top [tcl::mathfunc::min {*}[lmap lane [dict values $lanes] { [$lane getBBox] yMin }]]
+            set where "under the lane row"
+        }
         if {$top <= $bottom} {
-            error "the lane rows leave no spine between them"
+            error [expr {$derivative ? "the lane rows leave no spine between them" \
+                : "the lane row leaves no spine under it"}]
         }
         set spine_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {$top - $bottom}]]}]
         set cell_area 0.0
@@ -330,9 +348,9 @@ if {$stage eq "scan" && $derivative} {
         set utilization [expr {100 * $cell_area / ($spine_area - $buffer_area)}]
         lassign $spine_utilization_band low high
         report [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}] "spine utilization" \
-            [format "%.1f%% (%.0f um2 of cells in %.0f um2 of spine core, %.2f um high between the lane rows, less\
-                %.0f um2 of %d buffer macros), planned %.0f%%, band %.0f to %.0f%%" $utilization $cell_area \
-                $spine_area [microns [expr {$top - $bottom}]] $buffer_area $buffers $spine_utilization_plan $low $high]
+            [format "%.1f%% (%.0f um2 of cells in %.0f um2 of spine core, %.2f um high %s, less %.0f um2 of %d\
+                buffer macros), planned %.0f%%, band %.0f to %.0f%%" $utilization $cell_area $spine_area \
+                [microns [expr {$top - $bottom}]] $where $buffer_area $buffers $spine_utilization_plan $low $high]
     }
 } elseif {$stage eq "scan"} {
     # starting utilization
@@ -524,18 +542,60 @@ if {$stage eq "scan" && $derivative} {
                         [$lower getName]]
                 }
             }
+            # derivative R2's 16-bit macro stands under the pair, R0 with its pins south, against the west edge
+            set narrow {}
+            set narrow_text {}
+            if {$two_records} {
+                set narrow [lmap inst $macros { if {[[$inst getMaster] getName] ne $narrow_master} continue; set inst }]
+                foreach inst $narrow {
+                    set box [$inst getBBox]
+                    set gap [microns [expr {[$box xMin] - [$core xMin]}]]
+                    set under [lmap pair $pairs {
+                        set lower_box [[lindex $pair 1] getBBox]
+                        if {[$box yMax] > [$lower_box yMin] || [$box xMin] >= [$lower_box xMax] \
+                            || [$box xMax] <= [$lower_box xMin]} continue
+                        microns [expr {[$lower_box yMin] - [$box yMax]}]
+                    }]
+                    if {[$inst getOrient] ne "R0" || [pin_side $inst] ne "south"} {
+                        lappend wrong "[$inst getName] ([$inst getOrient], pins [pin_side $inst]) not R0 with pins\
+                            south"
+                    }
+                    if {[llength $under] != 1} {
+                        lappend wrong "[$inst getName] under [llength $under] pairs"
+                    }
+                    if {$gap < 0 || $gap > $narrow_west_margin} {
+                        lappend wrong [format "%s %.2f um from the core's west edge" [$inst getName] $gap]
+                    }
+                    lappend narrow_text [format "%s %s with pins %s, %s um under the pair, %.2f um from the core's west\
+                        edge" [$inst getName] [$inst getOrient] [pin_side $inst] [join [lmap depth $under {
+                        format %.2f $depth }] ", "] $gap]
+                }
+            }
             foreach inst $macros {
-                if {$inst ni $paired} {
+                if {$inst ni $paired && $inst ni $narrow} {
                     lappend wrong "[$inst getName] ([$inst getOrient], pins [pin_side $inst]) in no pair"
                 }
             }
-            if {[llength $macros] != 4 || [llength $pairs] != 2} {
+            if {$two_records} {
+                if {[llength $macros] != 3 || [llength $pairs] != 1 || [llength $narrow] != 1} {
+                    lappend wrong "[llength $macros] macros, [llength $pairs] pairs and [llength $narrow] 16-bit\
+                        macros, planned one pair and one 16-bit macro"
+                }
+            } elseif {[llength $macros] != 4 || [llength $pairs] != 2} {
                 lappend wrong "[llength $macros] macros in [llength $pairs] pairs, planned 4 in 2"
             }
             set channels [lmap pair $pairs { format %.2f [lindex $pair 2] }]
             set text [format "%d pairs, R0 over MX with pins on one channel of %s um" [llength $pairs] \
                 [join $channels ", "]]
             set plan [format "two pairs, R0 over MX with pins on one channel of at least %.0f um" $lane_channel_min]
+            if {$two_records} {
+                set text [format "%s, R0 over MX with pins on one channel of %s um, %s" \
+                    [expr {[llength $pairs] == 1 ? "one pair" : "[llength $pairs] pairs"}] [join $channels ", "] \
+                    [join $narrow_text {; }]]
+                set plan [format "one pair, R0 over MX with pins on one channel of at least %.0f um, and the 16-bit\
+                    macro R0 with pins south under it, within %.0f um of the core's west edge" $lane_channel_min \
+                    $narrow_west_margin]
+            }
         } elseif {$derivative} {
             # Lanes 0 and 1 stand against the north edge, R0 with pins south, and lanes 2 and 3 under them against
             # the south edge, turned MX with pins north. The buffer macros stand in the spine between the rows.
@@ -612,6 +672,9 @@ if {$stage eq "scan" && $derivative} {
                     if {[pin_side $inst] ne "south"} {
                         lappend wrong "[$inst getName] pins [pin_side $inst]"
                     }
+                    if {$two_records && [$inst getOrient] ne "R0" && [$inst getOrient] in $macro_orientations} {
+                        lappend wrong "[$inst getName] turned [$inst getOrient]"
+                    }
                     set margin [microns [expr {[$core yMax] - [$box yMax]}]]
                     if {$margin > $lane_north_margin} {
                         lappend wrong [format "%s %.2f um below the core's north edge" [$inst getName] $margin]
@@ -644,11 +707,32 @@ if {$stage eq "scan" && $derivative} {
             if {[llength $lanes] != 4} {
                 lappend wrong "[llength $lanes] lanes, planned 4"
             }
-            set text [format "%d buffer macros on the south edge with pins north, %d lanes in a row along the\
+
+            # derivative R2: every buffer macro within the spine, inside the core and under the lane row
+            set in_spine ""
+            set lane_orientation ""
+            if {$two_records && [llength $lanes] > 0} {
+                set spine_top [tcl::mathfunc::min {*}[lmap lane $lanes { [$lane getBBox] yMin }]]
+                foreach inst $macros {
+                    if {$inst in $lanes} {
+                        continue
+                    }
+                    set box [$inst getBBox]
+                    if {[$box yMin] < [$core yMin] || [$box yMax] > $spine_top || [$box xMin] < [$core xMin] \
+                        || [$box xMax] > [$core xMax]} {
+                        lappend wrong "[$inst getName] outside the spine under the lane row"
+                    }
+                }
+                set in_spine [format ", within the spine under the lane row (%.2f um high)" \
+                    [microns [expr {$spine_top - [$core yMin]}]]]
+                set lane_orientation "R0 "
+            }
+            set text [format "%d buffer macros on the south edge with pins north%s, %d lanes %sin a row along the\
                 north edge with pins south, channels of %s um" [expr {[llength $macros] - [llength $lanes]}] \
-                [llength $lanes] [join $channels ", "]]
-            set plan [format "buffer macros on the south edge with pins north, four lanes in a row along the north\
-                edge with pins south, channels of at most %.0f um" $lane_row_channel_max]
+                $in_spine [llength $lanes] $lane_orientation [join $channels ", "]]
+            set plan [format "buffer macros on the south edge with pins north%s, four lanes %sin a row along the\
+                north edge with pins south, channels of at most %.0f um" [expr {$two_records ? " in the spine" : ""}] \
+                $lane_orientation $lane_row_channel_max]
         }
         if {[llength $wrong] == 0} {
             report PASS macros $text

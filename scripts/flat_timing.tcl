@@ -6,6 +6,11 @@ set report_file $::env(FLAT_REPORT)
 # the top's constraints by mode, of the grade that the runs build
 set constraints $::env(FLAT_CONSTRAINTS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# SRAM masters, derivative R2's lanes holding the 16-bit one as well
+set srams RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(FLAT_SRAMS)] && $::env(FLAT_SRAMS) ne ""} {
+    set srams $::env(FLAT_SRAMS)
+}
 
 # the specification's clock tree limits, measured flat from the clk pin
 set insertion_limit 5.1
@@ -48,7 +53,9 @@ if {[llength $missing] > 0} {
 if {[catch {
     # flat design
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+    foreach sram $srams {
+        read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+    }
     foreach netlist $netlists {
         read_verilog $netlist
     }

@@ -11,13 +11,23 @@ proc need_file {path} {
 
 set_thread_count $::env(POWER_THREADS)
 
+# SRAM masters of the level, derivative R2's lanes holding the 16-bit one as well
+set srams RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(POWER_SRAMS)] && $::env(POWER_SRAMS) ne ""} {
+    set srams $::env(POWER_SRAMS)
+}
+
 # typical corner, macros and the lane view last
 read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 read_lef [need_file $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-read_lef [need_file $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+foreach sram $srams {
+    read_lef [need_file $kit/sg13g2_sram/lef/$sram.lef]
+}
 set cell_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 read_liberty $cell_liberty
-read_liberty [need_file $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
+foreach sram $srams {
+    read_liberty [need_file $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
+}
 set block_masters {}
 foreach lef $::env(POWER_BLOCK_LEFS) {
     read_lef [need_file $lef]
@@ -90,6 +100,19 @@ proc write_groups {path gate_cells block_masters} {
     close $stream
 }
 
+# Power of each SRAM instance, in watts, for the table of the lane macros' accesses (POWER_MACRO_TABLE).
+set macro_table [expr {[info exists ::env(POWER_MACRO_TABLE)] && $::env(POWER_MACRO_TABLE) eq "1"}]
+proc write_macros {path srams} {
+    set stream [open $path w]
+    puts $stream "instance master internal_w switching_w leakage_w total_w"
+    foreach master $srams {
+        foreach instance [cells_of $master] {
+            puts $stream "[get_full_name $instance] $master [sta::instance_power $instance [sta::cmd_scene]]"
+        }
+    }
+    close $stream
+}
+
 # one report for each run and instance
 # POWER_RUNS gives, for each report, its name, the instance of the bench's design that holds the block, and the
 # dump of that run. A dump read later replaces the activity of every pin that it covers.
@@ -105,6 +128,9 @@ foreach {name scope vcd} $::env(POWER_RUNS) {
     report_activity_annotation > $out/$name.annotation.txt
     report_power -digits 6 -format json > $out/$name.power.json
     write_groups $out/$name.groups.txt $gate_cells $block_masters
+    if {$macro_table} {
+        write_macros $out/$name.macros.txt $srams
+    }
     puts "power: $name from $scope"
     report_power -digits 4
 }

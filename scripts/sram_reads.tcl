@@ -2,15 +2,23 @@ set level $::env(SRAM_LEVEL)
 set mode $::env(SRAM_MODE)
 set run $::env(SRAM_RUN)
 set constraints $::env(SRAM_CONSTRAINTS)
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set corner slow_1p08V_125C
 
-# the cell library that sign-off reads, the kit's macro view, and the lane's own view at the top
-set libraries [list $::env(SRAM_CELL_LIBS)/sg13g2_stdcell_$corner.lib \
-    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$corner.lib]
+# SRAM masters, with the lane's count of each; derivative R2's lanes hold two 32-bit macros and a 16-bit one
+set lane_srams {RM_IHPSG13_2P_256x32_c2_bm_bist 4}
+if {[info exists ::env(SRAM_LANE_MACROS)] && $::env(SRAM_LANE_MACROS) ne ""} {
+    set lane_srams $::env(SRAM_LANE_MACROS)
+}
+set srams [dict keys $lane_srams]
+
+# the cell library that sign-off reads, the kit's macro views, and the lane's own view at the top
+set libraries [list $::env(SRAM_CELL_LIBS)/sg13g2_stdcell_$corner.lib]
+foreach sram $srams {
+    lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$corner.lib
+}
 switch $level {
     ra_lane {
-        set macros 4
+        set macros [tcl::mathop::+ {*}[dict values $lane_srams]]
     }
     lewes_ra {
         set macros 3
@@ -54,9 +62,16 @@ proc late_arrival {pin} {
 # arrival against the capture register's shows what the tree gives or takes from the read.
 set failures 0
 set found 0
-puts "$level, $mode, slow: the worst setup path from each $sram"
+set cells {}
+set counts {}
+foreach sram $srams {
+    set named [lmap inst [get_cells -quiet -hierarchical -filter "ref_name == $sram"] { get_full_name $inst }]
+    lappend cells {*}$named
+    lappend counts [format "%d %s" [llength $named] $sram]
+}
+puts "$level, $mode, slow: the worst setup path from each [join $srams { and }]"
 puts [format "%8s  %-32s  %-40s  %s" slack macro endpoint "clock at macro, at register"]
-foreach cell [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == $sram"] { get_full_name $inst }]] {
+foreach cell [lsort -dictionary $cells] {
     incr found
     set ends [find_timing_paths -from [get_pins $cell/A_CLK] -path_delay max -group_path_count 1]
     if {[llength $ends] == 0} {
@@ -77,5 +92,13 @@ foreach cell [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref
 if {$found != $macros} {
     puts "FAIL $level $mode: $found macros, planned $macros"
     incr failures
+}
+if {$level eq "ra_lane" && [llength $srams] > 1} {
+    foreach {sram planned} $lane_srams count $counts {
+        if {[lindex $count 0] != $planned} {
+            puts "FAIL $level $mode: $count, planned $planned"
+            incr failures
+        }
+    }
 }
 exit [expr {$failures > 0}]

@@ -159,8 +159,15 @@ set corners {
     fast {fast_1p32V_m40C fast_1p32V_m55C fast}
 }
 lassign [dict get $corners $corner] corner_name sram_corner view_corner
-set libraries [list $::env(WORST_CELL_LIBS)/sg13g2_stdcell_$corner_name.lib \
-    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib]
+set libraries [list $::env(WORST_CELL_LIBS)/sg13g2_stdcell_$corner_name.lib]
+# SRAM masters, derivative R2's lanes holding the 16-bit one as well
+set srams RM_IHPSG13_2P_256x32_c2_bm_bist
+if {[info exists ::env(WORST_SRAMS)] && $::env(WORST_SRAMS) ne ""} {
+    set srams $::env(WORST_SRAMS)
+}
+foreach sram $srams {
+    lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
 
 # netlists and parasitics of the level's own sign-off run, or of both runs for the flat design
 set lane_run $::env(WORST_LANE_RUN)

@@ -222,6 +222,104 @@ switch $fault {
         }
         puts "u_lane0 and u_lane1 moved south by 100 um"
     }
+    cells_thinned {
+        # every twentieth standard cell deleted, about 5% of the cell area
+        set count 0
+        set deleted 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            incr count
+            if {$count % 20 == 0} {
+                odb::dbInst_destroy $inst
+                incr deleted
+            }
+        }
+        puts "$deleted of $count standard cells deleted"
+    }
+    narrow_mx {
+        # derivative R2's 16-bit macro turned MX in its place, with its pins north against the pair
+        set macro ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+                set macro $inst
+            }
+        }
+        set box [$macro getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $macro setPlacementStatus PLACED
+        $macro setOrient MX
+        $macro setLocation $x $y
+        $macro setPlacementStatus FIRM
+        puts "[$macro getName] turned MX in its place"
+    }
+    row_south {
+        # the row of lanes 100 um further south, which leaves the spine under it too short for its cells
+        set units [$block getDbUnitsPerMicron]
+        foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+            set lane [$block findInst $name]
+            lassign [$lane getLocation] x y
+            $lane setPlacementStatus PLACED
+            $lane setLocation $x [expr {$y - round(100 * $units)}]
+            $lane setPlacementStatus FIRM
+        }
+        puts "the four lanes moved south by 100 um"
+    }
+    lane_my {
+        # lane 2 turned MY in its place, its pins still facing south
+        set lane [$block findInst u_lane2]
+        set box [$lane getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $lane setPlacementStatus PLACED
+        $lane setOrient MY
+        $lane setLocation $x $y
+        $lane setPlacementStatus FIRM
+        puts "u_lane2 turned MY in its place"
+    }
+    row_apart {
+        # lane 3 15 um further east, which widens its channel past 40 um
+        set units [$block getDbUnitsPerMicron]
+        set lane [$block findInst u_lane3]
+        lassign [$lane getLocation] x y
+        $lane setPlacementStatus PLACED
+        $lane setLocation [expr {$x + round(15 * $units)}] $y
+        $lane setPlacementStatus FIRM
+        puts "u_lane3 moved east by 15 um"
+    }
+    buffer_north {
+        # the northmost buffer macro raised until its middle meets the lanes' south edge
+        set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
+        set buffer ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ra_lane"} {
+                continue
+            }
+            if {$buffer eq "" || [[$inst getBBox] yMax] > [[$buffer getBBox] yMax]} {
+                set buffer $inst
+            }
+        }
+        set box [$buffer getBBox]
+        set shift [expr {$lane_bottom - ([$box yMin] + [$box yMax]) / 2}]
+        lassign [$buffer getLocation] x y
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation $x [expr {$y + $shift}]
+        $buffer setPlacementStatus FIRM
+        set units [$block getDbUnitsPerMicron]
+        puts [format "%s moved north by %.2f um" [$buffer getName] [expr {double($shift) / $units}]]
+    }
+    clock_north {
+        # the core clock pin 300 um further up the west edge
+        set pin [$block findBTerm clk]
+        set box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {double([[$block getDieArea] xMin]) / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units + 300.0}]
+        place_pin -pin_name clk -layer [[$box getTechLayer] getName] -location [list $x $y] -force_to_die_boundary
+        puts [format "clk moved to %.2f %.2f um" $x $y]
+    }
     default {
         error "unknown fault $fault"
     }

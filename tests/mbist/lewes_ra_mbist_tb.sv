@@ -5,7 +5,6 @@ module lewes_ra_mbist_tb;
   localparam real TCK_PERIOD = 50.0;
   localparam int RESET_CYCLES = 10;
   localparam int CLEAR_CYCLES = 300;
-  localparam int MACROS = 19;
   localparam int POLL_LIMIT = 200;
   localparam string DUT_PATH = "lewes_ra_mbist_tb.dut.";
 
@@ -15,6 +14,9 @@ module lewes_ra_mbist_tb;
   // the release's IDCODE, version 1 unless +idcode gives another
   logic [31:0] idcode = 32'h10A01001;
   initial void'($value$plusargs("idcode=%h", idcode));
+  // the release's macro count, 19 unless +macros gives another
+  int expected_macros = 19;
+  initial void'($value$plusargs("macros=%d", expected_macros));
 
   logic        clk;
   logic        rst_n;
@@ -349,7 +351,9 @@ module lewes_ra_mbist_tb;
 
     // macros seen in the netlists
     foreach (macros[index]) $display("mbist: macro %s", macros[index]);
-    if (macros.size() != MACROS) error($sformatf("%0d macros in the netlists, expected %0d", macros.size(), MACROS));
+    if (macros.size() != expected_macros) begin
+      error($sformatf("%0d macros in the netlists, expected %0d", macros.size(), expected_macros));
+    end
     if (planted != (fault_macro != "")) error($sformatf("fault %s planted at %0d macros", fault_name, planted));
 
     if (errors == 0) begin

@@ -4,7 +4,6 @@ import re
 import sys
 from pathlib import Path
 
-MACROS = 19
 GROUP_BITS = {"buffer": 1, "lane0": 2, "lane1": 3, "lane2": 4, "lane3": 5}
 STATUS = re.compile(r"^mbist: done after \d+ polls, about (\d+) clk cycles from start, status (\S+) ")
 
@@ -67,6 +66,7 @@ def main():
     parser.add_argument("--runs", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--only", help="check this run alone")
+    parser.add_argument("--macros", type=int, default=19, help="macros in the netlists")
     options = parser.parse_args()
 
     faults = read_faults(options.faults)
@@ -83,7 +83,7 @@ def main():
         seconds, cycles, reported, problem, macros = check_run(fault, runs)
         if macros:
             seen[fault["name"]] = sorted(macros)
-        if not problem and len(macros) != MACROS:
+        if not problem and len(macros) != options.macros:
             problem = f"{len(macros)} macros"
         if problem:
             problems.append(f"FAIL {fault['name']}: {problem}, reported {reported or 'nothing'}")
