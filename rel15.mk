@@ -127,7 +127,8 @@ check-spares-rel15: rel15-designs
 	$(MAKE) check-spares $(REL15_CHECKS)
 
 # the flow's slack against sign-off's at each level's ten worst setup endpoints, from sign-off's own table of the
-# functional mode at the slow corner and the flow's last database with its own extraction
+# functional mode at the slow corner and the flow's last database with its own extraction, and at the endpoints
+# that FLOW_SLACK_ENDPOINTS_<block> names
 .PHONY: rel15-flow-slack flow-slack
 FLOW_SLACK = $(CHECKS)/flow-slack
 
@@ -137,7 +138,7 @@ rel15-flow-slack: rel15-designs
 # $(call flow_slack,BLOCK,RESULTS,SIGNOFF RUN,SETUP)
 define flow_slack
 	$(4) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) FLOW_THREADS=$(THREADS) FLOW_TOOL_OPTIONS=tools/layout.tcl \
-	FLOW_SLACK_SIGNOFF=$(3) FLOW_SLACK_TABLE=$(FLOW_SLACK)/$(1).tsv \
+	FLOW_SLACK_SIGNOFF=$(3) FLOW_SLACK_TABLE=$(FLOW_SLACK)/$(1).tsv FLOW_SLACK_ENDPOINTS="$(FLOW_SLACK_ENDPOINTS_$(1))" \
 	    $(call layout_script,scripts/flow_slack.tcl,$(FLOW_SLACK)/$(1).log) || { tail -5 $(FLOW_SLACK)/$(1).log; exit 1; }
 	grep '^PASS\|^FAIL' $(FLOW_SLACK)/$(1).log
 	column -t -s '	' $(FLOW_SLACK)/$(1).tsv

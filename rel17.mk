@@ -70,7 +70,7 @@ signoff-rel17-levels:
 	    --out $(SIGNOFF_OUT)/lewes_ra_150r2 || status=1; \
 	exit $$status
 
--include rel17_checks.mk
+include rel17_checks.mk
 
 # placement draws of the lane, as in release 1.5: the flow's own draw is the placer's first seed in the lane's
 # folder, two more take the next seeds in folders of their own, and the sign-off command times each draw

@@ -26,14 +26,17 @@ signoff-scripts-rel17: rel17-designs
 	status=0; \
 	$(MAKE) -k signoff-scripts check-spares check-spares-bad-inputs flag-probe-bad-synth $(REL17_CHECKS) || status=1; \
 	$(MAKE) flag-probe-bad-input $(REL17_CHECKS) $(REL17_FLAG_PROBE_RTL) || status=1; \
+	$(MAKE) rel17-flow-slack rel17-flow-slack-bad-input || status=1; \
 	exit $$status
 
 check-spares-rel17: rel17-designs
 	$(MAKE) check-spares $(REL17_CHECKS)
 
-# the flow's slack against sign-off's at each level's ten worst setup endpoints
+# the flow's slack against sign-off's at each level's ten worst setup endpoints, and at the fail buffer's clock-gate
+# enable, which read 0.192 ns worse in the flow than at sign-off in release 1.6
 rel17-flow-slack: rel17-designs
-	$(MAKE) GRADE=150r2 CHECKS=$(REL17)/scripts flow-slack
+	$(MAKE) GRADE=150r2 CHECKS=$(REL17)/scripts flow-slack \
+	    FLOW_SLACK_ENDPOINTS_lewes_ra_150r2=u_buffer_clock_gate.u_cell/GATE
 
 # hand-off views of both levels of the derivative, in a folder of their own
 handoff-1.7: rel17-designs
@@ -53,3 +56,11 @@ drc-extra-rel17-lane: $(REL17_LANE)/final.gds
 
 drc-extra-rel17-top: $(REL17)/final.gds
 	$(call drc_extra,lewes_ra_150r2,$(REL17)/drc-extra,$(SIGNOFF_OUT)/lewes_ra_150r2-drc-extra)
+
+# bad input: an endpoint that sign-off's table does not hold must fail the comparison
+.PHONY: rel17-flow-slack-bad-input
+rel17-flow-slack-bad-input: rel17-designs
+	! $(MAKE) GRADE=150r2 CHECKS=$(REL17)/scripts/bad-input flow-slack \
+	    FLOW_SLACK_ENDPOINTS_lewes_ra_150r2=u_no_such_gate.u_cell/GATE > $(REL17)/scripts/flow-slack-bad-input.log 2>&1
+	grep -q 'has no setup row for u_no_such_gate.u_cell/GATE' $(REL17)/scripts/bad-input/flow-slack/lewes_ra_150r2.log
+	echo "bad input failed as it must: no setup row for u_no_such_gate.u_cell/GATE"

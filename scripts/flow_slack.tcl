@@ -26,6 +26,19 @@ if {[llength $rows] < $count} {
 }
 set worst [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]]
 
+# endpoints named besides the worst, each with its worst path in sign-off's table
+set named {}
+if {[info exists ::env(FLOW_SLACK_ENDPOINTS)]} {
+    set named $::env(FLOW_SLACK_ENDPOINTS)
+}
+foreach endpoint $named {
+    set found [lsearch -all -inline -index 0 $rows $endpoint]
+    if {[llength $found] == 0} {
+        error "$table has no setup row for $endpoint"
+    }
+    lappend worst [lindex [lsort -real -index 1 $found] 0]
+}
+
 # the flow's slack at the same endpoints, on its last database and its own extraction, scaled by corner as the
 # last repair reads it
 open_stage 10_final
@@ -53,4 +66,4 @@ close $output
 if {$failures > 0} {
     exit 1
 }
-puts "PASS flow slack: $count endpoints compared"
+puts "PASS flow slack: [llength $worst] endpoints compared"
