@@ -18,7 +18,7 @@
      end
      address = 0;
      for (int distance = 0; distance <= FORWARD_DEPTH + 2; distance++) begin
-@@ -599,13 +599,58 @@
+@@ -599,13 +599,73 @@
      end
      env.end_test();
      settle();
@@ -50,6 +50,21 @@
 +      env.expect_kill(device, KILL_RECORD, 3, 3, distance == 0, "three isolated cells with two spares of each kind");
 +      address += 6;
 +    end
++
++    // A third fail on the second column record, in every lane at every distance: with two spares of each kind
++    // the column is under its limit and the third row record kills (K3), with one of each the column is
++    // promoted and the retest promotes row 1.
++    for (int distance = 0; distance <= 7; distance++) begin
++      for (lane = 0; lane < LANES; lane++) begin
++        device = address * LANES + lane;
++        two_record_case(device, lane, distance, 2, 2, '{'{1, 1}, '{2, 2}, '{3, 2}}, 3);
++        env.expect_kill(device, KILL_RECORD, 3, 2, distance == 0, "third row on column 2 under its limit");
++        device = (address + 1) * LANES + lane;
++        two_record_case(device, lane, distance, 1, 1, '{'{1, 1}, '{2, 2}, '{3, 2}}, 3);
++        env.expect_repair(device, "spares 0 0, row 1, column 2", "column 2 promoted at its second cell, then row 1 by the retest");
++      end
++      address += 2;
++    end
 +    env.end_test();
 +    settle();
 +  endtask
@@ -79,7 +94,7 @@
      bit [CONTEXT_WIDTH-1:0] held;
      bit [CONTEXT_WIDTH-1:0] changed;
      // R2, three spares of each kind
-@@ -688,13 +733,15 @@
+@@ -688,13 +748,15 @@
      env.gap(12);
      env.send_fail(68, 10, 8);
      settle();
@@ -100,7 +115,7 @@
      env.expect_state(35, 0, 1, 1, "retest, column first");
      env.expect_state(40, 1, 0, 0, "K1");
      env.expect_state(45, 1, 0, 0, "K1 second row");
-@@ -734,24 +781,24 @@
+@@ -734,24 +796,24 @@
      env.end_test();
      settle();
  
@@ -137,7 +152,7 @@
      env.end_test();
      settle();
    endtask
-@@ -1416,11 +1463,11 @@
+@@ -1416,11 +1478,11 @@
  
      // One planted fault in a macro of each channel, in two lanes, so that either channel's compare alone must
      // report it. Writing 0 to address 0, the last write of element 4, sets bit 7 of address 255 in lane 1's
@@ -152,7 +167,7 @@
                          aggressor_value: 1'b0}, 2, 8'd0, 1'b1, "stuck-at fault in channel 1 of lane 2");
    endtask
  
-@@ -1600,7 +1647,7 @@
+@@ -1600,7 +1662,7 @@
          env.send_fail(device, env.pick(65536), env.pick(16384));
        end
        6: begin
@@ -306,7 +321,88 @@
        if (model.pending_kills() != 0) error($sformatf("%0d kill events still expected", model.pending_kills()));
 --- a/tb/ra_lane_tb.sv
 +++ b/tb/ra_lane_tb.sv
-@@ -476,10 +476,10 @@
+@@ -93,6 +93,8 @@
+   longint kills_seen;
+   longint words_seen;
+   longint lane_ends_seen;
++  int kill_cause [ADDRESSES];
++  bit [29:0] kill_fail [ADDRESSES];
+ 
+   // idle
+   longint edges;
+@@ -174,17 +176,21 @@
+     int index;
+     int lane_devices;
+     ra_sweep sweep;
++    kill_t taken;
+     index = int'(operation[37:30]);
+     case (operation[39:38])
+       OP_KIND_FAIL: begin
+         model.merge(index * LANES, int'(operation[29:14]), int'(operation[13:0]), cycle);
+         while (model.kills[0].size() != 0) begin
+-          void'(model.kills[0].pop_front());
++          taken = model.kills[0].pop_front();
++          kill_cause[index] = int'(taken.cause);
++          kill_fail[index] = taken.fail;
+           kill_expect.push_back({1'b1, index[7:0]});
+         end
+       end
+       OP_KIND_CFG: begin
+         model.configure(index * LANES, operation[29], int'(operation[28:27]), int'(operation[26:25]));
++        kill_cause[index] = 0;
+         kill_expect.push_back({1'b0, index[7:0]});
+       end
+       OP_KIND_END: begin
+@@ -414,6 +420,48 @@
+     return_percent = 100;
+   endtask
+ 
++  // A third fail on a record of two after the cells (1,1) and (2,2): with two spares of each kind its line is
++  // under its limit and needs a third record (K3), with one of each the line is promoted. With no fillers the
++  // fails go back to back, so each merges on the context that the step before it has just made.
++  task automatic test_line_limits();
++    int third [4][2] = '{'{3, 2}, '{3, 1}, '{2, 3}, '{1, 3}};
++    int index;
++    // fillers on a device that is not enabled
++    configure(250, 0, 0, 1'b0);
++    for (int fillers = 0; fillers <= 3; fillers++) begin
++      for (int k = 0; k < 8; k++) begin
++        index = 100 + 8 * fillers + k;
++        configure(index, k < 4 ? 2 : 1, k < 4 ? 2 : 1);
++        limit_fail(index, 1, 1, fillers);
++        limit_fail(index, 2, 2, fillers);
++        limit_fail(index, third[k % 4][0], third[k % 4][1], 0);
++      end
++      settle();
++      for (int k = 0; k < 8; k++) expect_line_limit(100 + 8 * fillers + k, third[k % 4][0], third[k % 4][1], k < 4);
++    end
++    end_test();
++    settle();
++  endtask
++
++  task automatic limit_fail(int index, int row, int column, int fillers);
++    send_fail(index, row, column);
++    repeat (fillers) send_fail(250, 9, 9);
++  endtask
++
++  function automatic void expect_line_limit(int index, int row, int column, bit killed);
++    string name;
++    name = $sformatf("device %0d, third fail (%0d,%0d) with spares %0d %0d", index, row, column, killed ? 2 : 1, killed ? 2 : 1);
++    if (killed) begin
++      if (kill_cause[index] != KILL_RECORD || kill_fail[index] != {16'(row), 14'(column)}) begin
++        error($sformatf("model: %s gives kill cause %0d at fail %h, expected K3 at the third fail", name, kill_cause[index], kill_fail[index]));
++      end
++    end else begin
++      if (kill_cause[index] != 0 || model.contexts[index * LANES].spare_rows != 0 || model.contexts[index * LANES].spare_cols != 0) begin
++        error($sformatf("model: %s gives kill cause %0d and spares %0d %0d, expected both lines promoted", name, kill_cause[index], model.contexts[index * LANES].spare_rows, model.contexts[index * LANES].spare_cols));
++      end
++    end
++  endfunction
++
+   // random operations over a few devices, with credits returned at random and resets in mid-traffic
+   task automatic test_random();
+     int index;
+@@ -476,10 +524,10 @@
      settle();
  
      // One planted fault in a macro of each channel, so that either channel's compare alone must report it.
@@ -321,6 +417,14 @@
                      aggressor: 8'd0, aggressor_value: 1'b0}, 1, 8'd255, 1'b0, "coupling fault in channel 1");
      mbist_fault(0, '{kind: lewes_ra_tb_pkg::FAULT_STUCK, address: 8'd128, bits: 32'h0000_0020, value: 1'b0,
                      aggressor: 8'd0, aggressor_value: 1'b0}, 2, 8'd128, 1'b1, "stuck-at fault in channel 0");
+@@ -599,6 +647,7 @@
+     case (test_name)
+       "lane": begin
+         test_directed();
++        test_line_limits();
+         test_random();
+       end
+       "mbist": test_mbist();
 --- a/tb/ra_model_pkg.sv
 +++ b/tb/ra_model_pkg.sv
 @@ -4,7 +4,8 @@

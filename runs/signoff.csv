@@ -101,6 +101,23 @@ lewes_ra_150q,setup_slack_ns,0.383526
 lewes_ra_150q,synth_cells,18206
 lewes_ra_150q,timed_endpoints,43473
 lewes_ra_150q,wire_length_um,2.25857e+06
+lewes_ra_150r2,bench_fails_per_kcycle,2000
+lewes_ra_150r2,bench_kill_latency_cycles,11
+lewes_ra_150r2,bench_window_from_ns,17833
+lewes_ra_150r2,bench_window_to_ns,44497
+lewes_ra_150r2,cell_area_um2,607579
+lewes_ra_150r2,core_area_um2,3.39853e+06
+lewes_ra_150r2,die_area_um2,3.44695e+06
+lewes_ra_150r2,excepted_endpoints,3408
+lewes_ra_150r2,exceptions,21
+lewes_ra_150r2,hold_slack_ns,0.067336
+lewes_ra_150r2,max_delays_ns,106.666
+lewes_ra_150r2,period_ns,6.666
+lewes_ra_150r2,power_mw,90.107
+lewes_ra_150r2,setup_slack_ns,0.28285
+lewes_ra_150r2,synth_cells,18128
+lewes_ra_150r2,timed_endpoints,43473
+lewes_ra_150r2,wire_length_um,2.47024e+06
 lewes_ra_eco,bench_fails_per_kcycle,2000
 lewes_ra_eco,bench_kill_latency_cycles,11
 lewes_ra_eco,bench_window_from_ns,20089
@@ -186,3 +203,20 @@ ra_lane_150b2,setup_slack_ns,0.42926
 ra_lane_150b2,synth_cells,5137
 ra_lane_150b2,timed_endpoints,11289
 ra_lane_150b2,wire_length_um,659576
+ra_lane_150r2,bench_fails_per_kcycle,2000
+ra_lane_150r2,bench_kill_latency_cycles,11
+ra_lane_150r2,bench_window_from_ns,17833
+ra_lane_150r2,bench_window_to_ns,44497
+ra_lane_150r2,cell_area_um2,136965
+ra_lane_150r2,core_area_um2,458359
+ra_lane_150r2,die_area_um2,475534
+ra_lane_150r2,excepted_endpoints,198
+ra_lane_150r2,exceptions,9
+ra_lane_150r2,hold_slack_ns,0.072919
+ra_lane_150r2,max_delays_ns,40.666
+ra_lane_150r2,period_ns,6.666
+ra_lane_150r2,power_mw,15.922
+ra_lane_150r2,setup_slack_ns,0.548932
+ra_lane_150r2,synth_cells,3941
+ra_lane_150r2,timed_endpoints,9204
+ra_lane_150r2,wire_length_um,477653
