@@ -49,12 +49,13 @@ rel16-flow-slack: rel16-designs
 rel16-flow-slack-top:
 	$(call flow_slack,$(TOP_NAME),$(TOP),$(TOP_SIGNOFF),$(TOP_SETUP))
 
-# hand-off views: release 1.5's, rev B's database, in build/handoff, and the derivative's beside them in
-# build/handoff-1.6, its top's with release 1.5's lane
+# hand-off views: release 1.5's, rev B's database, in build/handoff, derivative Q's beside them in
+# build/handoff-1.6, its top's with release 1.5's lane, and derivative R2's in build/handoff-1.7 (rel17_checks.mk)
 .PHONY: handoff handoff-1.6
 handoff: rel16-designs
 	$(MAKE) GRADE=150b2 handoff-levels
 	$(MAKE) handoff-1.6
+	$(MAKE) handoff-1.7
 
 handoff-1.6: rel16-designs
 	$(MAKE) GRADE=150q handoff-levels HANDOFF=$(BUILD)/handoff-1.6
