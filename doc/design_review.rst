@@ -511,3 +511,74 @@ or test that covers it.
        sign-off then found the GDS stream's lanes misplaced, which the
        stream's LEF path caused, not the symmetry.
      - the MX trial and the first sign-off in run 019
+
+Release 1.7, derivative R2
+--------------------------
+
+Derivative R2 sets ``RECORDS`` to 2 and holds each lane's contexts in two
+256x32 macros and one 256x16 macro, in an outline sized from its own cells.
+Its plan was read against release 1.5's patched RTL, the locked bench and
+bench patches, the specification's merge rules and two-record limits, the
+kit's two-port views and release 1.5's floorplan and records. Each case
+below names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 26 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - With two records, spares (1, 3) and fails (5,10), (5,20), (5,30), the
+       row's two cells stay below three spare columns, so the third cell is
+       sparse, needs a third column record and is killed by K3, although one
+       spare row repairs the device.
+     - high
+     - The derivative is a part for devices with at most two spares of each
+       kind, where a row's third cell promotes it. ``CFG_DEVICE`` still
+       accepts three, and the interface specification and the integration
+       notes state the kill. Promoting a found line when its records run out
+       would change the merge rules and the loop, and was not taken.
+     - the bench's directed cases with spares (1, 2), row promoted at its
+       third cell, and with spares (1, 3), K3 at (5,30), each at forwarding
+       distances 0 to 6 and within one beat (``eco/11``), run 021
+   * - T2
+     - Four lanes of about 822 um at an 850 um pitch fix the width at
+       3,428.16 um, and the area goal of 3,918,600 um2 allows at most 1,143
+       um of height, so the outline cannot be the mission's 2.4:1.
+     - medium
+     - The derivative is a separate part with its own ``IDCODE``. Release
+       1.5 keeps the mission's outline, 19 SRAMs and four macros a lane, and
+       the README and integration notes state the derivative's outline,
+       memories and goals as its own targets.
+     - the floorplan check's lane and spine utilization, ``macros`` and
+       channel items and their bad inputs, and sign-off ``goals`` on
+       ``die_area_um2`` (3,446,928 um2), run 021
+   * - T3
+     - The locked memory-test fault cases assume four 32-bit lane macros: a
+       stuck bit 20 in lane 2's macro 2, now the 16-bit macro, and a
+       coupling fault in macro 3, which no longer exists. The macro checker
+       expects 16 probes and finds 12.
+     - high
+     - The derivative's bench patch retargets them with the same march and
+       read counts: bit 4 of lane 2's 16-bit macro (2 reads changed, last
+       address 0) and bit 15 of the lane bench's macro 2 (1 read changed,
+       address 255), and the checker expects 12 probes of two widths.
+     - the ``mbist,flag`` run and the lane bench's ``mbist`` run
+       (``eco/11``), and memory BIST with 32 planted faults on the final
+       netlists, run 021
+   * - T4
+     - At two records the locked directed cases of promotion and retest
+       (the forwarding run's promotion of each record, the row of four cells
+       with spares (3, 3), the rules run's R2, R3 and C1) are killed by K3
+       before they promote, so they pass without testing promotion.
+     - high
+     - Two-record versions that stay within two records, at forwarding
+       distances 0 to 6 and within one beat: a row promoted at its third
+       cell, two devices with equal counts and different repairs, and a
+       retest in which row A is promoted and then column 1.
+     - the forwarding run's two-record block (``eco/11``) and the mutant
+       draws on the derivative's merge unit at both levels, run 021

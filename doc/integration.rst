@@ -967,6 +967,87 @@ on each edge, the port budgets, the constraints by mode, the lanes and their
 views, and the testbench. ``make handoff`` writes the derivative's views into
 ``build/handoff-1.6/``, beside release 1.5's in ``build/handoff/`` (Views).
 
+Derivative R2, release 1.7
+--------------------------
+
+Derivative R2 is a separate part for a channel ASIC that tests devices with
+at most two spare rows and two spare columns. It is not a revision of the
+main part, and release 1.5 stays the database of the 2.4:1 part with its 19
+SRAMs and four macros a lane. The derivative's outline, memories and goals
+are its own targets. Its ``IDCODE`` is ``32'h10A02001`` (part ``16'h0A02``,
+version 1) against release 1.5's ``32'h30A01001`` (part ``16'h0A01``), so
+that a chip can read which analyzer it carries. It is recorded in run 021.
+
+The following change against release 1.5.
+
+* Each lane keeps two row and two column records a context (``RECORDS`` =
+  2). ``CFG_DEVICE`` still accepts three spares of each kind. A third held
+  line of a kind kills the device by K3: three isolated cells with two
+  spares of each kind are killed at the third cell, and a device with one
+  spare row and three spare columns whose only fails are three cells of one
+  row is killed at the third cell, although its spare row would repair it.
+  With at most two spares of each kind, a line's third cell promotes it. The
+  interface specification gives the rules (Device context and merge rules).
+* The block holds 15 SRAMs: in each lane two
+  ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and one
+  ``RM_IHPSG13_2P_256x16_c2_bm_bist``, and in the fail buffer three 256x32
+  macros as before. A memory test run tests the 15 macros, and
+  ``MBIST_STATUS`` keeps its five groups, bits and meaning.
+* The lane is 822.24 x 578.34 um and the top 3,428.16 x 1,005.48 um
+  (3,446,928 um2, 3.41:1), 29.6% less area than release 1.5. The LEF
+  obstructs every layer from Metal1 to TopMetal2 over the whole outline as
+  before.
+* The pins keep their edges, layer, shapes, pitch and order, and only their
+  places change on the shorter east and west edges (table below). The core
+  clock and reset enter at the southwest corner.
+* The supply taps are five a rail, 10 um long, on TopMetal2 along the north
+  edge at release 1.5's x positions (342.82, 1,028.45, 1,714.08, 2,399.71
+  and 3,085.34 um), with ``VDD``'s rail centred at y = 991.70 um and
+  ``VSS``'s at 976.70 um.
+* At sign-off the top has +0.283 ns of setup slack and +0.067 ns of hold, and
+  the lane +0.549 and +0.073 ns. Flat, on the kit's cell library, the block
+  has +0.239 ns of setup and +0.066 ns of hold at the fast corner. The
+  clock's insertion delay is at most 3.029 ns flat at the slow corner, and
+  the spread between late arrivals 0.358 ns (run 021).
+* At full load the block draws 90.11 mW at sign-off, each lane 15.92 mW,
+  against release 1.5's 115.05 mW and 22.35 mW. The static drop at 1.25
+  times full load is 0.388% on ``VDD`` and 0.447% on ``VSS``, lane and top
+  added.
+* The top's scan segments hold 708, 709, 710, 709, 711, 709, 714, 709 and 94
+  flops in chains 0 to 8, and each lane's two chains 646 flops each.
+
+.. list-table:: Signal pins of derivative R2 (layout of run 021)
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Pins, south to north
+     - Pin centres, y (um)
+   * - west
+     - ``clk``, ``rst_n``
+     - 11.34 to 12.60
+   * - west
+     - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 17.64 to 22.68
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - 27.72 to 51.66
+   * - east
+     - ``fail_valid``, ``fail_ready``, ``fail_data[0:95]``
+     - 11.34 to 133.56
+   * - east
+     - ``kill_valid``, ``kill_device[0:9]``
+     - 138.60 to 151.20
+   * - east
+     - ``host_clk``, ``host_rst_n``, ``res_valid``, ``res_ready``,
+       ``res_data[0:63]``
+     - 156.24 to 240.66
+
+The following stay as in release 1.5: the ports, their edges and their order
+on each edge, the ``END`` word's format, the port budgets, the constraints by
+mode, the result stream and the TAP's registers. ``make handoff`` writes the
+derivative's views of both levels into ``build/handoff-1.7/`` (Views).
+
 Known limits
 ------------
 
@@ -986,7 +1067,9 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   (6 minutes at three cores) and top (54 minutes at three cores) and on
   release 1.3's top (104 minutes at four cores, run 014), and on release
   1.4's lane (9 minutes at two cores) and top (46 minutes at three cores,
-  run 015), and on derivative Q's top (18 minutes at six cores, run 019).
+  run 015), and on derivative Q's top (18 minutes at six cores, run 019),
+  and on derivative R2's lane (3 minutes at six cores) and top (30 minutes
+  at six cores, run 021).
   The kit's density
   rules fail, since the block carries no metal fill. On the grade's lane they give one
   marker each for the global minimum density of Metal1 to Metal5 (35%),
@@ -1020,8 +1103,9 @@ Views
 
 ``make handoff`` writes the views of release 1.5, both levels of rev B's
 second database, from their final layouts into ``build/handoff/<level>/``,
-and then those of derivative Q into ``build/handoff-1.6/<level>/``, its top's
-beside a copy of release 1.5's lane views,
+then those of derivative Q into ``build/handoff-1.6/<level>/``, its top's
+beside a copy of release 1.5's lane views, and then both levels of derivative
+R2 into ``build/handoff-1.7/<level>/``,
 where ``<level>`` is ``lewes_ra`` or ``ra_lane`` (``make handoff-1.4``,
 ``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
 handoff-1.0`` write those of the earlier releases into folders of their own,

@@ -226,7 +226,8 @@ Device context and merge rules
 ------------------------------
 
 Lane ``k`` serves the devices with ``device[1:0] == k``, and keeps the context
-of device ``d`` at address ``d[9:2]`` of its four context macros. ``RECORDS``
+of device ``d`` at address ``d[9:2]`` of its context macros, four in the main
+part and three in derivative R2. ``RECORDS``
 (``R``, 3 as built, 2 allowed) is a package constant.
 
 .. list-table::
@@ -310,6 +311,18 @@ one that has a spare column. With ``R`` = 2 this holds only for devices with
 at most two spares of the other kind, because a row of three cells on a
 device with three spare columns needs a third column record. A cell reported
 many times (on several stress loops) counts once.
+
+Derivative R2 (release 1.7) is built with ``R`` = 2 and keeps its contexts in
+three macros. ``CFG_DEVICE`` still accepts up to three spares of each kind,
+and the derivative applies the rules above at ``R`` = 2. So a third held line
+of a kind kills: three isolated cells with two spares of each kind are killed
+by K3 at the third cell, and a device with one spare row and three spare
+columns whose only fails are three cells of one row is killed by K3 at the
+third cell, although its spare row would repair it. With at most two spares of
+each kind, the devices that the derivative is made for, a row's third cell
+promotes the row, and a column's third cell promotes the column. K2 cannot act
+at ``R`` = 2: with every line under its limit, the held records carry at most
+as many sparse cells as the spares left.
 
 Kill events
 -----------
@@ -466,7 +479,8 @@ selected.
      - 32 bits, ``32'h30A01001`` from release 1.4 (version 3, part
        ``16'h0A01``, manufacturer field zero until chip integration assigns
        it); ``32'h20A01001`` (version 2) in release 1.3 and
-       ``32'h10A01001`` (version 1) in releases 1.0 to 1.2
+       ``32'h10A01001`` (version 1) in releases 1.0 to 1.2; derivative R2
+       (release 1.7) is part ``16'h0A02``, version 1, ``32'h10A02001``
    * - ``MBIST_CTRL``
      - 1000
      - 1 bit: bit 0 ``start``

@@ -809,6 +809,143 @@ grid of derivative Q"). The maps are ``doc/ir_lewes_ra_150q_vdd.png`` and
    dark
 
 
+Derivative R2, release 1.7
+--------------------------
+
+Derivative R2 keeps two records a context and three macros a lane, and its
+goal is 103.5 mW, 10% under release 1.5's. At full load the block draws 91.28
+mW at the typical corner against release 1.5's 116.99 mW. The four lanes draw
+64.48 against 90.99 mW: their macros 26.40 against 41.68 mW, their standard
+cells 24.73 against 31.19 mW and their clock 13.35 against 18.11 mW, on 6,604
+placed cells a lane against 8,697. The lanes' macros fall by more than a
+fourth for two reasons. A read of the 16-bit macro costs 14.19 pJ against
+26.01 pJ and a write 18.46 against 33.45 pJ (the kit's typical Liberty), and
+the model changes 0.418 words a fail against 0.690. Each macro is still read
+about 2,000 times in the window, once for every operation of its lane.
+
+.. list-table:: Lane macro accesses over the four lanes in the full-load window (run 021)
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Macros
+     - Reads
+     - Writes
+     - From access energies (mW)
+     - Analysed (mW)
+   * - eight 256x32
+     - 15,982
+     - 2,924
+     - 19.26
+     - 21.07
+   * - four 256x16
+     - 7,991
+     - 401
+     - 4.53
+     - 5.33
+   * - release 1.5, sixteen 256x32
+     - 31,964
+     - 5,637
+     - 38.2
+     - 41.68
+
+The top's own cells and buffer macros draw 26.80 mW against 26.00 mW: its
+standard cells 18.48 against 17.53 mW and its clock 6.99 against 7.14 mW.
+The workload's devices have up to three spares of each kind, so at two
+records about twice as many are killed (442 kills in the window against
+240), and the spine is filled to 45% in place of 28.5%. Which units draw the
+extra 0.95 mW was not broken down. The sign-off command's own analysis gives
+90.107 mW for the block (run 021).
+
+.. list-table:: Power at the typical corner, clk 6.666 ns (run 021)
+   :header-rows: 1
+   :widths: 12 16 16 12 12 12 12
+
+   * - Workload
+     - Level
+     - Standard cells (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - idle
+     - top level
+     - 0.364
+     - 2.202
+     - 0.000
+     - 0.008
+     - 2.574
+   * -
+     - four lanes
+     - 0.316
+     - 0.573
+     - 0.000
+     - 0.008
+     - 0.897
+   * -
+     - ``lewes_ra``
+     - 0.680
+     - 2.775
+     - 0.000
+     - 0.016
+     - 3.471
+   * - partial
+     - top level
+     - 6.533
+     - 5.797
+     - 0.864
+     - 0.008
+     - 13.202
+   * -
+     - four lanes
+     - 6.736
+     - 3.864
+     - 7.193
+     - 0.008
+     - 17.801
+   * -
+     - ``lewes_ra``
+     - 13.269
+     - 9.661
+     - 8.057
+     - 0.016
+     - 31.003
+   * - full load
+     - top level
+     - 18.484
+     - 6.986
+     - 1.323
+     - 0.008
+     - 26.801
+   * -
+     - four lanes
+     - 24.725
+     - 13.350
+     - 26.395
+     - 0.008
+     - 64.478
+   * -
+     - ``lewes_ra``
+     - 43.209
+     - 20.336
+     - 27.718
+     - 0.017
+     - 91.280
+
+The standard-cell shares are 5.46% idle and 36.10% at partial load, and the
+gated share is 98.6% flat. No lane macro port is enabled in the idle window
+or in an unloaded lane at partial load. Written by ``make
+signoff-scripts-rel17`` (run 021). The drop at 1.25 times full load, lane and
+top added, is 0.388% on ``VDD`` and 0.447% on ``VSS``. At full load the
+top's worst drop is 0.179% on ``VDD``, in the spine under lane 2, and 0.187%
+on ``VSS``, at the west edge, and the lane's 0.123% and 0.162%, in its east
+area beside the 16-bit macro. The maps are ``doc/ir_lewes_ra_150r2_vdd.png``,
+``doc/ir_lewes_ra_150r2_vss.png``, ``doc/ir_ra_lane_150r2_vdd.png`` and
+``doc/ir_ra_lane_150r2_vss.png``.
+
+The workload gives lighter activity than devices with at most two spares of
+each kind would, since the fails of a killed device are ignored, so the
+derivative's full-load figure is not a bound for such a population.
+
 What the figures leave out
 --------------------------
 

@@ -832,6 +832,134 @@ release 1.5's lane: the scan chains shift through every chain, no register
 stays unknown after reset, and the memory test finds each of the 35 planted
 faults in its group.
 
+Release 1.7, derivative R2
+--------------------------
+
+Derivative R2 runs the locked tb/ with the locked patches ``eco/02``,
+``04``, ``06``, ``07`` and ``09`` and its own bench patch
+``eco/11_bench_two_records.patch``, on release 1.5's RTL with ``eco/10``
+(``RECORDS`` = 2, three lane macros). The model follows ``RECORDS`` from the
+package, and the patch takes the rest to two records and three macros.
+
+* The macro model (``tb/ra_sram_access_model.sv``), which both
+  configurations name for both masters, gains a module for
+  ``RM_IHPSG13_2P_256x16_c2_bm_bist`` on the kit's behavioral core, which
+  reports its pins and takes planted faults as the 32-bit one does.
+* The macro checker expects 12 probes of two widths (two 32-bit and one
+  16-bit macro in each lane) in place of 16, and the model's context is 96
+  bits with bits 95:78 always zero, so the checker also holds bits 79:78
+  written zero.
+* Every ``IDCODE`` read expects ``32'h10A02001``.
+
+The locked cases below change only in that patch, each with the rule that
+sets its new expectation. No check is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Locked case
+     - Release 1.5
+     - Derivative R2
+     - Rule
+   * - ``eco/09``'s stuck-at fault in lane 2's macro 2, channel 1
+     - bit 20 of address 0, 2 reads changed
+     - bit 4 of the 16-bit macro 2, 2 reads changed, last address 0
+     - March C- unchanged, every word written with all bits equal; macro 2
+       is the 16-bit macro of channel 1 (Lewes-RA specification, "Memories
+       of derivative R2")
+   * - the lane bench's coupling fault
+     - macro 3, bit 31
+     - macro 2, bit 15, 1 read changed at address 255
+     - the same; macro 3 no longer exists
+   * - the rules run's R2 (devices 0 and 5), R3 (10, 15) and C1 (30)
+     - repaired
+     - killed by K3
+     - a third held line of a kind kills at two records (Lewes-RA interface
+       specification, Device context and merge rules)
+   * - a freed record keeps its address (devices 72 and 77)
+     - row record 2, bit 31 of macro 1 changes alone
+     - column record 1, freed by the promotion of row 10h and allocated again
+       at column 2040h from the kept 0040h, bit 13 of the 16-bit macro
+       (context bit 77) changes alone
+     - the sequence of release 1.5 needs a third row record; merge rule 5
+       (a release keeps the address) and the write rule over three words
+   * - the forwarding run's fillers
+     - spares (3, 3)
+     - spares (3, 2), still never killed
+     - a single failing row is safe at two records only with at most two
+       spare columns
+   * - the killed run's repairable row of four cells
+     - three spare columns
+     - two spare columns
+     - the same
+
+Some locked cases still pass unchanged but test something else at two
+records: the forwarding run's promotion of each record ((20,30), (21,31),
+(22,32) with spares (2, 2)) and its row at five columns with spares (3, 3)
+are killed by K3 at the third cell, the rules run's case named K2 (device
+50) now kills by K3, device 68 is killed by K3 before its promotion, and
+single failing rows with three spare columns are killed, as the model allows
+at two records.
+
+The patch adds the two-record cases to the forwarding run. Each pattern is
+placed eight ways, with 0 to 6 fillers of the same lane between successive
+fails and with its last two fails in one beat, on a device settled alone, and
+the run's ``END_TEST`` checks every device's words against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Spares
+     - Fails
+     - Expected
+   * - 1, 2
+     - (5,10), (5,20), (5,30)
+     - not killed, row 5 promoted at its third cell, spares left 0 and 2
+   * - 1, 1
+     - (1,1), (2,2) on one device, (1,2), (2,1) on another
+     - neither killed, equal counts, different sparse cells
+   * - 1, 1
+     - (20,1), (10,2), (10,3)
+     - not killed, row 10 promoted, then column 1 at the retest
+   * - 1, 3
+     - (5,10), (5,20), (5,30)
+     - killed by K3 at (5,30) (review case T1)
+   * - 2, 2
+     - (1,1), (2,2), (3,3)
+     - killed by K3 at (3,3)
+   * - 2, 2 and 1, 1
+     - (1,1), (2,2), then (3,2), (3,1), (2,3) or (1,3)
+     - killed by K3 at the third fail with spares (2, 2), both lines
+       promoted with spares (1, 1); also in the lane bench
+
+A kill's cause and killing fail are checked against the model, and its event
+must come 11 to 13 cycles after its beat, 12 to 13 where the killing fail
+sits behind its own device's slot 0 in one beat. Every one of the twelve top
+runs and the lane's three runs passes (run 021). The workload run kills 509
+devices, all by K3, against release 1.5's 250 (27 by K2, 223 by K3), and K2
+acts in no run.
+
+Mutants and coverage are drawn on the derivative's own RTL. The lane's first
+draw left ``col_at_limit[1]`` inverted in the column line's limit (mutant
+26), which the last case above now kills, in the lane bench and in the
+forwarding run. The lane catches 28 of 30 mutants and 19 of 20 in control
+logic, and the top 26 of 30 and 16 of 20. The top's survivors 95 (the K1
+term of a promoted row with no spare row, also a survivor of release 1.5)
+and 111 (the K2 term inverted) change no output at two records: an
+exhaustive walk of the merge unit over the 69,657 contexts reachable from
+every ``CFG_DEVICE`` setting, 1.74 million fail steps with retests, found no
+difference for either, while it found mutant 26 on 64,800 steps. The walk's
+premise, that the stored unit sees only committed contexts, was read from the
+RTL and not proved. The other survivors are release 1.5's kinds (Mutants).
+
+Memory BIST on the final netlists (``make mbist-faults`` with
+``tests/cases/mbist_faults_rel17.txt``) plants 32 faults, one a run, on the
+read data of every lane macro, the 16-bit macros' bits 14 and 15 among them,
+a coupling fault in lane 1's 16-bit macro and the buffer's macros, and each
+is reported in its group.
+
 Coverage
 --------
 
@@ -910,8 +1038,11 @@ The bench has the following known weaknesses.
   faulty macro with a fixed pattern, where the kit's model starts unknown.
 * ``kill_set``, ``kill_device`` and the lane result data are checked only
   in cycles where their valid is high (mutant 97).
-* Only ``RECORDS`` = 3 is run. The bench and the model follow the package
-  constant, but the fallback of two records has not been simulated.
+* Releases 1.0 to 1.6 run ``RECORDS`` = 3 only, and derivative R2 (release
+  1.7) runs ``RECORDS`` = 2 only. The bench and the model follow the package
+  constant, but the derivative's bench patch fixes three macros and a 96-bit
+  model context, so it holds for two records alone, with no guard against a
+  build of three.
 * Mutants that change only a clock enable to run more often are not visible
   at any port. The unit clock gates at the top level add such logic, and two
   of its mutants survive the sign-off draw. Assertions that no clock runs
@@ -944,4 +1075,12 @@ The bench has the following known weaknesses.
 * Each planted memory test fault changes one bit of the read word. A mutant
   that sticks one XOR of a channel's compare is therefore caught only where
   it meets a faulted bit, bits 39 and 84 of the lane's read word at the top
-  and bits 5 and 127 in the lane's bench.
+  and bits 5 and 127 in the lane's bench. In derivative R2 the 16-bit
+  macro's planted faults sit on bit 4 at the top and bit 15 in the lane's
+  bench, and bits 79:78 of the context are seen by the lane's bench alone.
+* Derivative R2's bench holds a kill's cycle to a window of 11 to 13 cycles,
+  not to an exact edge. A kill one beat early is caught, and a kill in slot 0
+  in place of slot 1 of one beat only through the lag that the window
+  requires. The rules run alone does not catch ``fail_k3`` stuck at 0 in lane
+  3's stored merge unit, which the workload, forwarding and random runs
+  catch.

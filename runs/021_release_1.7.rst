@@ -268,8 +268,9 @@ At full load the block draws 91.28 mW at the typical corner against release
 1.5's 116.99 mW (Lewes-RA power notes, "Derivative R2"). The four lanes draw
 64.48 mW against 90.99 mW: their macros 26.40 against 41.68 mW, their cells
 24.73 against 31.19 mW and their clock 13.35 against 18.11 mW. The top's own
-cells and buffer macros draw 26.80 mW against 26.00 mW, since the workload's
-kills double (442 against 240 in the window) and the spine is denser. The
+cells and buffer macros draw 26.80 mW against 26.00 mW, with the workload's
+kills doubled (442 against 240 in the window) and a denser spine; which
+units draw the extra 0.95 mW of standard-cell power was not broken down. The
 sign-off command's analysis gives 90.107 mW against the goal of 103.5 mW.
 
 In the full-load window each lane reads each of its macros about 2,000
