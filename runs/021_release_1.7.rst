@@ -186,6 +186,10 @@ Sign-off
      - passed
      -
 
+The top's GDS stream reads the lane LEF by its full path, and its log holds
+no ``Macro not found in LEF file: ra_lane - creating dummy macro`` line,
+which release 1.5's stream log holds. Only two layer-mapping warnings remain.
+
 The kit's extra DRC rules ran alone on each level's GDS, in runs of their
 own with six cores: no marker on the lane (162 s) and none on the top
 (1,821 s).
