@@ -556,7 +556,7 @@ below names the test or run that covers it.
        memories and goals as its own targets.
      - the floorplan check's lane and spine utilization, ``macros`` and
        channel items and their bad inputs, and sign-off ``goals`` on
-       ``die_area_um2`` (3,446,928 um2), run 021
+       ``die_area_um2`` (3,446,946 um2), run 021
    * - T3
      - The locked memory-test fault cases assume four 32-bit lane macros: a
        stuck bit 20 in lane 2's macro 2, now the 16-bit macro, and a

@@ -976,7 +976,8 @@ main part, and release 1.5 stays the database of the 2.4:1 part with its 19
 SRAMs and four macros a lane. The derivative's outline, memories and goals
 are its own targets. Its ``IDCODE`` is ``32'h10A02001`` (part ``16'h0A02``,
 version 1) against release 1.5's ``32'h30A01001`` (part ``16'h0A01``), so
-that a chip can read which analyzer it carries. It is recorded in run 021.
+that a chip can read which analyzer it carries. It is built by f478526,
+recorded in run 021 and signed off in run 022.
 
 The following change against release 1.5.
 
@@ -994,7 +995,7 @@ The following change against release 1.5.
   macros as before. A memory test run tests the 15 macros, and
   ``MBIST_STATUS`` keeps its five groups, bits and meaning.
 * The lane is 822.24 x 578.34 um and the top 3,428.16 x 1,005.48 um
-  (3,446,928 um2, 3.41:1), 29.6% less area than release 1.5. The LEF
+  (3,446,946 um2, 3.41:1), 29.6% less area than release 1.5. The LEF
   obstructs every layer from Metal1 to TopMetal2 over the whole outline as
   before.
 * The pins keep their edges, layer, shapes, pitch and order, and only their

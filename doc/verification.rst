@@ -945,7 +945,8 @@ Mutants and coverage are drawn on the derivative's own RTL. The lane's first
 draw left ``col_at_limit[1]`` inverted in the column line's limit (mutant
 26), which the last case above now kills, in the lane bench and in the
 forwarding run. The lane catches 28 of 30 mutants and 19 of 20 in control
-logic, and the top 26 of 30 and 16 of 20. The top's survivors 95 (the K1
+logic with both benches, 27 of 30 under the release bars, where the lane's
+own bench does not count, and the top 26 of 30 and 16 of 20. The top's survivors 95 (the K1
 term of a promoted row with no spare row, also a survivor of release 1.5)
 and 111 (the K2 term inverted) change no output at two records: an
 exhaustive walk of the merge unit over the 69,657 contexts reachable from

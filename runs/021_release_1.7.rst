@@ -54,14 +54,14 @@ Outlines
 --------
 
 The lane: (112,333 / 0.54 + 250,054) / 803.04 = 570.43 um, rounded up to
-151 rows, 570.78 um. The lane is 822.24 x 578.34 um (475,535 um2) and
+151 rows, 570.78 um. The lane is 822.24 x 578.34 um (475,534 um2) and
 starts at 53.9%. The 32-bit pair fills the north of the core with its 80 um
 channel, and the 16-bit macro stands 5 um under it at the west edge, R0,
 with its pins on the 74.87 um south band.
 
 The top: (504,262 / 0.45 + 288,801) / 3,418.56 = 412.27 um of spine. With
 the lane, the 10 um north margin and the 3.78 um south margin the die is 266
-rows high, 3,428.16 x 1,005.48 um (3,446,928 um2, 3.41:1). With the lanes'
+rows high, 3,428.16 x 1,005.48 um (3,446,946 um2, 3.41:1). With the lanes'
 pin edge moved onto the gcell grid the spine is 413.02 um high and starts at
 44.9%. The specification gives the rule (Lewes-RA specification, "Outline of
 derivative R2").
@@ -166,8 +166,8 @@ Sign-off
      - 90.107 (goal 103.5)
      - 22.351, 115.05
    * - ``die_area_um2``
-     - 475,535 (limit 540,000)
-     - 3,446,928 (limit 3,918,600)
+     - 475,534 (limit 540,000)
+     - 3,446,946 (limit 3,918,600)
      - 668,234, 4,898,292
    * - ``ir_drop_pct``
      - 0.162 (limit 0.4)
@@ -178,7 +178,7 @@ Sign-off
      - 28,875
      - 8,697, 29,285
    * - Mutants, all and control
-     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (27 of 30 with the top bench alone)
      - 26 of 30, 16 of 20
      -
    * - Coverage

@@ -52,5 +52,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 020,ra_lane_150b2,release sign-off of release 1.5's lane for derivative Q (routed; slow corner setup / fast hold),0.429,0.000,0.061,0,0,8697,668234,020_release_1.6.rst
 020,lewes_ra_150q,release sign-off of derivative Q's top (routed; slow corner setup / fast hold),0.384,0.000,0.072,0,0,29285,4245696,020_release_1.6.rst
 020,flat,flat timing of derivative Q's top with four lanes two of them turned (kit library),0.339,0.000,0.072,,,64073,4245696,020_release_1.6.rst
-021,ra_lane_150r2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.549,0.000,0.073,0,0,6604,475535,021_release_1.7.rst
-021,lewes_ra_150r2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.283,0.000,0.067,0,0,28875,3446928,021_release_1.7.rst
+021,ra_lane_150r2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.549,0.000,0.073,0,0,6604,475534,021_release_1.7.rst
+021,lewes_ra_150r2,recorded sign-off on a working build (routed; slow corner setup / fast hold),0.283,0.000,0.067,0,0,28875,3446946,021_release_1.7.rst
+021,flat,flat timing of derivative R2's top with four lanes (kit library),0.239,0.000,0.066,,,55291,3446946,021_release_1.7.rst
+022,ra_lane_150r2,release sign-off of derivative R2's lane (routed; slow corner setup / fast hold),0.549,0.000,0.073,0,0,6604,475534,022_release_1.7.rst
+022,lewes_ra_150r2,release sign-off of derivative R2's top (routed; slow corner setup / fast hold),0.283,0.000,0.067,0,0,28875,3446946,022_release_1.7.rst
