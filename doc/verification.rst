@@ -941,7 +941,9 @@ runs and the lane's three runs passes (run 021). The workload run kills 509
 devices, all by K3, against release 1.5's 250 (27 by K2, 223 by K3), and K2
 acts in no run.
 
-Mutants and coverage are drawn on the derivative's own RTL. The lane's first
+Mutants and coverage are drawn on the derivative's own RTL. Coverage is
+99.36% of lines and 99.09% of branches at the lane and 99.65% and 99.56% at
+the top (run 022). The lane's first
 draw left ``col_at_limit[1]`` inverted in the column line's limit (mutant
 26), which the last case above now kills, in the lane bench and in the
 forwarding run. The lane catches 28 of 30 mutants and 19 of 20 in control

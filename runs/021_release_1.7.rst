@@ -181,9 +181,9 @@ Sign-off
      - 28 of 30, 19 of 20 (27 of 30 with the top bench alone)
      - 26 of 30, 16 of 20
      -
-   * - Coverage
-     - passed
-     - passed
+   * - Coverage, lines and branches
+     - 99.36%, 99.09%
+     - 99.65%, 99.56%
      -
 
 The top's GDS stream reads the lane LEF by its full path, and its log holds

@@ -11,7 +11,8 @@ four threads a stage: the builds about 8 minutes, the five lanes side by side
 at three cores each about 10, the eight tops four at a time at four cores
 each about 34, and the seven script sets side by side about 29, on the
 machine's 15 cores. The project's CI ran from a clean clone of 6d522ad
-during the builds and passed in 865 s. The pending list held release 1.4's
+during the builds and passed in 865 s, and from a clean clone of 017e63d on a
+quiet machine in 710 s. The pending list held release 1.4's
 two project rows and no sign-off key.
 
 The clone stood in a folder beside the locked files, so every configuration
