@@ -817,11 +817,14 @@ MBIST := $(SIM_CHECKS)/mbist
 MBIST_FAULTS ?= tests/cases/mbist_faults.txt
 # Derivative R2's lanes hold the kit's 16-bit macro as well, which takes a fault model of its own width.
 MBIST_MODELS := tests/mbist/sram_fault_model.sv $(if $(TWO_RECORDS),tests/mbist/sram16_fault_model.sv)
+# the models' shared body, which each includes with its cell name and width
+MBIST_INCLUDES := tests/mbist/sram_fault_body.svh
 MBIST_CONFIGURATION := $(if $(TWO_RECORDS),lewes_ra_mbist_two_widths_config,lewes_ra_mbist_config)
 MBIST_BENCH := $(MBIST_MODELS) tests/mbist/lewes_ra_mbist_tb.sv $(if $(TWO_RECORDS),tests/mbist/lewes_ra_mbist_two_widths.sv)
 MBIST_VIEW ?= final
 MBIST_DESIGN := $(if $(filter rtl,$(MBIST_VIEW)),$(SIM_RTL),$(NETLISTS))
-MBIST_FILES := $(call simulation_library,fault) $(MBIST_MODELS) $(call simulation_library,work) \
+MBIST_FILES := +incdir+$(dir $(MBIST_INCLUDES)) $(call simulation_library,fault) $(MBIST_MODELS) \
+    $(call simulation_library,work) \
     $(MBIST_DESIGN) $(filter-out $(MBIST_MODELS),$(MBIST_BENCH))
 MBIST_RUNS := $(shell awk '!/^\#/ && NF { print $$1 }' $(MBIST_FAULTS))
 MBIST_SUMMARY := python3 tests/mbist/mbist_summary.py --faults $(MBIST_FAULTS) \
@@ -846,7 +849,7 @@ endef
 
 mbist-faults: $(MBIST)/mbist.pass
 
-$(MBIST)/runs/%.time: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_FAULTS)
+$(MBIST)/runs/%.time: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_INCLUDES) $(MBIST_FAULTS)
 	$(call mbist_run,$*,$(MBIST)/runs)
 
 $(MBIST)/mbist.pass: $(foreach run,$(MBIST_RUNS),$(MBIST)/runs/$(run).time) tests/mbist/mbist_summary.py
@@ -862,7 +865,7 @@ MBIST_BAD_LANE := 2
 
 mbist-faults-bad-input: $(MBIST_BAD)/cut.failed
 
-$(MBIST_BAD)/cut.failed: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_FAULTS) tests/mbist/mbist_summary.py
+$(MBIST_BAD)/cut.failed: $(MBIST_DESIGN) $(MBIST_BENCH) $(MBIST_INCLUDES) $(MBIST_FAULTS) tests/mbist/mbist_summary.py
 	rm -rf $(MBIST_BAD)
 	$(call mbist_run,$(MBIST_BAD_RUN),$(MBIST_BAD),+cut_lane=$(MBIST_BAD_LANE))
 	grep "^mbist: fail flag of lane $(MBIST_BAD_LANE) held low" $(MBIST_BAD)/$(MBIST_BAD_RUN).log
