@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from power_table import list_table
+
 WORKLOADS = (("idle", "idle"), ("partial", "partial"), ("workload", "full load"))
 LANES = 4
 PORT_PINS = ("CLK", "MEN", "WEN", "REN")
@@ -198,13 +200,10 @@ def main():
 
     header = ["Workload", "Macro", "Lane macros", "Reads", "Writes", "Read (pJ)", "Write (pJ)", "Access energy (nJ)",
               "Access power (mW)", "Analysed (mW)"]
-    text = [".. Written by scripts/macro_accesses.py (make power-report).", "",
-            ".. list-table:: Accesses of the four lanes' macros in each power window, with each macro's own access "
-            "energies at the typical corner", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            text.append(f"   {'*' if index == 0 else ' '} - {cell}")
-    Path(options.out).write_text("\n".join(text) + "\n")
+    text = [".. Written by scripts/macro_accesses.py (make power-report).", ""]
+    text += list_table("Accesses of the four lanes' macros in each power window, with each macro's own access "
+                       "energies at the typical corner", header, rows)
+    Path(options.out).write_text("\n".join(text))
     lines.append(f"MACRO ACCESSES {'PASS' if passed else 'FAIL'}: {options.out}")
     print("\n".join(lines))
     return 0 if passed else 1
