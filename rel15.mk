@@ -68,27 +68,30 @@ REL15_DRAW_SEEDS := 2 3
 REL15_DRAW_SETUP_NS := 0.10
 REL15_DRAW_HOLD_NS := 0.05
 
-# $(call rel15_draw_layout,SEED) is the layout folder of a draw
-rel15_draw_layout = $(if $(filter 1,$(1)),$(REL15_LANE),$(REL15_DRAWS)/seed$(1)/ra_lane_150b2)
 
-.PHONY: rel15-draws rel15-draws-bad-input
-rel15-draws: rel15-designs
-	$(MAKE) GRADE=150b2 lane-final
-	for seed in $(REL15_DRAW_SEEDS); do \
-	    FLOW_PLACEMENT_SEED=$$seed $(MAKE) BUILD=$(REL15_DRAWS)/seed$$seed GRADE=150b2 LANE_SOURCES="$(REL15_RTL)" \
-	        lane-final || exit 1; \
+# $(call placement_draws,GRADE,LANE NAME,LANE FOLDER,DRAWS FOLDER,SEEDS,SOURCES): the flow's draw and the draws of
+# the other seeds, each timed by the sign-off command in a run of its own, and their table
+define placement_draws
+	$(MAKE) GRADE=$(1) lane-final
+	for seed in $(5); do \
+	    FLOW_PLACEMENT_SEED=$$seed $(MAKE) BUILD=$(4)/seed$$seed GRADE=$(1) LANE_SOURCES="$(6)" lane-final || exit 1; \
 	done
-	mkdir -p $(REL15_DRAWS)/timing
-	for draw in $(foreach seed,1 $(REL15_DRAW_SEEDS),$(seed):$(call rel15_draw_layout,$(seed))); do \
-	    seed=$${draw%%:*}; layout=$${draw#*:}; run=$(REL15_DRAWS)/timing/seed$$seed; \
-	    sed -E "s|^(synth\|def\|gds) = \"build/ra_lane_150b2/|\1 = \"$$layout/|" signoff/ra_lane_150b2.toml > $$run.toml; \
+	mkdir -p $(4)/timing
+	for draw in 1:$(3) $(foreach seed,$(5),$(seed):$(4)/seed$(seed)/$(2)); do \
+	    seed=$${draw%%:*}; layout=$${draw#*:}; run=$(4)/timing/seed$$seed; \
+	    sed -E "s|^(synth\|def\|gds) = \"build/$(2)/|\1 = \"$$layout/|" signoff/$(2).toml > $$run.toml; \
 	    test $$(grep -cE "^(synth|def|gds) = \"$$layout/" $$run.toml) = 3; \
 	    signoff run $$run.toml -j $(SIGNOFF_SIDE_CORES) --only timing --out $$run > $$run.log 2>&1; \
 	    grep -h '^SIGNOFF' $$run.log || tail -5 $$run.log; \
 	done
 	python3 scripts/draw_table.py --min-setup $(REL15_DRAW_SETUP_NS) --min-hold $(REL15_DRAW_HOLD_NS) \
-	    $(foreach seed,1 $(REL15_DRAW_SEEDS),--draw $(seed) $(call rel15_draw_layout,$(seed)) $(REL15_DRAWS)/timing/seed$(seed)) \
-	    | tee $(REL15_DRAWS)/table.txt
+	    --draw 1 $(3) $(4)/timing/seed1 \
+	    $(foreach seed,$(5),--draw $(seed) $(4)/seed$(seed)/$(2) $(4)/timing/seed$(seed)) | tee $(4)/table.txt
+endef
+
+.PHONY: rel15-draws rel15-draws-bad-input
+rel15-draws: rel15-designs
+	$(call placement_draws,150b2,ra_lane_150b2,$(REL15_LANE),$(REL15_DRAWS),$(REL15_DRAW_SEEDS),$(REL15_RTL))
 
 # bad input: the flow's draw with its sign-off setup set below the bar must fail the table
 rel15-draws-bad-input:

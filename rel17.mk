@@ -77,23 +77,6 @@ include rel17_checks.mk
 REL17_DRAWS := $(BUILD)/ra_lane_150r2-draws
 REL17_DRAW_SEEDS := 2 3
 
-rel17_draw_layout = $(if $(filter 1,$(1)),$(REL17_LANE),$(REL17_DRAWS)/seed$(1)/ra_lane_150r2)
-
 .PHONY: rel17-draws
 rel17-draws: rel17-designs
-	$(MAKE) GRADE=150r2 lane-final
-	for seed in $(REL17_DRAW_SEEDS); do \
-	    FLOW_PLACEMENT_SEED=$$seed $(MAKE) BUILD=$(REL17_DRAWS)/seed$$seed GRADE=150r2 LANE_SOURCES="$(REL17_RTL)" \
-	        lane-final || exit 1; \
-	done
-	mkdir -p $(REL17_DRAWS)/timing
-	for draw in $(foreach seed,1 $(REL17_DRAW_SEEDS),$(seed):$(call rel17_draw_layout,$(seed))); do \
-	    seed=$${draw%%:*}; layout=$${draw#*:}; run=$(REL17_DRAWS)/timing/seed$$seed; \
-	    sed -E "s|^(synth\|def\|gds) = \"build/ra_lane_150r2/|\1 = \"$$layout/|" signoff/ra_lane_150r2.toml > $$run.toml; \
-	    test $$(grep -cE "^(synth|def|gds) = \"$$layout/" $$run.toml) = 3; \
-	    signoff run $$run.toml -j $(SIGNOFF_SIDE_CORES) --only timing --out $$run > $$run.log 2>&1; \
-	    grep -h '^SIGNOFF' $$run.log || tail -5 $$run.log; \
-	done
-	python3 scripts/draw_table.py --min-setup $(REL15_DRAW_SETUP_NS) --min-hold $(REL15_DRAW_HOLD_NS) \
-	    $(foreach seed,1 $(REL17_DRAW_SEEDS),--draw $(seed) $(call rel17_draw_layout,$(seed)) $(REL17_DRAWS)/timing/seed$(seed)) \
-	    | tee $(REL17_DRAWS)/table.txt
+	$(call placement_draws,150r2,ra_lane_150r2,$(REL17_LANE),$(REL17_DRAWS),$(REL17_DRAW_SEEDS),$(REL17_RTL))
