@@ -267,9 +267,11 @@ through its own clock. At power-up the chip runs the following sequence.
 
 Each reset may also be asserted alone at any time. A host reset alone does
 not stop the analysis or the kill events. A core reset alone clears the
-analysis, and ``res_valid`` then drops on a ``host_clk`` edge. Words held in
-the result FIFO are lost to either reset, and ``res_valid`` stays low until
-both sides are out of reset.
+analysis, and ``res_valid`` then drops within four ``host_clk`` edges after
+``rst_n`` falls. Words held in the result FIFO are lost to either reset, up to
+18 to a host reset (Lewes-RA interface specification, Resets), and
+``res_valid`` stays low until both sides are out of reset. ``fail_ready``
+rises within five rising ``clk`` edges after ``rst_n`` rises.
 
 Port budgets
 ------------
@@ -636,7 +638,8 @@ must provide its own.
    * - ``MBIST_CTRL``
      - 1000
      - 1
-     - bit 0 ``start``, set at Update-DR, captures its present value
+     - bit 0 ``start``, which changes on the rising ``tck`` edge that ends
+       Update-DR; captures its present value
    * - ``MBIST_STATUS``
      - 1001
      - 8
@@ -670,18 +673,23 @@ sequence through the macros' BIST ports. A tester runs it as follows.
    each through Update-DR. A start counts only after the ``clk`` side has
    seen ``start`` low since its last core reset.
 #. Select ``MBIST_STATUS`` and capture and shift its 8 bits until ``done`` is
-   set.
+   set. ``done`` is set 2,569 ``clk`` cycles after the run begins (2,568 in
+   releases 1.0 to 1.4), and a Capture-DR from the fourth rising ``tck`` edge
+   after that reads it.
 #. Read the fail bits from the capture that shows ``done``. Done passes one
    more register than the fail bits, so a fail bit set with ``done`` is never
    read later than ``done``. All fail bits low means that every macro passed.
 #. Select ``MBIST_CTRL`` and shift ``start`` = 0, which also clears the
    status.
 #. Pulse ``rst_n``, because the run destroys every context and the buffer
-   contents, and enable the devices again.
+   contents, and enable the devices again. A run leaves the contexts
+   undefined until ``rst_n`` is pulsed, so the words of a sweep before then
+   are not defined; the first ``END`` word after the run began carries the
+   flag.
 
-Clearing ``start`` aborts a run. Test-Logic-Reset and ``trst_n`` clear
-``start`` too, so the TAP must not pass through that state while a run is
-in progress.
+Clearing ``start`` aborts a run. Test-Logic-Reset and ``trst_n`` during a
+run abort it, as clearing ``start`` does. Operations still in the block when
+a run begins have undefined effects, their kill events included.
 
 .. list-table:: Memory BIST in simulation (run 007)
    :header-rows: 1
@@ -1094,8 +1102,6 @@ The following limits hold for release 1.0 (run 007) and release 1.1
   in the final netlists, and not into the arrays. Their fault model starts
   the faulty macro with a fixed pattern, where the kit's model starts
   unknown.
-* After ``rst_n`` falls, the testbench allows ``res_valid`` up to four
-  ``host_clk`` edges to drop. The specification gives no bound.
 * The manufacturer field of ``IDCODE`` is zero. A code of the chip's own
   changes a constant of the TAP's RTL.
 

@@ -33,6 +33,8 @@ Clocks and resets
      - asynchronous to both
 
 In scan shift (``scan_en`` = 1) ``clk`` and ``host_clk`` run at 40 ns.
+``host_clk`` and ``tck`` may run slower than these periods, at any ratio to
+``clk``.
 
 Every reset is active low, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. While ``test_mode`` is high the
@@ -287,7 +289,8 @@ Retest steps repeat until one promotes nothing. No fail for the same lane is
 merged while they run.
 
 The device is killed, and its context is then frozen with ``killed`` set, when
-a step does one of the following:
+a step does one of the following. A killed context keeps the spare counts held
+before the killing step.
 
 - takes a spare of a kind whose count would go below zero (K1)
 - needs a record that is not there and finds none free (K3), either for a
@@ -339,6 +342,8 @@ over the lanes, one a cycle.
 Kill latency is counted from the rising edge at which the beat is accepted
 (``fail_valid`` and ``fail_ready`` high) to the rising edge after which
 ``kill_valid`` is high. Without contention it is 11 cycles and at most 13.
+A retest step of the lane ahead of the fail is contention and holds it one
+cycle for each step; an earlier operation of the same device adds no cycle.
 
 Results
 -------
@@ -396,8 +401,9 @@ ascending order. Devices of different lanes may come in any interleaving. After
 the last word of all four lanes one ``END`` word closes the sweep. A lane that
 finishes its sweep is held until all four have finished and the ``END`` word is
 sent, so a second ``END_TEST`` never mixes its words with the first sweep's.
-A sweep that a memory test run overlaps ends in the same way, but its words
-from the start of the run on are not defined (see TAP and memory BIST).
+A sweep that a memory test run overlaps, or that follows a run before
+``rst_n`` is pulsed, ends in the same way, but its words from the start of the
+run on are not defined (see TAP and memory BIST).
 
 From release 1.3, bit 47 of the ``END`` word, the memory test flag, is set
 when a memory test run began after the last core reset and since the
@@ -420,13 +426,16 @@ the flag only for a run that began after the reset, and a core reset with
 
 The edge that sends an ``END`` word follows from the sweep's timing. With no
 other traffic in the block, ``res_ready`` high and the result FIFO never full,
-and with every lane's device words out before the lane's last sweep read, the
-results unit sends the ``END`` word on the 270th rising ``clk`` edge after the
-edge at which ``fail_ready`` and ``fail_valid`` accept the beat that carries
-``END_TEST``. A run that begins on an earlier edge is then reported in that
-``END`` word, and a run that begins on that edge or later in the next one. The
-time from that acceptance to the ``END`` word on ``res_data`` is then the same
-for every such sweep, within the one ``host_clk`` cycle of the crossing.
+with every lane's device words out before the lane's last sweep read, and no
+lane waiting for a result credit, the results unit sends the ``END`` word on
+rising ``clk`` edge 267 + W after the edge at which ``fail_ready`` and
+``fail_valid`` accept the beat that carries ``END_TEST``, where W is the
+largest number of result words that one lane sends in the sweep, since each
+lane's sweep holds one cycle for each word that it formats. A run that begins
+on an earlier edge is then reported in that ``END`` word, and a run that
+begins on that edge or later in the next one. The time from that acceptance to
+the ``END`` word on ``res_data`` is then the same for every sweep with the
+same W, within the one ``host_clk`` cycle of the crossing.
 
 Resets
 ------
@@ -450,16 +459,21 @@ Resets
      - 2 ``tck`` cycles
 
 During ``rst_n`` and until its synchronizer releases, ``fail_ready`` is low.
-After release the block may take beats at once. The lanes hold them in their
+``fail_ready`` rises within five rising ``clk`` edges after ``rst_n`` rises,
+and the block may take beats at once. The lanes hold them in their
 queues while they clear their contexts. The result FIFO is cleared by either
 reset. The other domain sees that reset only through a synchronizer that
 samples it as data, so its own registers change on its own clock edges. It
 stops pushing or popping, clears its pointer, and resumes only when both sides
 are out of reset. Words held in the FIFO are lost, ``res_valid`` stays low
 until both sides are out of reset, and words that the lanes have not yet sent
-wait in the lanes. A host reset alone does not stop the analysis or the kill
-events. A core reset alone clears the analysis, and ``res_valid`` drops on a
-``host_clk`` edge.
+wait in the lanes. A host reset loses at most 18 words: the FIFO's 16, the
+word on ``res_data``, which the FIFO has already popped, and one that the core
+side can push on a ``clk`` edge at which its synchronizers have taken the
+reset's cleared read pointer but not yet the reset. A host reset alone does
+not stop the analysis or the kill events. A core reset alone clears the
+analysis, and ``res_valid`` drops within four ``host_clk`` edges after
+``rst_n`` falls.
 
 TAP and memory BIST
 -------------------
@@ -483,7 +497,8 @@ selected.
        (release 1.7) is part ``16'h0A02``, version 1, ``32'h10A02001``
    * - ``MBIST_CTRL``
      - 1000
-     - 1 bit: bit 0 ``start``
+     - 1 bit: bit 0 ``start``, which changes on the rising ``tck`` edge that
+       ends Update-DR
    * - ``MBIST_STATUS``
      - 1001
      - 8 bits, read only: 0 done, 1 fail in the fail buffer, 2 + k fail in
@@ -495,12 +510,19 @@ selected.
 ``start`` is a level. A run begins when the ``clk`` side sees ``start`` rise
 after it has seen it low since its own reset, so a core reset with ``start``
 still high never starts a run again. Clearing ``start`` aborts a run and clears
-the status. A run tests all 19 macros at speed on ``clk`` with a March C-
+the status. Test-Logic-Reset and ``trst_n`` during a run abort it, as clearing
+``start`` does. A run tests all 19 macros at speed on ``clk`` with a March C-
 sequence through the macros' BIST ports (write on port B, read on port A) and
-sets ``done`` when every engine has finished. A fail bit is set when its group
-read a wrong word. A run destroys the contexts and the buffer contents, so the
-fail link must be idle while it runs, and ``rst_n`` must be pulsed afterwards
-(with ``start`` cleared first or not).
+sets ``done`` when every engine has finished. ``done`` is set 2,569 ``clk``
+cycles after the run begins (2,568 in releases 1.0 to 1.4), and a Capture-DR
+of ``MBIST_STATUS`` from the fourth rising ``tck`` edge after that reads it. A
+fail bit is set when its group read a wrong word. A run destroys the contexts
+and the buffer contents, so the fail link must be idle while it runs, and
+``rst_n`` must be pulsed afterwards (with ``start`` cleared first or not).
+Operations still in the block when a run begins have undefined effects, their
+kill events included. A run leaves the contexts undefined until ``rst_n`` is
+pulsed, so the words of a sweep before then are not defined; the first ``END``
+word after the run began carries the flag.
 
 An engine sets its fail bit a fixed number of ``clk`` edges after the read of a
 wrong word, and sets ``done`` one edge after the edge at which its last read
@@ -521,12 +543,11 @@ that the results section gives (whole devices, ascending within a lane, and an
 ``END`` word that counts every ``DEVICE`` word sent and, from release 1.1,
 those of them with ``killed`` set), but the devices and
 values that they report are not defined, because the run overwrites the
-contexts. For example, a device that a lane had not yet read is reported as
-the run left its context, which is disabled after a completed run and can be a
-killed device with three spares of each kind after an abort, and a device read
-just before the run can be lost if the host holds off the result stream as the
-run begins. The clearing of the contexts after ``rst_n`` is held by a run in
-the same way.
+contexts. For example, a device that a lane had not yet read can be reported
+as the run left its context or as the lane last wrote it before the run, and
+a device read just before the run can be lost if the host holds off the result
+stream as the run begins. The clearing of the contexts after ``rst_n`` is held
+by a run in the same way.
 
 Lane ports (``ra_lane``)
 ------------------------

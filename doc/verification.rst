@@ -567,11 +567,13 @@ in the release's copy. It keeps twelve runs.
 
 ``eco/06_bench_sweep_timing.patch`` replaces the search of the memory test
 flag's window. The interface specification gives the edge that sends the
-``END`` word, the 270th after the edge that accepts ``END_TEST`` when the
-block is otherwise quiet. The bench repeats one sweep with its run beginning
-266 to 273 cycles after ``END_TEST``. A run that begins before the 270th
-edge must be reported in the sweep's own ``END`` word, and any later run in
-the next one. The ``END`` word must also reach the host equally late in every
+``END`` word, edge 267 + W after the edge that accepts ``END_TEST`` when the
+block is otherwise quiet, where W is the largest number of result words that
+one lane sends in the sweep. In this case's sweep it is the 270th, 267 plus
+the three words of its busiest lane. The bench repeats one sweep with its run
+beginning 266 to 273 cycles after ``END_TEST``. A run that begins before the
+270th edge must be reported in the sweep's own ``END`` word, and any later
+run in the next one. The ``END`` word must also reach the host equally late in every
 trial and in a sweep with no run, within one ``host_clk`` cycle. Every sweep
 of release 1.3's and release 1.4's RTL took 186 ``host_clk`` cycles. The
 patch is applied to release 1.3's copies in ``make rel13-flag-faults`` too,
