@@ -1,7 +1,7 @@
 # own checks: floorplan and scan targets, flat timing, gated flops, IR maps
 
-.PHONY: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing check-gated-flops \
-    check-gated-flops-fault ir-maps
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
+    check-flat-timing-bad-input check-gated-flops check-gated-flops-fault ir-maps
 
 CHECKS := $(BUILD)/scripts
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -100,11 +100,16 @@ define floorplan_faults
 	done
 endef
 
+# The lanes sized by the rule at 54% (release 1.5's, which derivative Q takes, and derivative R2's) start within
+# 53 to 55%, and a copy with a twentieth of its cells deleted starts inside the 50 to 58% band of the others.
+SIZED_LANES := ra_lane_150b2 ra_lane_150r2
+
 check-floorplan-fault: $(LANE)/5_global_place.odb
 	$(call floorplan_faults,$(LANE_NAME),global,$<,$(LANE_SETUP),macro_r90:macros pin_north:pins chain_end:chain_ends$(if \
 	    $(TWO_RECORDS), narrow_mx:macros))
-ifneq ($(TWO_RECORDS),)
+ifneq ($(filter $(SIZED_LANES),$(LANE_NAME)),)
 	$(call floorplan_faults,$(LANE_NAME),scan,$(LANE)/3_scan.odb,$(LANE_SETUP),cells_thinned:utilization)
+	grep -h '^FAIL $(LANE_NAME) utilization: 5[0-2]\.[0-9]%' $(CHECKS)/floorplan_fault/$(LANE_NAME)_scan/cells_thinned.log
 endif
 
 # bad copies of the derivatives' placed tops, and below them one of each scan-inserted top
@@ -132,14 +137,22 @@ TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_NAME)
 LANE_CONSTRAINT_FOLDER = $(patsubst %/,%,$(dir $(LANE_SDC)))
 TOP_CONSTRAINT_FOLDER = $(patsubst %/,%,$(dir $(TOP_SDC)))
 
+# The check holds the specification's limits (slack of 0 ns, skew of 0.7 ns) and, where a release's targets ask for
+# more, the release's: flat setup of +0.10 ns in release 1.5 and both derivatives, flat hold of +0.05 ns in both
+# derivatives, and skew of 0.60 ns in releases 1.4 and 1.5 and both derivatives.
+FLAT_SETUP_LIMIT := $(if $(filter 150b2 150q 150r2,$(GRADE)),0.10)
+FLAT_HOLD_LIMIT := $(if $(filter 150q 150r2,$(GRADE)),0.05)
+FLAT_SKEW_LIMIT := $(if $(filter 150b 150b2 150q 150r2,$(GRADE)),0.60)
+FLAT_SETUP = FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) FLAT_SRAMS="$(SRAMS)" \
+    FLAT_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(FLAT_HOLD_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
+
 check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing
 	mkdir -p $(CHECKS)/flat_timing
 	for corner in slow typ fast; do \
 	    for mode in func shift mbist; do \
 	        run=$(CHECKS)/flat_timing/$${mode}_$$corner; \
-	        FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) \
-	        FLAT_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) FLAT_REPORT=$$run.rpt FLAT_SRAMS="$(SRAMS)" \
+	        FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_SETUP) FLAT_CONSTRAINTS=$(TOP_CONSTRAINT_FOLDER) FLAT_REPORT=$$run.rpt \
 	        $(call layout_script,scripts/flat_timing.tcl,$$run.log) \
 	            || touch $(CHECKS)/flat_timing/failed; \
 	        grep '^PASS\|^FAIL\|^INFO' $$run.log || { echo "FAIL flat $$mode $$corner: no item printed"; tail -3 $$run.log; \
@@ -149,6 +162,45 @@ check-flat-timing:
 	    done; \
 	done
 	test ! -e $(CHECKS)/flat_timing/failed
+
+# The check must fail each limit that the release tightens, on the func constraints followed by a bad input that
+# sets the worst setup slack to +0.05 ns, the worst hold slack to +0.025 ns and the skew to 0.65 ns, with a figure
+# that the specification's limit passes: setup and skew at the slow corner, hold at the fast one.
+FLAT_FAULT = $(CHECKS)/flat_timing_fault
+
+# $(call flat_fault_item,CORNER,ITEM,CONDITION): the item's FAIL line in the corner's log, with a figure that
+# meets the specification's limit, CONDITION in awk on the figure
+define flat_fault_item
+	figure=$$(sed -n 's/^FAIL flat func $(1) $(2): \(WNS \)\{0,1\}\([-+]\{0,1\}[0-9.]*\) ns.*/\2/p' $(FLAT_FAULT)/func_$(1).log); \
+	    test -n "$$figure" || { echo "FAIL flat bad input: no $(2) failure at the $(1) corner"; exit 1; }; \
+	    awk -v figure=$$figure 'BEGIN { exit !($(3)) }' \
+	    || { echo "FAIL flat bad input: $(2) of $$figure at the $(1) corner, not $(3)"; exit 1; }; \
+	    echo "the flat check fails the bad input's $(2) of $$figure at the $(1) corner, where $(3)"
+endef
+
+check-flat-timing-bad-input:
+	$(if $(FLAT_SETUP_LIMIT)$(FLAT_HOLD_LIMIT)$(FLAT_SKEW_LIMIT),,$(error GRADE=$(GRADE) sets no flat limit of its own))
+	rm -rf $(FLAT_FAULT)
+	mkdir -p $(FLAT_FAULT)/constraints
+	printf 'source %s\nsource %s\n' $(TOP_CONSTRAINT_FOLDER)/func.sdc tests/cases/flat_timing_fault.sdc \
+	    > $(FLAT_FAULT)/constraints/func.sdc
+	for corner in slow fast; do \
+	    if FLAT_CORNER=$$corner FLAT_MODE=func $(FLAT_SETUP) FLAT_CONSTRAINTS=$(FLAT_FAULT)/constraints \
+	        FLAT_REPORT=$(FLAT_FAULT)/func_$$corner.rpt \
+	        $(call layout_script,scripts/flat_timing.tcl,$(FLAT_FAULT)/func_$$corner.log); then \
+	        echo "the flat check passed the bad input at the $$corner corner"; exit 1; \
+	    fi; \
+	    grep '^flat timing fault\|^FAIL' $(FLAT_FAULT)/func_$$corner.log; \
+	done
+ifneq ($(FLAT_SETUP_LIMIT),)
+	$(call flat_fault_item,slow,setup,figure >= 0)
+endif
+ifneq ($(FLAT_HOLD_LIMIT),)
+	$(call flat_fault_item,fast,hold,figure >= 0)
+endif
+ifneq ($(FLAT_SKEW_LIMIT),)
+	$(call flat_fault_item,slow,skew,figure <= 0.7)
+endif
 
 # share of flops behind clock gates at each level and flat, on the sign-off runs' netlists
 GATED_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,slow_1p08V_125C)
@@ -601,7 +653,7 @@ signoff-levels:
 
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
-    check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
+    $(if $(FLAT_SETUP_LIMIT)$(FLAT_HOLD_LIMIT)$(FLAT_SKEW_LIMIT),check-flat-timing-bad-input) check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
     antenna-strict-bad-input worst-paths
 
 # the same scripts with the ECO as the release's top

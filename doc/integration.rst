@@ -166,7 +166,11 @@ clocks the TAP, near the TAP pins.
 The flat timing check (``make check-flat-timing``) times the top level with
 its four lanes on the sign-off netlists and parasitics and reads the late
 arrival (with the 5% late derate) at every one of the 11,507 flop and macro
-clock pins that ``clk`` reaches.
+clock pins that ``clk`` reaches. It holds setup and hold slack of 0 ns in
+every mode and corner, insertion delay of 5.1 ns and skew of 0.7 ns, and
+where a release's targets ask for more, the release's: setup of +0.10 ns in
+release 1.5 and both derivatives, hold of +0.05 ns in both derivatives, and
+skew of 0.60 ns in releases 1.4 and 1.5 and both derivatives.
 
 .. list-table:: Insertion delay of ``clk``, flat, ``func`` mode (run 007)
    :header-rows: 1

@@ -21,8 +21,10 @@ set stage $::env(FLOORPLAN_STAGE)
 set layout $::env(FLOORPLAN_LAYOUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# targets of the specification
+# targets of the specification: the lane's starting utilization planned at 54%, within 50 to 58%; release 1.5's
+# lane and derivative R2's, sized by the rule at 54%, within 53 to 55%
 set utilization_band {50.0 58.0}
+set sized_lanes {ra_lane_150b2 ra_lane_150r2}
 set lane_channel_min 80.0
 set lane_row_channel_max 40.0
 set clock_corner_reach 100.0
@@ -38,10 +40,10 @@ set strip_depth_min 110.0
 set spine_utilization_band {40.0 50.0}
 set spine_utilization_plan 45.0
 
-# derivative R2: the lane's narrower starting utilization, its 16-bit macro under the 32-bit pair against the west
-# edge, and the spine under the one row of lanes
+# derivative R2: its 16-bit macro under the 32-bit pair against the west edge, and the spine under the one row of
+# lanes
 set two_records [string match *_150r2 $block_name]
-if {$two_records && $level eq "ra_lane"} {
+if {$block_name in $sized_lanes} {
     set utilization_band {53.0 55.0}
 }
 set narrow_master RM_IHPSG13_2P_256x16_c2_bm_bist

@@ -12,9 +12,22 @@ if {[info exists ::env(FLAT_SRAMS)] && $::env(FLAT_SRAMS) ne ""} {
     set srams $::env(FLAT_SRAMS)
 }
 
-# the specification's clock tree limits, measured flat from the clk pin
+# the specification's clock tree limits, measured flat from the clk pin, and the least setup and hold slack
+# A release whose targets ask for more gives its own figures in FLAT_SETUP_LIMIT, FLAT_HOLD_LIMIT and
+# FLAT_SKEW_LIMIT, in ns.
 set insertion_limit 5.1
 set skew_limit 0.7
+set setup_limit 0.0
+set hold_limit 0.0
+foreach {name variable} {setup_limit FLAT_SETUP_LIMIT hold_limit FLAT_HOLD_LIMIT skew_limit FLAT_SKEW_LIMIT} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        if {![string is double -strict $::env($variable)]} {
+            puts "FAIL flat $mode $corner limits: $variable is '$::env($variable)', not a figure in ns"
+            exit 1
+        }
+        set $name $::env($variable)
+    }
+}
 
 # corners as sign-off names them, after the kit's Liberty files
 set corners {
@@ -104,10 +117,11 @@ if {[catch {
 
     # setup and hold
     set stream [open $report_file w]
-    foreach {check side} {setup max hold min} {
+    foreach {check side limit} [list setup max $setup_limit hold min $hold_limit] {
         set worst [worst_slack -$side]
         set total [total_negative_slack -$side]
-        report [verdict [expr {$worst >= 0}]] $check [format "WNS %+.3f ns, TNS %.3f ns" $worst $total]
+        report [verdict [expr {$worst >= $limit}]] $check [format "WNS %+.3f ns, TNS %.3f ns, limit %+.2f ns" $worst \
+            $total $limit]
         with_output_to_variable paths [list report_checks -path_delay $side -group_path_count 5 \
             -format full_clock_expanded -digits 3]
         puts $stream $paths
@@ -151,7 +165,7 @@ if {[catch {
                     [llength $latencies]]
             set skew [expr {$latest - $earliest}]
             report [verdict [expr {$skew <= $skew_limit}]] skew \
-                [format "%.3f ns (%.3f ns at %s to %.3f ns), limit %.1f ns" $skew $earliest $earliest_pin $latest \
+                [format "%.3f ns (%.3f ns at %s to %.3f ns), limit %.2f ns" $skew $earliest $earliest_pin $latest \
                     $skew_limit]
         }
     }
