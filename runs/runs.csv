@@ -57,3 +57,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
 021,flat,flat timing of derivative R2's top with four lanes (kit library),0.239,0.000,0.066,,,55291,3446946,021_release_1.7.rst
 022,ra_lane_150r2,release sign-off of derivative R2's lane (routed; slow corner setup / fast hold),0.549,0.000,0.073,0,0,6604,475534,022_release_1.7.rst
 022,lewes_ra_150r2,release sign-off of derivative R2's top (routed; slow corner setup / fast hold),0.283,0.000,0.067,0,0,28875,3446946,022_release_1.7.rst
+023,flat,flat timing of release 1.4's top with four lanes (kit library; skew 0.415 ns against 0.60 ns),0.097,0.000,0.066,,,,,023_own_check_bands.rst
+023,flat,flat timing of release 1.5's top with four lanes (kit library; setup limit +0.10 ns; skew 0.336 ns against 0.60 ns),0.296,0.000,0.072,,,,,023_own_check_bands.rst
+023,flat,flat timing of derivative Q's top with four lanes (kit library; limits +0.10 and +0.05 ns; skew 0.411 ns against 0.60 ns),0.339,0.000,0.072,,,,,023_own_check_bands.rst
+023,flat,flat timing of derivative R2's top with four lanes (kit library; limits +0.10 and +0.05 ns; skew 0.358 ns against 0.60 ns),0.239,0.000,0.066,,,,,023_own_check_bands.rst
