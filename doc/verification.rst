@@ -572,10 +572,10 @@ block is otherwise quiet, where W is the largest number of result words that
 one lane sends in the sweep. In this case's sweep it is the 270th, 267 plus
 the three words of its busiest lane. The bench repeats one sweep with its run
 beginning 266 to 273 cycles after ``END_TEST``. A run that begins before the
-270th edge must be reported in the sweep's own ``END`` word, and any later
-run in the next one. The ``END`` word must also reach the host equally late in every
-trial and in a sweep with no run, within one ``host_clk`` cycle. Every sweep
-of release 1.3's and release 1.4's RTL took 186 ``host_clk`` cycles. The
+270th edge must be reported in the sweep's own ``END`` word, and any later run
+in the next one. The ``END`` word must also reach the host equally late in
+every trial and in a sweep with no run, within one ``host_clk`` cycle. Every
+sweep of release 1.3's and release 1.4's RTL took 186 ``host_clk`` cycles. The
 patch is applied to release 1.3's copies in ``make rel13-flag-faults`` too,
 which now catches all eleven planted faults, the flag set one cycle late
 included ("an ``END`` word sent 270 cycles after ``END_TEST`` puts it in the
