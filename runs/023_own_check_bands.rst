@@ -148,6 +148,10 @@ Not checked
   in the shift and mbist modes, which no bad input reaches.
 - Release 1.4's flat setup stays held at 0 ns and its lane at 50 to 58%, its
   two listed misses.
+- The script sets of releases 1.0 to 1.3 (``signoff-scripts-eco``,
+  ``-grade`` and ``-rel13``) were not run. Their limits are unchanged; their
+  flat sessions now also print the setup and hold limits, which no script
+  reads.
 - The full-load power of the own table at 6.666 ns (against release 1.4's
   132.2 mW) and the lane macros' clocks against their read-data registers'
   are printed by the own scripts and read against their targets; no script
