@@ -143,6 +143,8 @@ TOP_CONSTRAINT_FOLDER = $(patsubst %/,%,$(dir $(TOP_SDC)))
 FLAT_SETUP_LIMIT := $(if $(filter 150b2 150q 150r2,$(GRADE)),0.10)
 FLAT_HOLD_LIMIT := $(if $(filter 150q 150r2,$(GRADE)),0.05)
 FLAT_SKEW_LIMIT := $(if $(filter 150b 150b2 150q 150r2,$(GRADE)),0.60)
+# any of them, which the bad input then judges
+FLAT_OWN_LIMITS := $(FLAT_SETUP_LIMIT)$(FLAT_HOLD_LIMIT)$(FLAT_SKEW_LIMIT)
 FLAT_SETUP = FLAT_LANE_RUN=$(LANE_SIGNOFF) FLAT_TOP_RUN=$(TOP_SIGNOFF) FLAT_SRAMS="$(SRAMS)" \
     FLAT_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(FLAT_HOLD_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
 
@@ -179,7 +181,7 @@ define flat_fault_item
 endef
 
 check-flat-timing-bad-input:
-	$(if $(FLAT_SETUP_LIMIT)$(FLAT_HOLD_LIMIT)$(FLAT_SKEW_LIMIT),,$(error GRADE=$(GRADE) sets no flat limit of its own))
+	$(if $(FLAT_OWN_LIMITS),,$(error GRADE=$(GRADE) sets no flat limit of its own))
 	rm -rf $(FLAT_FAULT)
 	mkdir -p $(FLAT_FAULT)/constraints
 	printf 'source %s\nsource %s\n' $(TOP_CONSTRAINT_FOLDER)/func.sdc tests/cases/flat_timing_fault.sdc \
@@ -653,8 +655,8 @@ signoff-levels:
 
 signoff-scripts: TOP_PLACED_DEF = $(TOP)/final.def
 signoff-scripts: check-floorplan check-floorplan-fault check-floorplan-fault-top check-flat-timing \
-    $(if $(FLAT_SETUP_LIMIT)$(FLAT_HOLD_LIMIT)$(FLAT_SKEW_LIMIT),check-flat-timing-bad-input) check-gated-flops check-gated-flops-fault ir-maps sim-checks sim-checks-bad-inputs antenna-strict \
-    antenna-strict-bad-input worst-paths
+    $(if $(FLAT_OWN_LIMITS),check-flat-timing-bad-input) check-gated-flops check-gated-flops-fault ir-maps sim-checks \
+    sim-checks-bad-inputs antenna-strict antenna-strict-bad-input worst-paths
 
 # the same scripts with the ECO as the release's top
 signoff-scripts-eco: eco-sources

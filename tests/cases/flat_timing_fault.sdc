@@ -12,19 +12,21 @@ set fault_setup_slack 0.05
 set fault_hold_slack 0.025
 set fault_skew 0.65
 
-# late clk arrivals at every flop and macro clock pin, each of the edge that it samples on
+# late clk arrival at a clock pin on the edge that it samples on, counted from that edge
+set fault_clock [get_clocks clk]
+set fault_falling_edge [sta::time_sta_ui [lindex [$fault_clock waveform] 1]]
+proc fault_arrival {pin edge} {
+    set arrival [get_property $pin arrival_max_$edge]
+    expr {$edge eq "fall" ? $arrival - $::fault_falling_edge : $arrival}
+}
+
+# late clk arrivals at every flop and macro clock pin
 proc fault_arrivals {} {
-    set clock [get_clocks clk]
-    set falling_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
     set arrivals {}
-    foreach {edge sinks} [list rise [all_registers -rise_clock $clock -clock_pins] \
-        fall [all_registers -fall_clock $clock -clock_pins]] {
+    foreach {edge sinks} [list rise [all_registers -rise_clock $::fault_clock -clock_pins] \
+        fall [all_registers -fall_clock $::fault_clock -clock_pins]] {
         foreach pin $sinks {
-            set arrival [get_property $pin arrival_max_$edge]
-            if {$edge eq "fall"} {
-                set arrival [expr {$arrival - $falling_edge}]
-            }
-            lappend arrivals [list $pin $arrival $edge]
+            lappend arrivals [list $pin [fault_arrival $pin $edge] $edge]
         }
     }
     return [lsort -real -index 1 $arrivals]
@@ -40,10 +42,7 @@ if {[llength $driver] != 1} {
     error "flat timing fault: no single driver of [get_full_name $latest_pin]'s clock net"
 }
 set_timing_derate -late -cell_delay 2.05 $driver
-set delay [expr {[get_property $latest_pin arrival_max_$latest_edge] - $latest}]
-if {$latest_edge eq "fall"} {
-    set delay [expr {$delay - [sta::time_sta_ui [lindex [[get_clocks clk] waveform] 1]]}]
-}
+set delay [expr {[fault_arrival $latest_pin $latest_edge] - $latest}]
 if {$delay <= 0} {
     error "flat timing fault: [get_full_name $driver] shows no delay"
 }
